@@ -1,0 +1,301 @@
+Specification
+=============
+
+The lockstep checker watches the four range-FFT engines and the Doppler engine
+of the radar SoC. Each engine runs as a pair, copy B two ``core_clk`` cycles
+behind copy A, and we tap both copies. Four range checkers (RCK, instances
+``u_rck0`` to ``u_rck3``) and one Doppler checker (DCK, ``u_dck``) compare the
+copies and check the data for plausibility. The top level (``lsc``) fetches
+stored energy for the Doppler check, aggregates faults, times each frame's
+Doppler check and holds the AXI4-Lite registers. It also carries the cube
+memory's 512-bit read bus through two register stages. Ports and registers are
+in the interface document; this page gives the behaviour, the pipelines and
+the sizes.
+
+Numbers and formats
+-------------------
+
+``SQ_WIDTH`` (package ``lsc_pkg``, 12 to 16) is the squarer input width. A
+squarer takes the upper ``SQ_WIDTH`` bits of a signed 16-bit component
+(``v >>> (16 - SQ_WIDTH)``) and squares it, so a complex sample gives
+``re_t^2 + im_t^2``. Every energy below is a sum of such terms and is unsigned.
+The window shifts reset to ``SQ_WIDTH - 10`` (6 at 16 bits, a window of 1/64).
+
+The CRC is the IEEE 802.3 CRC-32 (reflected, polynomial 0xEDB88320, start
+0xFFFF_FFFF, final inversion), taken over the eight bytes of each beat's data,
+``data[7:0]`` first. It is the value that ``zlib.crc32`` gives for the frame's
+beats laid out little-endian.
+
+Range checker (RCK)
+-------------------
+
+Tap capture and compare
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both copies' taps are registered straight from the ports (stage 1). Copy A then
+passes two more registers, so that it lines up with copy B. The compare stage
+XORs the aligned copies and registers the result (stage 2): valid and both
+markers of each side in every cycle, and the 64 data bits of a side only when
+either copy's aligned valid of that side is high. ``inj_mismatch`` forces the
+result high. The partition's ``flt_mismatch`` output register follows (stage
+3). The top adds the sticky status register (stage 4) and the output register
+(stage 5), so a mismatch in copy B's sample launched at edge ``t`` is on
+``flt_lockstep`` for the safety island's edge ``t+6``. No stage can be added on
+this path.
+
+Frames, chirps and the bank sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything after the compare works on copy A's aligned taps, except the CRC
+and Parseval sums, which run on each copy. A chirp on either side is 512 valid
+beats from a ``soc``. The output side's frame starts at a beat with ``sof``;
+at that beat the slice latches ``cfg_chirps`` as the frame's chirp count
+``N``, and a frame ends with the last beat of its ``N``-th chirp. A ``sof``
+before that abandons the frame: no swap, no CRC update, and the new frame
+starts on the same set. Beats after the end and before the next ``sof`` are
+ignored. After reset a slice waits for a ``sof``.
+
+Copy A's output energies go to four ``fakeregfile_128x64`` banks (1R1W,
+64-bit words): ``even0``, ``odd0``, ``even1`` and ``odd1``. Bin ``2i`` of a
+beat goes to the even bank and bin ``2i+1`` to the odd bank of the active set,
+both at address ``i``. The bank word is the sum over the frame's chirps and the
+four channels of that bin's energy. The first chirp's channel 0 writes without
+reading, so no clearing pass is needed. A bin is revisited after 128 beats at
+the earliest, longer than the read-modify-write pipeline, so there is no
+bypass.
+
+When the last write of the frame's last chirp has retired, the slice swaps
+sets: ``frame_done`` pulses for one cycle with ``frame_set`` (the set just
+completed) and ``frame_chirps`` (its ``N``), the CRCs of both copies are
+latched, and the next frame writes the other set. Set 0 is first after reset.
+The completed set is never written until the frame after next, and its read
+ports serve the energy fetch.
+
+Parseval check
+~~~~~~~~~~~~~~
+
+Eight squarers per copy sum the energy of each chirp on the input side
+(``E_in``) and on the output side (``E_out``). Input energies are queued, four
+deep, because the output chirp ends after its input chirp. At the end of each
+output chirp the oldest queued input energy is taken, and the chirp fails
+Parseval for that copy if::
+
+    | (E_out << 2) - E_in |  >  E_in >> cfg_win
+
+The shift by 2 is the engine's scale (1/32 on a 256-point FFT keeps a quarter
+of the energy). An output chirp that ends with an empty queue fails, and a
+fifth queued input energy drops the oldest and fails the next verdict.
+``inj_parseval_a`` and ``inj_parseval_b`` fail every verdict of their copy
+while they are high. Each verdict, passed or failed, increments the 16-bit
+checked-chirp counter. The end-of-chirp compare is module ``rck_parseval_cmp``,
+next to the accumulators; the floor of the first change after the freeze goes
+there.
+
+Energy fetch port
+~~~~~~~~~~~~~~~~~
+
+``fetch_req`` with ``fetch_bin`` and ``fetch_set`` reads that bin from the
+completed set. The 64-bit word comes back on ``fetch_data[15:0]`` over four
+consecutive cycles with ``fetch_valid`` high, least significant part first,
+starting at most 4 cycles after the request. A new request may follow the last
+beat.
+
+Status port
+~~~~~~~~~~~
+
+``stat_data`` is registered and follows ``stat_sel`` one cycle later:
+0 copy A CRC, 1 copy B CRC, 2 checked chirps, 3 the last completed frame's
+``N``. ``chirp_start`` and ``frame_start`` are registered copies of copy A's
+input-side ``soc`` and ``sof`` (with ``valid``) for the top's chirp counter.
+
+Doppler checker (DCK)
+---------------------
+
+DCK has the same tap capture, alignment and compare as RCK, and a CRC-32 of
+each copy's input side (the cube reads) over a Doppler frame.
+
+A Doppler frame starts with a ``sof`` and holds 4096 columns. Each column
+starts with a ``soc`` and is ``L`` beats long, where ``L`` is measured on the
+frame's first column (the beats before the second ``soc``), and the frame
+ends ``L`` beats after the start of column 4095. At the end the CRCs are
+latched and the frame counts as completed for the signature log.
+
+Energy check
+~~~~~~~~~~~~
+
+DCK keeps a ready flag per slice and bank set. ``rng_done[k]`` with
+``rng_set[k]`` sets slice ``k``'s flag of that set, and slice 0's pulse also
+latches ``rng_chirps`` as the set's ``N``. ``set_ready[p]`` is high while all
+four flags of set ``p`` are set. DCK's expected set ``p`` is 0 after reset. At
+a Doppler ``sof`` the frame is checked if ``set_ready[p]`` is high; otherwise
+it is only compared, CRC'd and logged.
+
+In a checked frame, four squarers per copy sum the output-side (Doppler bin)
+energy of the four columns of one slice and one range bin (``E_dop``). At the
+first of the four columns DCK requests the range energy ``E_rng`` of that slice
+and bin from set ``p`` through the top's fetch. After the fourth column the
+group fails for a copy if::
+
+    | (E_dop << 8) - N * E_rng |  >  (N * E_rng) >> cfg_win
+
+The shift by 8 is the Doppler engine's scale of 1/16 in amplitude.
+``inj_energy_a`` and ``inj_energy_b`` fail every verdict of their copy while
+they are high. After the last group of the frame ``dop_done`` pulses with
+``dop_set = p``, the four flags of set ``p`` are cleared, ``p`` toggles and the
+checked-frame counter increments.
+
+Signature log
+~~~~~~~~~~~~~
+
+The signature of chirp ``c`` is 16 bits. It starts at 0 with each frame and,
+for each column in order, becomes ``rotl1(sig) ^ re ^ im`` of copy A's cube
+read of chirp ``c`` in that column. One 64-bit word holds chirps ``4w`` to
+``4w+3`` (chirp ``4w`` in bits 15:0), so a frame of up to 256 chirps needs 64
+words. Each column reads every word of the frame once and writes it back, one
+word every second cycle.
+
+The two ``fakeram_256x64`` (single port) alternate by column: column ``c``
+writes ``u_log[c mod 2]`` and reads ``u_log[(c+1) mod 2]``; column 0 writes
+without reading. The reads of a column fall in one phase of a cycle pair and
+the writes in the other, so each macro is idle at least every second cycle
+except where the tail of one column's writes meets the head of the next
+column's reads, which a small bypass holds. Address bit 7 is the Doppler frame
+parity since reset, so the last completed frame's log (in ``u_log1``, which
+column 4095 writes) stays intact while the next builds. ``log_req`` with
+``log_addr`` reads that frame's word in the first idle cycle of ``u_log1`` and
+answers with ``log_valid`` and ``log_data`` at most 16 cycles later. The
+smallest chirp count is 16.
+
+Status port
+~~~~~~~~~~~
+
+As in RCK: 0 copy A CRC, 1 copy B CRC, 2 checked frames, 3 the measured column
+length ``L``.
+
+Top level
+---------
+
+Energy fetch
+  Passes DCK's request to the named slice, gathers the four 16-bit beats and
+  returns the 64-bit energy to DCK with ``fetch_valid``.
+
+Fault aggregation
+  ``FAULT_STATUS`` is a sticky register on ``core_clk``. Each partition's fault
+  output sets its bit, and a set has priority over a W1C clear in the same
+  cycle. ``flt_lockstep`` and ``flt_check`` are registered ORs of the unmasked
+  bits.
+
+Frame-deadline timers
+  One timer per bank set. Timer ``p`` starts when ``set_ready[p]`` rises and
+  stops at ``dop_done`` with ``dop_set = p``. If it reaches ``DEADLINE`` first,
+  bit 20 is set and the timer stops. A completion stops only the timer of the
+  set it names, so each frame is timed until its own check ends, even at the
+  shortest frame period.
+
+Chirp counter
+  Ten bits, cleared by slice 0's ``frame_start`` and incremented by each later
+  ``chirp_start`` of the frame.
+
+Register block
+  On ``cfg_clk``. The configuration registers drive the core logic directly,
+  because the two clocks come from one source and are timed together. Reads of
+  core values are registered in the core domain and sampled by the register
+  block. Writes to ``FAULT_STATUS`` make a clear pulse that lasts one
+  ``cfg_clk`` cycle (two core cycles).
+
+Pass-through
+  Two stages each way on ``dsp_clk``, no reset. The two data stages are
+  clock-gated by the valid of the word they load.
+
+Resets
+------
+
+A ``core_rst_n`` alone clears RCK, DCK and the top's core logic: sticky faults,
+timers, ready flags, queues, CRCs and counters. The register block keeps its
+values, answers reads of core values with their reset values, and answers log
+reads with SLVERR while ``STATUS[4]`` is high. A ``cfg_rst_n`` alone returns the
+registers to their reset values and drops any AXI transfer in flight; the core
+keeps checking with the reset configuration, and a frame in progress keeps its
+latched chirp count. Neither reset touches the pass-through.
+
+Minimum lengths: ``core_rst_n`` 32 ``core_clk`` cycles (4 synchronizer and
+boundary stages, the deepest pipeline and a log read in flight); ``cfg_rst_n``
+16 ``cfg_clk`` cycles (4 synchronizer stages and the longest log read, so that
+no stale answer reaches a new request).
+
+Scan and clock gating
+---------------------
+
+Every functional register except the reset synchronizers' first two stages is
+a scan flop with a synchronous reset or none. ``test_mode`` makes each
+synchronizer's output follow its reset pin. Chains stay in one clock domain:
+six in each partition, three in the top on ``core_clk``, one on ``cfg_clk`` and
+two on ``dsp_clk``. Clock gates are the kit's ICG cells behind the ``lsc_icg``
+wrapper, with their test enable on ``scan_en``.
+
+Partition ports
+---------------
+
+Both partitions have ``core_clk``, ``rst_n`` (the top's synchronized core
+reset, registered once more inside), ``scan_en``, ``scan_in[5:0]``,
+``scan_out[5:0]`` and the tap ports ``tap_<c>_<s>_<field>`` of one engine pair.
+Every output is driven by a register.
+
+RCK:
+
+===================== ===== ===== =============================================
+Port                  Dir   Width Meaning
+===================== ===== ===== =============================================
+``cfg_chirps``        in    9     chirp count, latched at each frame's ``sof``
+``cfg_win``           in    5     Parseval window shift
+``inj_mismatch``      in    1     force a compare mismatch
+``inj_parseval_a``    in    1     fail copy A's verdicts
+``inj_parseval_b``    in    1     fail copy B's verdicts
+``flt_mismatch``      out   1     compare mismatch, stage 3
+``flt_parseval_a``    out   1     pulse: copy A failed a chirp
+``flt_parseval_b``    out   1     pulse: copy B failed a chirp
+``frame_done``        out   1     pulse at the set swap
+``frame_set``         out   1     the set just completed
+``frame_chirps``      out   9     its chirp count
+``chirp_start``       out   1     copy A input ``soc``, registered
+``frame_start``       out   1     copy A input ``sof``, registered
+``fetch_req``         in    1     energy read request
+``fetch_set``         in    1     set to read
+``fetch_bin``         in    8     range bin
+``fetch_valid``       out   1     a beat of the answer
+``fetch_data``        out   16    answer, four beats, low part first
+``stat_sel``          in    2     status select
+``stat_data``         out   32    status word
+===================== ===== ===== =============================================
+
+DCK:
+
+===================== ===== ===== =============================================
+Port                  Dir   Width Meaning
+===================== ===== ===== =============================================
+``cfg_win``           in    5     Doppler window shift
+``inj_mismatch``      in    1     force a compare mismatch
+``inj_energy_a``      in    1     fail copy A's verdicts
+``inj_energy_b``      in    1     fail copy B's verdicts
+``rng_done``          in    4     each slice's ``frame_done``
+``rng_set``           in    4     each slice's ``frame_set``
+``rng_chirps``        in    9     slice 0's ``frame_chirps``
+``set_ready``         out   2     all four slices flagged the set
+``dop_done``          out   1     pulse: a set's check ended
+``dop_set``           out   1     that set
+``flt_mismatch``      out   1     compare mismatch, stage 3
+``flt_energy_a``      out   1     pulse: copy A failed a group
+``flt_energy_b``      out   1     pulse: copy B failed a group
+``fetch_req``         out   1     energy request
+``fetch_slice``       out   2     slice
+``fetch_bin``         out   8     range bin
+``fetch_set``         out   1     set
+``fetch_valid``       in    1     answer present
+``fetch_energy``      in    64    answer
+``log_req``           in    1     log read request
+``log_addr``          in    6     word of the completed frame
+``log_valid``         out   1     answer present, one cycle
+``log_data``          out   64    answer
+``stat_sel``          in    2     status select
+``stat_data``         out   32    status word
+===================== ===== ===== =============================================
