@@ -18,7 +18,7 @@ Port            Dir   Period       Use
 ``dsp_clk``     in    1000 ps      pass-through only, asynchronous to both others
 ``core_rst_n``  in    async        core reset, active low, at least 32 ``core_clk``
                                    cycles
-``cfg_rst_n``   in    async        register block reset, active low, at least 16
+``cfg_rst_n``   in    async        register block reset, active low, at least 32
                                    ``cfg_clk`` cycles
 =============== ===== ============ ===================================================
 
@@ -51,7 +51,9 @@ Port                                     Width Meaning
 engine, ``<c>`` is ``a`` or ``b`` (copy B runs exactly two ``core_clk`` cycles
 behind copy A), and ``<s>`` is ``in`` or ``out``. Samples are signed two's
 complement. Copy A pins are on the west edge and copy B pins on the east edge.
-Markers and data are only meaningful in a cycle with ``valid`` high.
+Markers and data are only meaningful in a cycle with ``valid`` high, and the
+checker compares them only when either copy's ``valid`` is high. ``valid`` is
+compared in every cycle.
 
 Range engine beats
   A chirp is 512 beats: four RX channels, channel 0 first, each of 256 samples
@@ -67,14 +69,17 @@ Doppler engine beats
   belongs to range slice ``ch / 4``.
 
 Engine data rules
-  Copy A and copy B must present identical valid and markers, and identical
-  data in every beat. Data is not compared while ``valid`` is low in both
-  copies, so engine registers may hold any value then. The range engines scale
+  Copy A and copy B must present identical valid in every cycle, and
+  identical markers and data in every beat. Nothing but valid is compared
+  while ``valid`` is low in both copies, so engine registers may hold any
+  value then. The range engines scale
   by 1/32 (``X = DFT256(x) / 32``) and the Doppler engine by 1/16
   (``Y = DFTN(X) / 16``). A range frame is ``N`` chirps. The Doppler engine
   starts frame ``f`` no earlier than 64 ``core_clk`` cycles after the last cube
-  write of range frame ``f`` in every slice, and range frame ``f+2`` starts no
-  earlier than the end of Doppler frame ``f``.
+  write of range frame ``f`` in every slice, and before the last cube write
+  of range frame ``f+1``. Range frame ``f+2`` starts no earlier than the end
+  of Doppler frame ``f``. The four range engines start each frame within one
+  chirp of each other.
 
 Fault outputs
 -------------
@@ -137,6 +142,7 @@ Offset       Name                          Access Reset                         
 0x140        ``D_CRC_A``                   RO     0xFFFF_FFFF                    copy A cube-read CRC
 0x144        ``D_CRC_B``                   RO     0xFFFF_FFFF                    copy B
 0x148        ``D_CHECKED``                 RO     0                              ``[15:0]`` frames checked, wraps
+0x14C        ``D_COLUMN``                  RO     0                              ``[7:0]`` measured column length ``L``
 0x800+8w     ``LOG_LO[w]``                 RO     --                             signatures of chirps ``4w``, ``4w+1``
 0x804+8w     ``LOG_HI[w]``                 RO     --                             signatures of chirps ``4w+2``, ``4w+3``
 ============ ============================= ====== ============================== =====================================
@@ -179,16 +185,19 @@ Requests that meet
 Case                                           Outcome
 ============================================== ===============================================================
 read and write of one register, same cycle     the read returns the value before the write
-W1C of a status bit and a new fault of that    the bit stays set: a new fault always wins over a clear
-bit in the same ``core_clk`` cycle
+W1C of a status bit and a new fault of that    the bit stays set: a new fault always wins over a clear,
+bit in the same ``core_clk`` cycle             which acts in exactly one ``core_clk`` cycle
 log read during Doppler traffic                the read waits for a cycle in which the log macro holding the
                                                completed frame is idle; one comes at least every 16
                                                ``core_clk`` cycles, so the read never fails
-log read while the core is in reset            SLVERR, data 0
+log read while the core is in reset, or        SLVERR, data 0
+waiting when ``core_rst_n`` asserts
 CRC read in the cycle its frame completes      returns either the old or the new frame's CRC, never a mix
 energy fetch at a bank swap                    DCK fetches only from a set that all four slices have flagged
                                                ready, and a slice never writes its completed set
 ``CHIRPS`` written during a range frame        the frame keeps the count latched at its first cube write
+``cfg_rst_n`` asserted                         ``bvalid`` and ``rvalid`` fall at once, and transfers in
+                                               flight are dropped without a response
 first cycle after ``cfg_rst_n`` rises          ``awready``, ``wready`` and ``arready`` stay low until the
                                                internal reset ends (4 ``cfg_clk`` cycles); the transfer is
                                                then accepted
@@ -211,9 +220,9 @@ Port                Dir   Edge Meaning
 =================== ===== ==== ==================================================================
 
 Data and valid pass through exactly two ``dsp_clk`` register stages north to
-south, and the credit through two stages south to north. A word on
-``pt_in_data`` with ``pt_in_valid`` at edge ``t`` leaves on ``pt_out_data`` and
-``pt_out_valid`` after edge ``t+2``. The data stages load only with valid, so
+south, and the credit through two stages south to north. A word launched on
+``pt_in_data`` with ``pt_in_valid`` at ``dsp_clk`` edge ``t`` is launched on
+``pt_out_data`` and ``pt_out_valid`` at edge ``t+2``, and a credit likewise. The data stages load only with valid, so
 ``pt_out_data`` holds the last valid word and is unknown until the first one.
 The stages have no reset. Neighbours hold valid and credit low for at least two
 ``dsp_clk`` cycles while they are in reset, which flushes the stages.

@@ -34,8 +34,8 @@ Tap capture and compare
 
 Both copies' taps are registered straight from the ports (stage 1). Copy A then
 passes two more registers, so that it lines up with copy B. The compare stage
-XORs the aligned copies and registers the result (stage 2): valid and both
-markers of each side in every cycle, and the 64 data bits of a side only when
+XORs the aligned copies and registers the result (stage 2): the valid of each
+side in every cycle, and the markers and 64 data bits of a side only when
 either copy's aligned valid of that side is high. ``inj_mismatch`` forces the
 result high. The partition's ``flt_mismatch`` output register follows (stage
 3). The top adds the sticky status register (stage 4) and the output register
@@ -50,7 +50,11 @@ Everything after the compare works on copy A's aligned taps, except the CRC
 and Parseval sums, which run on each copy. A chirp on either side is 512 valid
 beats from a ``soc``. The output side's frame starts at a beat with ``sof``;
 at that beat the slice latches ``cfg_chirps`` as the frame's chirp count
-``N``, and a frame ends with the last beat of its ``N``-th chirp. A ``sof``
+``N``, and a frame ends with the last beat of its ``N``-th chirp. The top
+drives ``cfg_chirps`` of all four slices from one register that loads
+``CHIRPS`` at slice 0's input-side ``sof`` (``frame_start``), so every slice
+latches the same count even when software writes between two engines'
+starts. A ``sof``
 before that abandons the frame: no swap, no CRC update, and the new frame
 starts on the same set. Beats after the end and before the next ``sof`` are
 ignored. After reset a slice waits for a ``sof``.
@@ -76,9 +80,14 @@ Parseval check
 
 Eight squarers per copy sum the energy of each chirp on the input side
 (``E_in``) and on the output side (``E_out``). Input energies are queued, four
-deep, because the output chirp ends after its input chirp. At the end of each
-output chirp the oldest queued input energy is taken, and the chirp fails
-Parseval for that copy if::
+deep, because the output chirp ends after its input chirp. Each entry carries
+a flag that marks a frame's first chirp. At an output-side ``sof`` the queue
+drops entries until its head is flagged, so that a reset or an abandoned frame
+cannot leave the two sides paired off by a chirp. If no flagged entry is
+queued, the frame's chirps get no verdict (this is the case after a reset in
+mid-frame). After reset, input energies are queued from the first input-side
+``sof``. At the end of each output chirp the oldest queued input energy is
+taken, and the chirp fails Parseval for that copy if::
 
     | (E_out << 2) - E_in |  >  E_in >> cfg_win
 
@@ -87,7 +96,8 @@ of the energy). An output chirp that ends with an empty queue fails, and a
 fifth queued input energy drops the oldest and fails the next verdict.
 ``inj_parseval_a`` and ``inj_parseval_b`` fail every verdict of their copy
 while they are high. Each verdict, passed or failed, increments the 16-bit
-checked-chirp counter. The end-of-chirp compare is module ``rck_parseval_cmp``,
+checked-chirp counter and pulses ``verdict`` with ``verdict_chirp``, the
+chirp's index in its frame, for the top. The end-of-chirp compare is module ``rck_parseval_cmp``,
 next to the accumulators; the floor of the first change after the freeze goes
 there.
 
@@ -118,7 +128,11 @@ A Doppler frame starts with a ``sof`` and holds 4096 columns. Each column
 starts with a ``soc`` and is ``L`` beats long, where ``L`` is measured on the
 frame's first column (the beats before the second ``soc``), and the frame
 ends ``L`` beats after the start of column 4095. At the end the CRCs are
-latched and the frame counts as completed for the signature log.
+latched, and once the last log write of column 4095 has retired the frame
+counts as completed for the signature log. A ``sof`` before the end abandons
+the frame: nothing is latched, the log keeps the last completed frame, no
+``dop_done`` is given, and the new frame is checked if ``set_ready[p]`` is
+still high.
 
 Energy check
 ~~~~~~~~~~~~
@@ -163,14 +177,15 @@ column's reads, which a small bypass holds. Address bit 7 is the Doppler frame
 parity since reset, so the last completed frame's log (in ``u_log1``, which
 column 4095 writes) stays intact while the next builds. ``log_req`` with
 ``log_addr`` reads that frame's word in the first idle cycle of ``u_log1`` and
-answers with ``log_valid`` and ``log_data`` at most 16 cycles later. The
-smallest chirp count is 16.
+answers with a one-cycle ``log_valid`` and ``log_data`` at most 16 cycles
+later. ``log_req`` lasts one core cycle, and the top holds the answer until
+the register block takes it. The smallest chirp count is 16.
 
 Status port
 ~~~~~~~~~~~
 
 As in RCK: 0 copy A CRC, 1 copy B CRC, 2 checked frames, 3 the measured column
-length ``L``.
+length ``L`` (``D_COLUMN``).
 
 Top level
 ---------
@@ -182,8 +197,8 @@ Energy fetch
 Fault aggregation
   ``FAULT_STATUS`` is a sticky register on ``core_clk``. Each partition's fault
   output sets its bit, and a set has priority over a W1C clear in the same
-  cycle. ``flt_lockstep`` and ``flt_check`` are registered ORs of the unmasked
-  bits.
+  cycle. A W1C clear acts in exactly one core cycle. ``flt_lockstep`` and
+  ``flt_check`` are registered ORs of the unmasked bits.
 
 Frame-deadline timers
   One timer per bank set. Timer ``p`` starts when ``set_ready[p]`` rises and
@@ -200,8 +215,10 @@ Register block
   On ``cfg_clk``. The configuration registers drive the core logic directly,
   because the two clocks come from one source and are timed together. Reads of
   core values are registered in the core domain and sampled by the register
-  block. Writes to ``FAULT_STATUS`` make a clear pulse that lasts one
-  ``cfg_clk`` cycle (two core cycles).
+  block. A write to ``FAULT_STATUS`` makes a clear that acts in one core
+  cycle. ``bvalid`` and ``rvalid`` are forced low by the reset synchronizer's
+  asynchronously cleared stage, so they fall as soon as ``cfg_rst_n``
+  asserts.
 
 Pass-through
   Two stages each way on ``dsp_clk``, no reset. The two data stages are
@@ -220,8 +237,9 @@ latched chirp count. Neither reset touches the pass-through.
 
 Minimum lengths: ``core_rst_n`` 32 ``core_clk`` cycles (4 synchronizer and
 boundary stages, the deepest pipeline and a log read in flight); ``cfg_rst_n``
-16 ``cfg_clk`` cycles (4 synchronizer stages and the longest log read, so that
-no stale answer reaches a new request).
+32 ``cfg_clk`` cycles (4 synchronizer stages and the longest log read of 24
+``cfg_clk`` cycles, so that no stale answer reaches a new request). A log read
+still waiting when ``core_rst_n`` asserts is answered with SLVERR.
 
 Scan and clock gating
 ---------------------
@@ -254,6 +272,8 @@ Port                  Dir   Width Meaning
 ``flt_mismatch``      out   1     compare mismatch, stage 3
 ``flt_parseval_a``    out   1     pulse: copy A failed a chirp
 ``flt_parseval_b``    out   1     pulse: copy B failed a chirp
+``verdict``           out   1     pulse: a chirp's Parseval verdict was made
+``verdict_chirp``     out   10    that chirp's index in its frame
 ``frame_done``        out   1     pulse at the set swap
 ``frame_set``         out   1     the set just completed
 ``frame_chirps``      out   9     its chirp count
