@@ -1,0 +1,440 @@
+"""Bit-accurate model of what the lockstep checker reports for a stream of engine beats."""
+
+import re
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+PACKAGE = REPOSITORY / "rtl" / "common" / "lsc_pkg.sv"
+DEFAULT_SQ_WIDTH = 16
+
+SLICES = 4
+CHANNELS = 4
+RANGE_BINS = 256
+BEATS_PER_CHIRP = 512
+COLUMNS = 4096
+LOG_WORDS = 64
+
+CRC_POLYNOMIAL = 0xEDB88320
+CRC_START = 0xFFFFFFFF
+
+# FAULT_STATUS bits
+MISMATCH_RCK = 0
+MISMATCH_DCK = 4
+PARSEVAL_A = 8
+PARSEVAL_B = 12
+ENERGY_A = 16
+ENERGY_B = 17
+DEADLINE = 20
+
+# verdict bits in the expected files
+FAIL_A = 1
+FAIL_B = 2
+
+
+def read_sq_width(package=PACKAGE):
+    """SQ_WIDTH from the RTL package, or the planned 16 if the package is not there."""
+    try:
+        text = Path(package).read_text()
+    except FileNotFoundError:
+        print(f"{package} not found, using SQ_WIDTH = {DEFAULT_SQ_WIDTH}", file=sys.stderr)
+        return DEFAULT_SQ_WIDTH
+
+    match = re.search(r"parameter\s+int\s+SQ_WIDTH\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise ValueError(f"{package} has no SQ_WIDTH parameter")
+    width = int(match.group(1))
+    if not 12 <= width <= 16:
+        raise ValueError(f"SQ_WIDTH = {width} is outside 12 to 16")
+    return width
+
+
+def reset_window(sq_width):
+    return sq_width - 10
+
+
+# Beat layout
+
+def pack(samples):
+    """Complex int16 samples (..., re/im) in stream order to 64-bit beats."""
+    fields = np.asarray(samples, dtype=np.int64).reshape(-1, 4) & 0xFFFF
+    fields = fields.astype(np.uint64)
+    return (fields[:, 0]
+            | (fields[:, 1] << np.uint64(16))
+            | (fields[:, 2] << np.uint64(32))
+            | (fields[:, 3] << np.uint64(48)))
+
+
+def unpack(words):
+    """64-bit beats to signed fields (..., 4): re and im of the first sample, then of the second."""
+    words = np.asarray(words, dtype=np.uint64)
+    fields = np.stack([(words >> np.uint64(16 * k)) & np.uint64(0xFFFF) for k in range(4)], axis=-1)
+    fields = fields.astype(np.int64)
+    return fields - ((fields & 0x8000) << 1)
+
+
+# Squarers
+
+def squares(values, sq_width):
+    truncated = np.asarray(values, dtype=np.int64) >> (16 - sq_width)
+    return truncated * truncated
+
+
+def beat_energy(words, sq_width):
+    return squares(unpack(words), sq_width).sum(axis=-1)
+
+
+# CRC-32
+
+def _crc_tables():
+    first = []
+    for byte in range(256):
+        value = byte
+        for _ in range(8):
+            value = (value >> 1) ^ (CRC_POLYNOMIAL if value & 1 else 0)
+        first.append(value)
+
+    # table k advances a byte through k more zero bytes, so a beat takes eight look-ups
+    tables = [first]
+    for _ in range(7):
+        previous = tables[-1]
+        tables.append([(value >> 8) ^ first[value & 0xFF] for value in previous])
+    return tables
+
+
+CRC_TABLES = _crc_tables()
+
+
+def crc32(words):
+    """CRC of a frame of beats, data[7:0] of the first beat first."""
+    t0, t1, t2, t3, t4, t5, t6, t7 = CRC_TABLES
+    state = CRC_START
+    for word in np.asarray(words, dtype=np.uint64).tolist():
+        low = (word & 0xFFFFFFFF) ^ state
+        high = word >> 32
+        state = (t7[low & 0xFF] ^ t6[(low >> 8) & 0xFF] ^ t5[(low >> 16) & 0xFF] ^ t4[low >> 24]
+                 ^ t3[high & 0xFF] ^ t2[(high >> 8) & 0xFF] ^ t1[(high >> 16) & 0xFF] ^ t0[high >> 24])
+    return state ^ 0xFFFFFFFF
+
+
+# Verdicts
+
+def parseval_fails(energy_in, energy_out, window):
+    energy_in = np.asarray(energy_in, dtype=np.int64)
+    energy_out = np.asarray(energy_out, dtype=np.int64)
+    return np.abs((energy_out << 2) - energy_in) > (energy_in >> window)
+
+
+def doppler_fails(energy_doppler, energy_range, chirps, window):
+    expected = chirps * np.asarray(energy_range, dtype=np.int64)
+    energy_doppler = np.asarray(energy_doppler, dtype=np.int64)
+    return np.abs((energy_doppler << 8) - expected) > (expected >> window)
+
+
+def verdict_bits(fails_a, fails_b):
+    return (np.asarray(fails_a, dtype=np.int64) * FAIL_A
+            | np.asarray(fails_b, dtype=np.int64) * FAIL_B)
+
+
+# Copy compare
+
+@dataclass
+class Side:
+    """One side of one engine copy, one entry per core_clk cycle."""
+    valid: np.ndarray
+    sof: np.ndarray
+    soc: np.ndarray
+    data: np.ndarray
+
+
+def compare(side_a, side_b):
+    """Mismatch per cycle of two aligned sides."""
+    mismatch = ((side_a.valid != side_b.valid)
+                | (side_a.sof != side_b.sof)
+                | (side_a.soc != side_b.soc))
+
+    # data only counts while either copy is valid
+    either = (side_a.valid != 0) | (side_b.valid != 0)
+    return mismatch | (either & (side_a.data != side_b.data))
+
+
+def beats_differ(words_a, words_b):
+    return bool(np.any(np.asarray(words_a, dtype=np.uint64) != np.asarray(words_b, dtype=np.uint64)))
+
+
+# Signature log
+
+def signatures(in_words, chirps):
+    """Per-chirp signatures of one Doppler frame from copy A's cube reads."""
+    fields = unpack(np.asarray(in_words).reshape(COLUMNS, chirps // 2)) & 0xFFFF
+    folded = (fields[..., 0::2] ^ fields[..., 1::2]).reshape(COLUMNS, chirps)
+
+    signature = np.zeros(chirps, dtype=np.int64)
+    for column in range(COLUMNS):
+        rotated = ((signature << 1) | (signature >> 15)) & 0xFFFF
+        signature = rotated ^ folded[column]
+    return signature
+
+
+def log_words(signature):
+    """Four signatures a word, chirp 4w in bits 15:0. Words past the frame's chirps hold 0."""
+    words = np.zeros(LOG_WORDS, dtype=np.uint64)
+    padded = np.zeros(4 * LOG_WORDS, dtype=np.uint64)
+    padded[:len(signature)] = np.asarray(signature, dtype=np.uint64)
+    padded = padded.reshape(LOG_WORDS, 4)
+    for lane in range(4):
+        words |= padded[:, lane] << np.uint64(16 * lane)
+    return words
+
+
+# Range checker
+
+@dataclass
+class RangeFrame:
+    chirps: int
+    bank_set: int
+    energy_in: np.ndarray
+    energy_out: np.ndarray
+    parseval: np.ndarray
+    bank: np.ndarray
+    crc: tuple
+    mismatch: bool
+
+
+class RangeSlice:
+    def __init__(self, sq_width, window):
+        self.sq_width = sq_width
+        self.window = window
+        self.active_set = 0
+        self.banks = [np.zeros(RANGE_BINS, dtype=np.int64) for _ in range(2)]
+        self.crc = (CRC_START, CRC_START)
+        self.checked = 0
+        self.frame_chirps = 0
+        self.faults = 0
+
+    def chirp_energy(self, words, chirps):
+        return beat_energy(np.asarray(words).reshape(chirps, BEATS_PER_CHIRP), self.sq_width).sum(axis=-1)
+
+    def bin_energy(self, out_words, chirps):
+        fields = unpack(np.asarray(out_words).reshape(chirps, CHANNELS, BEATS_PER_CHIRP // CHANNELS))
+        energy = squares(fields, self.sq_width)
+        per_sample = energy[..., 0::2] + energy[..., 1::2]
+        return per_sample.sum(axis=(0, 1)).reshape(RANGE_BINS)
+
+    def frame(self, chirps, in_a, out_a, in_b=None, out_b=None):
+        in_b = in_a if in_b is None else in_b
+        out_b = out_a if out_b is None else out_b
+
+        # compare
+        mismatch = beats_differ(in_a, in_b) or beats_differ(out_a, out_b)
+
+        # Parseval per chirp and copy
+        energy_in = np.stack([self.chirp_energy(in_a, chirps), self.chirp_energy(in_b, chirps)])
+        energy_out = np.stack([self.chirp_energy(out_a, chirps), self.chirp_energy(out_b, chirps)])
+        fails = parseval_fails(energy_in, energy_out, self.window)
+        parseval = verdict_bits(fails[0], fails[1])
+
+        # bank of copy A
+        bank = self.bin_energy(out_a, chirps)
+        bank_set = self.active_set
+        self.banks[bank_set] = bank
+
+        # swap and latch
+        self.active_set ^= 1
+        self.crc = (crc32(out_a), crc32(out_b))
+        self.checked = (self.checked + chirps) & 0xFFFF
+        self.frame_chirps = chirps
+        if mismatch:
+            self.faults |= 1 << MISMATCH_RCK
+        if fails[0].any():
+            self.faults |= 1 << PARSEVAL_A
+        if fails[1].any():
+            self.faults |= 1 << PARSEVAL_B
+
+        return RangeFrame(chirps=chirps, bank_set=bank_set, energy_in=energy_in,
+                          energy_out=energy_out, parseval=parseval, bank=bank,
+                          crc=self.crc, mismatch=mismatch)
+
+
+# Doppler checker
+
+@dataclass
+class DopplerFrame:
+    column_beats: int
+    checked: bool
+    bank_set: int
+    chirps: int
+    energy_doppler: np.ndarray
+    energy_range: np.ndarray
+    energy: np.ndarray
+    crc: tuple
+    signature: np.ndarray
+    log: np.ndarray
+    mismatch: bool
+
+
+class DopplerChecker:
+    def __init__(self, sq_width, window):
+        self.sq_width = sq_width
+        self.window = window
+        self.expected_set = 0
+        self.ready = [[False] * SLICES for _ in range(2)]
+        self.set_chirps = [0, 0]
+        self.crc = (CRC_START, CRC_START)
+        self.checked = 0
+        self.log = np.zeros(LOG_WORDS, dtype=np.uint64)
+        self.faults = 0
+
+    def range_done(self, slice_index, bank_set, chirps):
+        self.ready[bank_set][slice_index] = True
+        if slice_index == 0:
+            self.set_chirps[bank_set] = chirps
+
+    def set_ready(self, bank_set):
+        return all(self.ready[bank_set])
+
+    def group_energy(self, out_words, column_beats):
+        energy = beat_energy(np.asarray(out_words).reshape(COLUMNS, column_beats), self.sq_width)
+        return energy.sum(axis=-1).reshape(COLUMNS // CHANNELS, CHANNELS).sum(axis=-1)
+
+    def frame(self, fetch, in_a, out_a, in_b=None, out_b=None):
+        """fetch(slice, bin, set) returns the stored range energy."""
+        in_b = in_a if in_b is None else in_b
+        out_b = out_a if out_b is None else out_b
+        column_beats = len(in_a) // COLUMNS
+
+        mismatch = beats_differ(in_a, in_b) or beats_differ(out_a, out_b)
+        if mismatch:
+            self.faults |= 1 << MISMATCH_DCK
+
+        # groups run range bin major, then slice
+        bank_set = self.expected_set
+        checked = self.set_ready(bank_set)
+        chirps = self.set_chirps[bank_set]
+        energy_doppler = np.stack([self.group_energy(out_a, column_beats),
+                                   self.group_energy(out_b, column_beats)])
+        energy_range = np.array([fetch(group % SLICES, group // SLICES, bank_set)
+                                 for group in range(COLUMNS // CHANNELS)], dtype=np.int64)
+
+        energy = np.zeros(COLUMNS // CHANNELS, dtype=np.int64)
+        if checked:
+            fails = doppler_fails(energy_doppler, energy_range, chirps, self.window)
+            energy = verdict_bits(fails[0], fails[1])
+            if fails[0].any():
+                self.faults |= 1 << ENERGY_A
+            if fails[1].any():
+                self.faults |= 1 << ENERGY_B
+            self.ready[bank_set] = [False] * SLICES
+            self.expected_set ^= 1
+            self.checked = (self.checked + 1) & 0xFFFF
+
+        self.crc = (crc32(in_a), crc32(in_b))
+        signature = signatures(in_a, 2 * column_beats)
+        self.log = log_words(signature)
+
+        return DopplerFrame(column_beats=column_beats, checked=checked, bank_set=bank_set,
+                            chirps=chirps, energy_doppler=energy_doppler,
+                            energy_range=energy_range, energy=energy, crc=self.crc,
+                            signature=signature, log=self.log, mismatch=mismatch)
+
+
+# Registers
+
+REGISTERS = {
+    "ID": 0x000,
+    "CHIRPS": 0x004,
+    "WINDOW": 0x008,
+    "DEADLINE": 0x00C,
+    "FAULT_STATUS": 0x010,
+    "FAULT_MASK": 0x014,
+    "FAULT_INJECT": 0x018,
+    "CHIRP_INDEX": 0x01C,
+    "STATUS": 0x020,
+    **{f"R{k}_{name}": 0x100 + 16 * k + 4 * index
+       for k in range(SLICES)
+       for index, name in enumerate(["CRC_A", "CRC_B", "CHECKED", "FRAME_CHIRPS"])},
+    "D_CRC_A": 0x140,
+    "D_CRC_B": 0x144,
+    "D_CHECKED": 0x148,
+}
+
+
+def reset_registers(sq_width):
+    window = reset_window(sq_width)
+    values = {
+        "ID": 0x4C534301,
+        "CHIRPS": 256,
+        "WINDOW": window | (window << 8),
+        "DEADLINE": 0xFFFFFF,
+        "FAULT_STATUS": 0,
+        "FAULT_MASK": 0,
+        "FAULT_INJECT": 0,
+        "CHIRP_INDEX": 0,
+        "STATUS": 0,
+        "D_CRC_A": CRC_START,
+        "D_CRC_B": CRC_START,
+        "D_CHECKED": 0,
+    }
+    for k in range(SLICES):
+        values.update({f"R{k}_CRC_A": CRC_START, f"R{k}_CRC_B": CRC_START,
+                       f"R{k}_CHECKED": 0, f"R{k}_FRAME_CHIRPS": 0})
+    return values
+
+
+# Whole checker
+
+class LockstepChecker:
+    def __init__(self, sq_width, parseval_window=None, doppler_window=None):
+        self.sq_width = sq_width
+        parseval_window = reset_window(sq_width) if parseval_window is None else parseval_window
+        doppler_window = reset_window(sq_width) if doppler_window is None else doppler_window
+        self.slices = [RangeSlice(sq_width, parseval_window) for _ in range(SLICES)]
+        self.dck = DopplerChecker(sq_width, doppler_window)
+        self.last_chirps = 0
+
+    def range_frame(self, chirps, in_words, out_words):
+        """One range frame on every slice, copies equal. Returns the results by slice."""
+        results = []
+        for index, rck in enumerate(self.slices):
+            results.append(rck.frame(chirps, in_words[index], out_words[index]))
+        for index, result in enumerate(results):
+            self.dck.range_done(index, result.bank_set, chirps)
+        self.last_chirps = chirps
+        return results
+
+    def fetch(self, slice_index, range_bin, bank_set):
+        return int(self.slices[slice_index].banks[bank_set][range_bin])
+
+    def doppler_frame(self, in_words, out_words, in_b=None, out_b=None):
+        return self.dck.frame(self.fetch, in_words, out_words, in_b, out_b)
+
+    @property
+    def fault_status(self):
+        status = self.dck.faults
+        for index, rck in enumerate(self.slices):
+            status |= (rck.faults & (1 << MISMATCH_RCK)) << index
+            status |= (rck.faults & ((1 << PARSEVAL_A) | (1 << PARSEVAL_B))) << index
+        return status
+
+    def registers(self):
+        """Register values after the traffic, read before any deadline expires."""
+        values = reset_registers(self.sq_width)
+        values["FAULT_STATUS"] = self.fault_status
+
+        # a set that is ready also has its deadline timer running
+        ready = [self.dck.set_ready(bank_set) for bank_set in range(2)]
+        values["STATUS"] = sum((1 << p) | (1 << (2 + p)) for p in range(2) if ready[p])
+        if self.last_chirps:
+            values["CHIRP_INDEX"] = self.last_chirps - 1
+
+        for k, rck in enumerate(self.slices):
+            values[f"R{k}_CRC_A"], values[f"R{k}_CRC_B"] = rck.crc
+            values[f"R{k}_CHECKED"] = rck.checked
+            values[f"R{k}_FRAME_CHIRPS"] = rck.frame_chirps
+
+        values["D_CRC_A"], values["D_CRC_B"] = self.dck.crc
+        values["D_CHECKED"] = self.dck.checked
+        return values
