@@ -1,0 +1,33 @@
+// Reset synchronizer with synchronous assertion
+module lsc_rst_sync (
+  input  logic clk,
+  input  logic rst_pin_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic meta_n;
+  logic sync_n;
+  logic stage3_n;
+  logic stage4_n;
+
+  // The only asynchronously cleared flops in the design
+  always_ff @(posedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      meta_n <= 1'b0;
+      sync_n <= 1'b0;
+    end else begin
+      meta_n <= 1'b1;
+      sync_n <= meta_n;
+    end
+  end
+
+  // Two plain stages so that assertion also reaches the logic on a clock edge
+  always_ff @(posedge clk) begin
+    stage3_n <= sync_n;
+    stage4_n <= stage3_n;
+  end
+
+  assign rst_n = test_mode ? rst_pin_n : stage4_n;
+
+endmodule

@@ -1,0 +1,316 @@
+// AXI4-Lite slave and register block on cfg_clk. The configuration registers
+// drive the core logic directly, and core values are read from core-domain
+// flops, because both clocks come from one source and are timed together.
+// A log read raises log_pending until the core side has caught DCK's answer,
+// and ends with SLVERR if the core is, or goes, into reset meanwhile.
+module lsc_regs (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // AXI4-Lite slave
+  input  logic [11:0]           s_axil_awaddr,
+  input  logic [2:0]            s_axil_awprot,
+  input  logic                  s_axil_awvalid,
+  output logic                  s_axil_awready,
+  input  logic [31:0]           s_axil_wdata,
+  input  logic [3:0]            s_axil_wstrb,
+  input  logic                  s_axil_wvalid,
+  output logic                  s_axil_wready,
+  output logic [1:0]            s_axil_bresp,
+  output logic                  s_axil_bvalid,
+  input  logic                  s_axil_bready,
+  input  logic [11:0]           s_axil_araddr,
+  input  logic [2:0]            s_axil_arprot,
+  input  logic                  s_axil_arvalid,
+  output logic                  s_axil_arready,
+  output logic [31:0]           s_axil_rdata,
+  output logic [1:0]            s_axil_rresp,
+  output logic                  s_axil_rvalid,
+  input  logic                  s_axil_rready,
+
+  // Configuration
+  output logic [8:0]            cfg_chirps,
+  output logic [4:0]            rck_win,
+  output logic [4:0]            dck_win,
+  output logic [23:0]           deadline,
+  output logic [15:0]           fault_mask,
+  output logic [15:0]           fault_clear,
+  output logic [4:0]            inj_mismatch,
+  output logic [3:0]            inj_parseval_a,
+  output logic [3:0]            inj_parseval_b,
+  output logic                  inj_energy_a,
+  output logic                  inj_energy_b,
+
+  // Core-domain values
+  input  logic                  core_in_reset,
+  input  logic [15:0]           fault_status,
+  input  logic [9:0]            chirp_index,
+  input  logic [1:0]            set_ready,
+  input  logic [1:0]            timer_running,
+  input  logic [3:0][31:0]      rck_crc_a,
+  input  logic [3:0][31:0]      rck_crc_b,
+  input  logic [3:0][15:0]      rck_checked,
+  input  logic [3:0][8:0]       rck_frame_chirps,
+  input  logic [31:0]           dck_crc_a,
+  input  logic [31:0]           dck_crc_b,
+  input  logic [15:0]           dck_checked,
+
+  // Signature log
+  output logic                  log_pending,
+  output logic [5:0]            log_addr,
+  input  logic                  log_answered,
+  input  logic [63:0]           log_word
+);
+
+  localparam logic [1:0]  RESP_OKAY = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR = 2'b10;
+
+  localparam logic [31:0] ID_VALUE = 32'h4C53_4301;
+
+  localparam logic [9:0]  WORD_ID = 10'h000;
+  localparam logic [9:0]  WORD_CHIRPS = 10'h001;
+  localparam logic [9:0]  WORD_WINDOW = 10'h002;
+  localparam logic [9:0]  WORD_DEADLINE = 10'h003;
+  localparam logic [9:0]  WORD_FAULT_STATUS = 10'h004;
+  localparam logic [9:0]  WORD_FAULT_MASK = 10'h005;
+  localparam logic [9:0]  WORD_FAULT_INJECT = 10'h006;
+  localparam logic [9:0]  WORD_CHIRP_INDEX = 10'h007;
+  localparam logic [9:0]  WORD_STATUS = 10'h008;
+  localparam logic [9:0]  WORD_D_CRC_A = 10'h050;
+  localparam logic [9:0]  WORD_D_CRC_B = 10'h051;
+  localparam logic [9:0]  WORD_D_CHECKED = 10'h052;
+
+  localparam logic [4:0]  WIN_RESET = 5'(lsc_pkg::WIN_RESET);
+
+  // Protection, the byte offset and the top byte lane are ignored
+  logic unused_inputs;
+
+  assign unused_inputs = ^{s_axil_awprot, s_axil_arprot, s_axil_awaddr[1:0], s_axil_araddr[1:0],
+                           s_axil_wstrb[3], s_axil_wdata[31:24]};
+
+  // Fault registers keep only the 16 defined bits, in register order
+  function automatic logic [31:0] unpack_faults(input logic [15:0] faults);
+    return {11'd0, faults[15], 2'b00, faults[14:5], 3'b000, faults[4:0]};
+  endfunction
+
+  // Register views
+  logic [15:0] fault_inject;
+  logic [31:0] window_value;
+
+  assign fault_inject = {1'b0, inj_energy_b, inj_energy_a, inj_parseval_b, inj_parseval_a, inj_mismatch};
+  assign window_value = {19'd0, dck_win, 3'd0, rck_win};
+
+  // Write decode
+  logic        write_ready;
+  logic        write_fire;
+  logic [9:0]  write_word;
+  logic [23:0] write_mask;
+  logic [23:0] write_bits;
+  logic [8:0]  chirps_merged;
+  logic [4:0]  rck_win_merged;
+  logic [4:0]  dck_win_merged;
+  logic [23:0] deadline_merged;
+  logic [15:0] fault_write_mask;
+  logic [15:0] fault_write_bits;
+  logic [15:0] mask_merged;
+  logic        chirps_ok;
+  logic        write_ok;
+
+  assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid;
+  assign write_word = s_axil_awaddr[11:2];
+  assign write_mask = {{8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
+  assign write_bits = s_axil_wdata[23:0] & write_mask;
+
+  assign chirps_merged = (cfg_chirps & ~write_mask[8:0]) | write_bits[8:0];
+  assign rck_win_merged = (rck_win & ~write_mask[4:0]) | write_bits[4:0];
+  assign dck_win_merged = (dck_win & ~write_mask[12:8]) | write_bits[12:8];
+  assign deadline_merged = (deadline & ~write_mask) | write_bits;
+  assign fault_write_mask = {write_mask[20], write_mask[17:8], write_mask[4:0]};
+  assign fault_write_bits = {write_bits[20], write_bits[17:8], write_bits[4:0]};
+  assign mask_merged = (fault_mask & ~fault_write_mask) | fault_write_bits;
+
+  // Reserved bits of the written word are ignored by the rule
+  assign chirps_ok = (chirps_merged[1:0] == 2'b00) & (chirps_merged >= 9'd16) & (chirps_merged <= 9'd256);
+
+  always_comb begin
+    case (write_word)
+      WORD_CHIRPS: write_ok = chirps_ok;
+      WORD_WINDOW: write_ok = 1'b1;
+      WORD_DEADLINE: write_ok = 1'b1;
+      WORD_FAULT_STATUS: write_ok = 1'b1;
+      WORD_FAULT_MASK: write_ok = 1'b1;
+      WORD_FAULT_INJECT: write_ok = 1'b1;
+      default: write_ok = 1'b0;
+    endcase
+  end
+
+  // Write channel
+  logic write_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      write_error <= 1'b0;
+    end else begin
+      write_ready <= !write_ready & !s_axil_bvalid & s_axil_awvalid & s_axil_wvalid;
+      if (write_fire) begin
+        s_axil_bvalid <= 1'b1;
+        write_error <= !write_ok;
+      end else if (s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign s_axil_awready = write_ready;
+  assign s_axil_wready = write_ready;
+  assign s_axil_bresp = write_error ? RESP_SLVERR : RESP_OKAY;
+
+  // Configuration registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_chirps <= 9'd256;
+      rck_win <= WIN_RESET;
+      dck_win <= WIN_RESET;
+      deadline <= 24'hFF_FFFF;
+      fault_mask <= 16'd0;
+      inj_mismatch <= 5'd0;
+      inj_parseval_a <= 4'd0;
+      inj_parseval_b <= 4'd0;
+      inj_energy_a <= 1'b0;
+      inj_energy_b <= 1'b0;
+    end else if (write_fire) begin
+      case (write_word)
+        WORD_CHIRPS: begin
+          if (chirps_ok) begin
+            cfg_chirps <= chirps_merged;
+          end
+        end
+        WORD_WINDOW: begin
+          rck_win <= rck_win_merged;
+          dck_win <= dck_win_merged;
+        end
+        WORD_DEADLINE: begin
+          deadline <= deadline_merged;
+        end
+        WORD_FAULT_MASK: begin
+          fault_mask <= mask_merged;
+        end
+        WORD_FAULT_INJECT: begin
+          inj_mismatch <= (inj_mismatch & ~write_mask[4:0]) | write_bits[4:0];
+          inj_parseval_a <= (inj_parseval_a & ~write_mask[11:8]) | write_bits[11:8];
+          inj_parseval_b <= (inj_parseval_b & ~write_mask[15:12]) | write_bits[15:12];
+          inj_energy_a <= (inj_energy_a & ~write_mask[16]) | write_bits[16];
+          inj_energy_b <= (inj_energy_b & ~write_mask[17]) | write_bits[17];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // W1C pulse, one cfg_clk cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_clear <= 16'd0;
+    end else if (write_fire && write_word == WORD_FAULT_STATUS) begin
+      fault_clear <= fault_write_bits;
+    end else begin
+      fault_clear <= 16'd0;
+    end
+  end
+
+  // Read decode
+  logic        read_fire;
+  logic [9:0]  read_word;
+  logic [1:0]  read_slice;
+  logic        read_is_log;
+  logic        read_ok;
+  logic [31:0] read_value;
+
+  assign read_fire = s_axil_arready & s_axil_arvalid;
+  assign read_word = s_axil_araddr[11:2];
+  assign read_slice = read_word[3:2];
+  assign read_is_log = read_word[9:7] == 3'b100;
+
+  always_comb begin
+    read_ok = 1'b1;
+    read_value = 32'd0;
+    case (read_word)
+      WORD_ID: read_value = ID_VALUE;
+      WORD_CHIRPS: read_value = {23'd0, cfg_chirps};
+      WORD_WINDOW: read_value = window_value;
+      WORD_DEADLINE: read_value = {8'd0, deadline};
+      WORD_FAULT_STATUS: read_value = unpack_faults(fault_status);
+      WORD_FAULT_MASK: read_value = unpack_faults(fault_mask);
+      WORD_FAULT_INJECT: read_value = unpack_faults(fault_inject);
+      WORD_CHIRP_INDEX: read_value = {22'd0, chirp_index};
+      WORD_STATUS: read_value = {27'd0, core_in_reset, timer_running, set_ready};
+      WORD_D_CRC_A: read_value = dck_crc_a;
+      WORD_D_CRC_B: read_value = dck_crc_b;
+      WORD_D_CHECKED: read_value = {16'd0, dck_checked};
+      default: begin
+        if (read_word[9:4] == 6'h04) begin
+          case (read_word[1:0])
+            2'd0: read_value = rck_crc_a[read_slice];
+            2'd1: read_value = rck_crc_b[read_slice];
+            2'd2: read_value = {16'd0, rck_checked[read_slice]};
+            default: read_value = {23'd0, rck_frame_chirps[read_slice]};
+          endcase
+        end else begin
+          read_ok = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  // Read channel
+  logic log_high;
+  logic read_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axil_arready <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+      read_error <= 1'b0;
+      s_axil_rdata <= 32'd0;
+      log_pending <= 1'b0;
+      log_addr <= 6'd0;
+      log_high <= 1'b0;
+    end else if (read_fire) begin
+      s_axil_arready <= 1'b0;
+      if (read_is_log && !core_in_reset) begin
+        log_pending <= 1'b1;
+        log_addr <= s_axil_araddr[8:3];
+        log_high <= s_axil_araddr[2];
+      end else begin
+        s_axil_rvalid <= 1'b1;
+        read_error <= !read_ok;
+        s_axil_rdata <= read_value;
+      end
+    end else if (log_pending) begin
+      if (core_in_reset) begin
+        log_pending <= 1'b0;
+        s_axil_rvalid <= 1'b1;
+        read_error <= 1'b1;
+        s_axil_rdata <= 32'd0;
+      end else if (log_answered) begin
+        log_pending <= 1'b0;
+        s_axil_rvalid <= 1'b1;
+        read_error <= 1'b0;
+        s_axil_rdata <= log_high ? log_word[63:32] : log_word[31:0];
+      end
+    end else if (s_axil_rvalid) begin
+      if (s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+      end
+    end else begin
+      // Like awready and wready, arready rises only for a waiting request, so
+      // an idle slave shows no ready while a reset at the pin is synchronized
+      s_axil_arready <= s_axil_arvalid;
+    end
+  end
+
+  assign s_axil_rresp = read_error ? RESP_SLVERR : RESP_OKAY;
+
+endmodule
