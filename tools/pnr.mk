@@ -1,0 +1,99 @@
+# Floorplan and placement with laypnr through OpenROAD-flow-scripts, from the
+# project root: make -f tools/pnr.mk pnr-place pnr-timing pnr-check LEVEL=rck
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+THREADS ?= 8
+LEVEL ?= rck
+
+NETLIST ?= $(PROJECT)/build/syn/$(LEVEL)/synth.v
+SDC ?= $(PROJECT)/constraints/$(LEVEL)_func.sdc
+WORK := $(PROJECT)/build/flow/$(LEVEL)
+RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
+LOGS := $(WORK)/logs/asap7/$(LEVEL)/base
+REPORTS := $(WORK)/reports/asap7/$(LEVEL)/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLACED := $(RESULTS)/3_6_place_repair_timing.odb
+BLOCK_LEFS_lsc := $(PROJECT)/build/flow/rck/results/asap7/rck/base/rck.lef \
+  $(PROJECT)/build/flow/dck/results/asap7/dck/base/dck.lef
+
+STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/stages.mk \
+  DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: pnr-floorplan pnr-place pnr-timing pnr-congestion pnr-def pnr-image pnr-check pnr-abstract pnr-restart
+
+# A new netlist or constraint file starts the flow again from its first stage.
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
+	mkdir -p $(RESULTS)
+	cp -p $(NETLIST) $@
+	cp -p $(SDC) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
+
+pnr-restart:
+ifdef FROM
+	@found=0; for stage in $(STAGES); do \
+	  [ $$stage = $(FROM) ] && found=1; \
+	  [ $$found = 1 ] && rm -f $(RESULTS)/$$stage.odb; \
+	done; \
+	[ $$found = 1 ] || { echo "no stage $(FROM) in: $(STAGES)"; exit 1; }
+endif
+
+pnr-floorplan: $(RESULTS)/1_2_yosys.v pnr-restart
+	$(ORFS) floorplan
+
+pnr-place: $(RESULTS)/1_2_yosys.v pnr-restart
+	$(ORFS) place_repair_timing
+
+# Placed timing at SS, per clock
+pnr-timing: $(PLACED)
+	cd $(PROJECT) && PLACED=$(PLACED) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES="$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/scripts/placed_timing.tcl \
+	  2>&1 | tee $(REPORTS)/placed_timing.rpt
+
+# Trial global route, for congestion at placement
+pnr-congestion: $(PLACED)
+	cd $(PROJECT) && PLACED=$(PLACED) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(REPORTS)/placed_congestion.rpt \
+	  env $$($(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER | sed -n "s/^\([A-Z_]*\): /\1=/p") \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/congestion.tcl 2>&1 | tee $(LOGS)/placed_congestion.log
+
+# DEF of the placed design, which the open tools read
+pnr-def: $(RESULTS)/placed.def
+$(RESULTS)/placed.def: $(PLACED)
+	echo 'read_db $(PLACED); write_def $@' > $(WORK)/write_def.tcl
+	$(LAYPNR) -threads $(THREADS) -exit $(WORK)/write_def.tcl
+
+pnr-image: $(RESULTS)/placed.def
+	cd $(PROJECT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/placed.def IMAGE=$(PROJECT)/doc/img/$(LEVEL)_placed.png \
+	  LEF_FILES="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')" \
+	  $(OPENROAD) -no_init -exit $(PROJECT)/flow/draw.tcl
+
+pnr-check: $(RESULTS)/placed.def
+	cd $(PROJECT) && python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/placed.def \
+	  --floorplan-def $(RESULTS)/floorplan.def --chains $(REPORTS)/scan_chains.rpt \
+	  --screens $(REPORTS)/screens.rpt $(foreach lef,$(BLOCK_LEFS_$(LEVEL)),--lef $(lef))
+
+# Floorplan DEF, for the starting utilization
+$(RESULTS)/floorplan.def: $(RESULTS)/2_1_floorplan.odb
+	echo 'read_db $<; write_def $@' > $(WORK)/write_floorplan_def.tcl
+	$(LAYPNR) -threads $(THREADS) -exit $(WORK)/write_floorplan_def.tcl
+pnr-check: $(RESULTS)/floorplan.def
+
+# Views of a placed partition for the top: one LEF, and one Liberty file per
+# corner, each corner in a session of its own.
+pnr-abstract: $(PLACED)
+	for corner in WC BC; do \
+	  cd $(PROJECT) && CORNER=$$corner PORT_DRIVERS=0 PLACED=$(PLACED) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(RESULTS) DESIGN_NAME=$(LEVEL) \
+	    LIB_FILES="$$($(ORFS) CORNER=$$corner print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/abstract.tcl \
+	    2>&1 | tee $(LOGS)/abstract_$$corner.log || exit 1; \
+	done
