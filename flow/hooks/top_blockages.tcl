@@ -1,0 +1,62 @@
+# Top level: the M7 gap, wiring kept off the partitions, and strips kept for repeaters
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(LSC_CORRIDOR) corridor_left corridor_right
+set left [expr {round($corridor_left * $dbu)}]
+set right [expr {round($corridor_right * $dbu)}]
+
+# M7 gap over the pass-through corridor
+# The straps that fall in the corridor, their V6 vias and their pin shapes go.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} { continue }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$sbox getTechLayer] getName]
+      }
+      if {$layer ne "M7"} { continue }
+      if {[$sbox xMax] > $left && [$sbox xMin] < $right} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { continue }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M7" && [$box xMax] > $left && [$box xMin] < $right} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+utl::info FLW 9701 "$removed M7 grid shapes taken out of the pass-through corridor"
+
+# Partitions: M6 and M7 blocked for signals, but for M7 in the corridor
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] $left [$box yMax]
+  odb::dbObstruction_create $block $m7 $right [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Strips and channels
+# They keep their rows for the repeaters of long interface nets, under a
+# partial blockage, so that the top's own logic stays in its region.
+lassign $::env(LSC_REGION) region_left region_bottom region_right region_top
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+create_blockage -region [list $region_left $core_bottom $region_right $region_bottom] \
+  -max_density $::env(STRIP_DENSITY)
+

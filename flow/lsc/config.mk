@@ -1,0 +1,57 @@
+# Top level: its own logic in a region along the north edge, the partitions
+# stacked below as hard blocks
+
+export DESIGN_NAME = lsc
+export DESIGN_NICKNAME = lsc
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DIE_AREA = $(LSC_DIE_AREA)
+export CORE_AREA = $(LSC_CORE_AREA)
+export LSC_BLOCKS LSC_REGION LSC_CORRIDOR
+
+# Partition views from their placed databases
+PARTITIONS = $(PROJECT_DIR)/build/flow
+export ADDITIONAL_LEFS = $(PARTITIONS)/rck/results/asap7/rck/base/rck.lef \
+  $(PARTITIONS)/dck/results/asap7/dck/base/dck.lef
+export ADDITIONAL_LIBS = $(PARTITIONS)/rck/results/asap7/rck/base/rck_wc.lib \
+  $(PARTITIONS)/dck/results/asap7/dck/base/dck_wc.lib
+
+# Pins
+# Range taps line up with the partitions' own tap pins. The Doppler taps enter
+# between DCK and the north edge, since DCK takes them on its north edge. The
+# pass-through runs on M7 in the middle of the north and south edges.
+export PIN_ALIGN = tap_r*
+export PIN_REGIONS = {west $(LSC_DCK_SPAN) tap_d_a_*} {east $(LSC_DCK_SPAN) tap_d_b_*}
+export PIN_WEST = tap_r*_a_*
+export PIN_EAST = tap_r*_b_*
+export PIN_CORRIDOR = north {pt_in_data* pt_in_valid pt_in_credit} south {pt_out_data* pt_out_valid pt_out_credit}
+export PIN_NORTH = flt_* s_axil_* scan_* test_mode core_rst_n cfg_rst_n
+export PIN_CLOCK = core_clk cfg_clk dsp_clk
+export PIN_LAYERS = {M4 M6} M5
+
+# Floorplan: the partitions are placed with the pins; the grid adds M6 and M7
+export PDN_M6_PITCH = 10.8
+export PDN_M7_PITCH = 10.8
+export POST_PDN_TCL = $(FLOW_DIR)/hooks/top_blockages.tcl
+export STRIP_DENSITY = 20
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.27
+
+# Placement
+# The top's port buffers and small buffers come in LVT and RVT only. In SLVT
+# they took the top over the specification's share of SLVT cells; the large
+# SLVT repeaters stay, for the long nets up the strips.
+LEVEL_DONT_USE = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL HB*_ASAP7_75t_SL \
+  INV*_ASAP7_75t_SL
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan: the top's own chains
+export SCAN_CHAINS = core_clk {30 31 32} cfg_clk 33 dsp_clk {34 35}
+
+# Later change: a register on the AXI4-Lite block
+export SCREEN_INSTANCES = u_regs
