@@ -248,8 +248,187 @@ Every functional register except the reset synchronizers' first two stages is
 a scan flop with a synchronous reset or none. ``test_mode`` makes each
 synchronizer's output follow its reset pin. Chains stay in one clock domain:
 six in each partition, three in the top on ``core_clk``, one on ``cfg_clk`` and
-two on ``dsp_clk``. Clock gates are the kit's ICG cells behind the ``lsc_icg``
-wrapper, with their test enable on ``scan_en``.
+two on ``dsp_clk``. They are stitched by location after a first global
+placement, so each chain walks out along one part of its region and back to
+its pins. The longest chains hold 571 flops (RCK), 441 (DCK) and 514 (the
+top's ``dsp_clk`` chains), well under the limit of about 1,000.
+
+Clock gates are the kit's ICG cells behind the ``lsc_icg`` wrapper, with their
+test enable on ``scan_en``. RCK gates its chirp sums, Parseval queue, bank
+read-modify-write stages, fetch and CRC latches (16 gates), and the top gates
+each pass-through data stage with the valid of the word it loads. DCK's
+registers load in almost every cycle of Doppler traffic, so it has no gates.
+
+Pipelines and latencies
+-----------------------
+
+Latencies are counted in ``core_clk`` edges from the port sample, or from the
+named event.
+
+================================================= ========================================
+Event                                             Latency
+================================================= ========================================
+copy mismatch, copy B's sample launched at ``t``  ``flt_lockstep`` at ``t+6`` (tap,
+                                                  compare, partition fault, status and
+                                                  output registers)
+last beat of a range frame to ``frame_done``      8 edges (one after the last bank write)
+last output beat of a chirp to its verdict        10 edges
+RCK fetch request to the first answer beat        3 cycles (requests at least 4 apart)
+DCK ``fetch_req`` to ``fetch_valid`` at DCK       at most 9 cycles
+last Doppler output beat to ``dop_done``          9 edges
+DCK ``log_req`` to ``log_valid``                  3 to 7 cycles
+AXI4-Lite register read, address to data          3 ``cfg_clk`` cycles
+================================================= ========================================
+
+DCK needs each fetched energy by its group's verdict, which is at least
+``4 L - 6`` cycles after the request (26 at 16 chirps), so the fetch has 17
+cycles to spare at the smallest chirp count. A group whose answer is late fails
+on both copies.
+
+Corner cases
+------------
+
+These rules settle the cases that ordinary traffic does not reach.
+
+* Parseval pairing. An input energy counts as queued for an output frame if it
+  arrives before the end of the frame's first output chirp, because the first
+  input energy arrives after the output ``sof`` when the engine's latency is
+  short (200 cycles in the testbench). An output chirp that ends one cycle
+  after its input chirp takes that energy, and one that ends in the same cycle
+  fails as an empty queue. After an overflow only the next verdict fails.
+* Chirp numbering. ``verdict_chirp`` is copy A's output-side index; it counts
+  on past ``N`` until the next ``sof``, and a chirp cut short by an early
+  ``soc`` still uses an index. The checked-chirp counter counts verdicts, one
+  per chirp.
+* CRC framing. Both copies' CRCs are framed by copy A's tracking (from its
+  ``sof``, beats of chirps in the open frame only), each over its own data.
+* RCK bank word. The sum is ``2 SQ_WIDTH + 10`` bits (42 at 16) and the upper
+  bits of the 64-bit word are written as zero.
+* DCK checks a frame if the expected set is ready at the output-side ``sof``.
+  Each side tracks its own columns, and column ``k`` for ``k`` of 1 or more
+  ends after ``L`` beats; extra beats before the next ``soc`` are ignored, and
+  a ``soc`` inside column 4095 counts as a plain beat. Beats of a column beyond
+  128 are not logged.
+* DCK's expected set toggles at the frame's last beat, and ``dop_done`` comes
+  with the last group's verdict. A ``rng_done`` that meets the clearing of its
+  set's flags wins. ``inj_energy_*`` acts only in checked frames.
+* Signature log. Each word is written two cycles after the beat that completes
+  it. The bypass is a one-word write hold: a write that meets a read on the
+  same macro, which happens only after an odd gap between columns, waits one
+  cycle. The scheme works down to 12 chirps, so the smallest count of 16 has
+  margin. The completed-frame parity resets to 1, so reads before the first
+  completed frame return undefined data.
+* Register block. Status words of the partitions are copied into the top in
+  turn, each at most 5 cycles old and always a whole word. ``CHIRPS`` is
+  checked on bits 8:0 after byte strobes, and a write with no strobe set
+  answers OKAY and changes nothing. A deadline check ending exactly
+  ``DEADLINE`` cycles after ``set_ready`` rises passes, one cycle later faults;
+  a running timer keeps the ``DEADLINE`` it started with, and writing 0 stops
+  running timers without a fault. ``CHIRP_INDEX`` wraps at 1024.
+
+Timing budgets
+--------------
+
+Every port delay counts from the mean clock arrival at the level's port
+registers. The top's budgets are the specification's. A partition's budget is
+the top's, plus what the top spends outside the partition.
+
+==================== ========================================================= ==========
+Partition ports      Spent outside the partition                               Budget
+==================== ========================================================= ==========
+``tap_*`` inputs     320 ps at the die edge, 40 ps for the top's port buffer   360 ps
+                     and the strip of at most 12 um
+other inputs         80 ps top register clock-to-output, 150 ps strip route    300 ps
+                     (about 300 um, buffered), 30 ps pin skew, 40 ps spare
+other outputs        150 ps strip route, 60 ps top logic (set over clear,      280 ps
+                     fetch gather, status copies), 55 ps scan-flop setup,
+                     15 ps spare
+``scan_*``           40% of ``core_clk`` at the partition, plus the strip      see below
+                     route for ``scan_out``
+every port, shift    40% of 10 ns                                              4,000 ps
+==================== ========================================================= ==========
+
+The 150 ps strip route is an estimate from a chain of LVT buffers at SS
+(35 ps a stage into 150 um) and the platform's wire values. The partitions'
+``scan_out`` budget counts the strip route too, because 40% outside at the
+partition and 40% outside at the top cannot both hold on one chain. Between
+``core_clk`` and ``cfg_clk`` the SDC adds 30 ps of pin skew to each clock's own
+uncertainty, for setup and hold in both directions. Each reset input is bounded
+by one period of its own clock, with no hold check.
+
+Floorplan
+---------
+
+Copy A's taps enter on the west edge and copy B's on the east, so every
+partition is a band across the die. From north to south the die holds the
+top's own region, DCK, RCK0, RCK1, RCK2 and RCK3. Strips along the west and
+east edges carry the range slices' interface nets up to the top's region, and
+channels separate the bands. The flow's floorplan script derives all sizes
+from the synthesized areas, counting each flop at its scan flop's area.
+
+============== ====================== =================== ===================
+Region         Cells and macros       Outline (um)        Starting utilization
+============== ====================== =================== ===================
+RCK (4 times)  15,898 cells, 4 banks  174.96 x 48.60      45.9%
+DCK            12,984 cells, 2 logs   174.96 x 45.90      45.8%
+Top region     5,416 cells            188.78 x 11.34      45.1%
+Die                                   193.10 x 270.43     1:1.40
+============== ====================== =================== ===================
+
+The strips are 9.07 um wide: a slice brings about 55 nets to each strip, so
+at DCK's level a strip holds 220 nets, which take 6.9 um on M3, M5 and M7 at
+half use, and the die pins and core inset add 2.16 um. Channels are 3.0 to
+3.13 um and the south margin 2.16 um, all under the 12 um limit.
+
+The memories are 33.6 um (RCK) and 42 um (DCK) tall and block M1 to M4, so no
+wire can cross them from west to east. They stand at the ends of the bands:
+RCK's even banks at the west end and its odd banks at the east end, each pair
+facing a 12 um pin channel, and one DCK log at each end with its pins facing
+the middle. With RCK's banks in the middle of the band, 747 nets crossed them
+and the trial global route was 217 gcell edges short. DCK takes its taps on
+its north edge, because its logs leave only about 3 um of passage at the band's
+ends.
+
+The pass-through enters in the middle of the north edge, meets its two stages
+in the top's region next to the energy fetch, runs straight south on M7 in a
+corridor 65.8 um wide (two tracks a bit) and leaves in the middle of the south
+edge. Partitions route on M1 to M5 and the top on M1 to M7. Partitions have M1
+and M2 rails and M5 straps at a 5.4 um pitch, which are their supply pins; the
+top adds M6 and M7 straps at 10.8 um and leaves the M7 straps out over the
+corridor.
+
+Spare cells for the two later changes stand under 30% density screens: 40
+gates and a tie cell beside each of RCK's end-of-chirp compares
+(``u_parseval_cmp_a`` and ``u_parseval_cmp_b``) and beside the top's register
+block (``u_regs``). They are simple gates and buffers, because a spare flop
+would stop the clock tree builder; new flops of a change join the existing
+clock leaves.
+
+Sizes and margins
+-----------------
+
+``SQ_WIDTH`` moves the partitions' sizes most. The first full synthesis gave:
+
+========== ============ ============ ============ ===========
+SQ_WIDTH   RCK cells    DCK cells    Top cells    Plan
+========== ============ ============ ============ ===========
+12         12,464       11,558       5,416
+14         14,000       12,305       5,416
+16         15,898       12,984       5,416        22,000 / 21,000 / 10,000
+========== ============ ============ ============ ===========
+
+16 is nearest the plan at every level, so ``SQ_WIDTH`` is 16 and the window
+shifts reset to 6 (a window of 1/64). Even at 16 the levels stay below their
+estimates, RCK by about 6,100 cells, DCK by 8,000 and the top by 4,600; the
+function is neither padded nor cut to close the gap.
+
+The windows follow from the truncation. A squarer drops ``16 - SQ_WIDTH``
+bits of each component, which moves a chirp's energy by about
+``2^(16-SQ_WIDTH)`` over the signal's amplitude, and the engines' rounding
+adds less than that. With the testbench's scenes (amplitudes of 2^10 to 2^12
+on the range input), a clean frame uses at most about 60% of its window at
+``SQ_WIDTH`` 12 (window 1/4, on the Doppler check) and much less at 16, while
+every corruption of the test cases lies far outside.
 
 Partition ports
 ---------------

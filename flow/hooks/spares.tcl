@@ -55,3 +55,6 @@ foreach path $::env(SCREEN_INSTANCES) {
   set_dont_touch [lmap inst $spares {get_cells [$inst getName]}]
   utl::info FLW 9602 "[expr {[llength $spares] - 1}] spare cells beside $path"
 }
+
+# The spares came after the grid's global connection
+global_connect
