@@ -1,0 +1,135 @@
+# Equivalence of the placed netlist with the RTL, with eqcheck
+#   make -f tools/eqcheck.mk eq-rck            proof of 3_3_place_gp against the RTL
+#   make -f tools/eqcheck.mk eq-rck-fault      the same check on planted faults, which must fail
+
+EQ_DIR ?= build/eq
+EQ_THREADS ?= 4
+EQ_WALL_S ?= 600
+EQ_STAGE ?= 3_3_place_gp
+EQCHECK ?= eqcheck
+GATESYN ?= gatesyn
+EQ_LAYPNR ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+
+EQ_DESIGN_rck := designs/rck.json
+EQ_DESIGN_dck := designs/dck.json
+EQ_LEVELS := rck dck
+EQ_FAULTS := swap inverter
+
+eq_json = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1) 2>/dev/null)
+eq_files = $(call eq_json,$(1),d["files"])
+eq_clocks = $(call eq_json,$(1),c["port"] for c in d["clocks"])
+eq_macros = $(call eq_json,$(1),d.get("macros") or [])
+
+# Libraries
+# Every Vt at the slow corner, as in synthesis, and then the macros
+EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(EQ_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(EQ_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQ_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQ_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+eq_libs = $(EQ_CELL_LIBS) $(foreach macro,$(call eq_macros,$(1)),$(EQ_LIB_DIR)/$(macro).lib)
+
+comma := ,
+eq_list = [$(subst $() $(),$(comma) ,$(foreach item,$(1),'$(item)'))]
+
+.PHONY: FORCE eq $(addprefix eq-,$(EQ_LEVELS)) $(foreach level,$(EQ_LEVELS),eq-$(level)-fault)
+eq: $(addprefix eq-,$(EQ_LEVELS))
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it
+# runs in the real folder of each level with every input in in/ below it.
+define eq_level
+EQ_WORK_$(1) := $(EQ_DIR)/$(1)
+EQ_IN_$(1) := $(EQ_DIR)/$(1)/in
+EQ_ODB_$(1) := build/flow/$(1)/results/asap7/$(1)/base/$(EQ_STAGE).odb
+EQ_HINTS_$(1) := $(wildcard build/syn/$(1)/stages)
+
+eq-$(1): $$(EQ_WORK_$(1))/passed
+
+$$(EQ_ODB_$(1)):
+	@echo "no $$@: run the flow through global placement first (tools/pnr.mk, pnr-place)"
+	@exit 1
+
+# Placed netlist
+# The stage is kept in a file of its own, so that a change of EQ_STAGE
+# writes the netlist again even where the older database is newer. The
+# database is copied first, because the flow may rewrite it meanwhile.
+$$(EQ_IN_$(1))/stage: FORCE
+	mkdir -p $$(EQ_IN_$(1))
+	echo $(EQ_STAGE) | cmp -s - $$@ || echo $(EQ_STAGE) > $$@
+
+$$(EQ_IN_$(1))/checked.v: $$(EQ_ODB_$(1)) $$(EQ_IN_$(1))/stage tools/eq_netlist.tcl
+	mkdir -p $$(EQ_IN_$(1))
+	cp $$< $$(EQ_IN_$(1))/placed.odb
+	EQ_ODB=$$(EQ_IN_$(1))/placed.odb EQ_PLACED=$$(EQ_IN_$(1))/placed.v EQ_CHECKED=$$@.part \
+	  $(EQ_LAYPNR) -threads $(EQ_THREADS) -exit tools/eq_netlist.tcl > $$(EQ_IN_$(1))/netlist.log 2>&1 \
+	  || { tail -20 $$(EQ_IN_$(1))/netlist.log; exit 1; }
+	rm $$(EQ_IN_$(1))/placed.odb
+	mv $$@.part $$@
+
+# Reference
+$$(EQ_IN_$(1))/ref.v: $$(EQ_DESIGN_$(1)) $(call eq_files,$(EQ_DESIGN_$(1))) tools/eqcheck.mk
+	mkdir -p $$(EQ_IN_$(1))
+	$(GATESYN) ref --top $(1) --threads $(EQ_THREADS) $(addprefix --lib ,$(call eq_libs,$(EQ_DESIGN_$(1)))) \
+	  --remove-port scan_out --findings $$@.findings -o $$@ $(call eq_files,$(EQ_DESIGN_$(1))) \
+	  > $$(EQ_IN_$(1))/ref.log 2>&1 || { tail -20 $$(EQ_IN_$(1))/ref.log; exit 1; }
+
+# Synthesis stages
+# They only guide the search, so a stale copy costs time, not soundness.
+$$(EQ_IN_$(1))/stages: $$(wildcard build/syn/$(1)/synth.v)
+	rm -rf $$@
+	cp -r $$(EQ_HINTS_$(1)) $$@
+
+# Job
+# Mode replace with scan_en held low. The file is rewritten only when its
+# text changes, so that a new budget or stage on the command line counts.
+$$(EQ_WORK_$(1))/job.yaml: FORCE
+	mkdir -p $$(EQ_WORK_$(1))
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/checked.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: $(call eq_list,$(call eq_libs,$(EQ_DESIGN_$(1))))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(call eq_list,$(call eq_clocks,$(EQ_DESIGN_$(1))))" \
+	  "constants: {scan_en: 0}" \
+	  $$(if $$(EQ_HINTS_$(1)),"hints: ['in/stages']") \
+	  "threads: $(EQ_THREADS)" \
+	  "budget_wall_s: $(EQ_WALL_S)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $$@.part
+	cmp -s $$@.part $$@ && rm $$@.part || mv $$@.part $$@
+
+# Proof
+# Only exit 0 is a pass. Exit 2 (no answer within the budget) fails as well.
+EQ_INPUTS_$(1) := $$(EQ_WORK_$(1))/job.yaml $$(EQ_IN_$(1))/ref.v $$(EQ_IN_$(1))/checked.v $$(if $$(EQ_HINTS_$(1)),$$(EQ_IN_$(1))/stages)
+
+$$(EQ_WORK_$(1))/passed: $$(EQ_INPUTS_$(1))
+	rm -f $$@
+	cd $$$$(realpath $$(EQ_WORK_$(1))) && start=$$$$(date +%s) && \
+	  { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$$$?; } && \
+	  grep -h Verdict run.log; echo "eqcheck exit $$$$status after $$$$(($$$$(date +%s) - start)) s"; \
+	  [ "$$$$status" = 0 ] || { echo "eq-$(1): not proved"; exit 1; }
+	touch $$@
+
+# Planted faults
+# Each copy must end in exit 1, a difference found.
+eq-$(1)-fault: $$(EQ_INPUTS_$(1)) tools/eq_fault.py
+	cd $$$$(realpath $$(EQ_WORK_$(1))) && for kind in $(EQ_FAULTS); do \
+	  python3 $(CURDIR)/tools/eq_fault.py $$$$kind in/checked.v in/fault_$$$$kind.v || exit 1; \
+	  sed -e "s#in/checked.v#in/fault_$$$$kind.v#" -e "s#'report.json'#'fault_$$$$kind.json'#" \
+	    -e "s#'eqcheck.log'#'fault_$$$$kind.log'#" job.yaml > fault_$$$$kind.yaml; \
+	  start=$$$$(date +%s); \
+	  $(EQCHECK) --config fault_$$$$kind.yaml > fault_$$$$kind.out 2>&1; status=$$$$?; \
+	  grep -h Verdict fault_$$$$kind.out; echo "eqcheck exit $$$$status after $$$$(($$$$(date +%s) - start)) s"; \
+	  [ "$$$$status" = 1 ] || { echo "eq-$(1)-fault: $$$$kind was not found"; exit 1; }; \
+	done
+endef
+
+$(foreach level,$(EQ_LEVELS),$(eval $(call eq_level,$(level))))
