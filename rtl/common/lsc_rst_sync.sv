@@ -3,7 +3,8 @@ module lsc_rst_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_early_n
 );
 
   logic meta_n;
@@ -29,5 +30,9 @@ module lsc_rst_sync (
   end
 
   assign rst_n = test_mode ? rst_pin_n : stage4_n;
+
+  // Falls with the pin and rises two cycles before rst_n, for the few outputs
+  // that must drop at once
+  assign rst_early_n = test_mode ? rst_pin_n : sync_n;
 
 endmodule

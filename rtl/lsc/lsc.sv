@@ -139,23 +139,33 @@ module lsc (
 
   // Resets
   logic core_reset_n;
+  logic core_reset_early_n;
   logic cfg_reset_n;
+  logic cfg_reset_early_n;
 
   lsc_rst_sync u_core_rst_sync (
-    .clk       (core_clk),
-    .rst_pin_n (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_reset_n)
+    .clk         (core_clk),
+    .rst_pin_n   (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_reset_n),
+    .rst_early_n (core_reset_early_n)
   );
 
   lsc_rst_sync u_cfg_rst_sync (
-    .clk       (cfg_clk),
-    .rst_pin_n (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (cfg_reset_n)
+    .clk         (cfg_clk),
+    .rst_pin_n   (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (cfg_reset_n),
+    .rst_early_n (cfg_reset_early_n)
   );
 
-  // Configuration from the register block
+  // No core output has to drop before the synchronized reset
+  logic unused_core_reset_early;
+
+  assign unused_core_reset_early = core_reset_early_n;
+
+  // Configuration
+  logic [8:0]       chirps;
   logic [8:0]       cfg_chirps;
   logic [4:0]       rck_win;
   logic [4:0]       dck_win;
@@ -172,6 +182,8 @@ module lsc (
   logic [3:0]       rck_flt_mismatch;
   logic [3:0]       rck_flt_parseval_a;
   logic [3:0]       rck_flt_parseval_b;
+  logic [3:0]       rck_verdict;
+  logic [3:0][9:0]  rck_verdict_chirp;
   logic [3:0]       rck_frame_done;
   logic [3:0]       rck_frame_set;
   logic [3:0][8:0]  rck_frame_chirps;
@@ -209,6 +221,11 @@ module lsc (
 
   assign unused_slice_outputs = ^{rck_frame_chirps[3:1], rck_chirp_start[3:1], rck_frame_start[3:1]};
 
+  // Parseval verdicts have no reader in the top
+  logic unused_verdicts;
+
+  assign unused_verdicts = ^{rck_verdict, rck_verdict_chirp};
+
   rck u_rck0 (
     .core_clk        (core_clk),
     .rst_n           (core_reset_n),
@@ -239,6 +256,8 @@ module lsc (
     .flt_mismatch    (rck_flt_mismatch[0]),
     .flt_parseval_a  (rck_flt_parseval_a[0]),
     .flt_parseval_b  (rck_flt_parseval_b[0]),
+    .verdict         (rck_verdict[0]),
+    .verdict_chirp   (rck_verdict_chirp[0]),
     .frame_done      (rck_frame_done[0]),
     .frame_set       (rck_frame_set[0]),
     .frame_chirps    (rck_frame_chirps[0]),
@@ -283,6 +302,8 @@ module lsc (
     .flt_mismatch    (rck_flt_mismatch[1]),
     .flt_parseval_a  (rck_flt_parseval_a[1]),
     .flt_parseval_b  (rck_flt_parseval_b[1]),
+    .verdict         (rck_verdict[1]),
+    .verdict_chirp   (rck_verdict_chirp[1]),
     .frame_done      (rck_frame_done[1]),
     .frame_set       (rck_frame_set[1]),
     .frame_chirps    (rck_frame_chirps[1]),
@@ -327,6 +348,8 @@ module lsc (
     .flt_mismatch    (rck_flt_mismatch[2]),
     .flt_parseval_a  (rck_flt_parseval_a[2]),
     .flt_parseval_b  (rck_flt_parseval_b[2]),
+    .verdict         (rck_verdict[2]),
+    .verdict_chirp   (rck_verdict_chirp[2]),
     .frame_done      (rck_frame_done[2]),
     .frame_set       (rck_frame_set[2]),
     .frame_chirps    (rck_frame_chirps[2]),
@@ -371,6 +394,8 @@ module lsc (
     .flt_mismatch    (rck_flt_mismatch[3]),
     .flt_parseval_a  (rck_flt_parseval_a[3]),
     .flt_parseval_b  (rck_flt_parseval_b[3]),
+    .verdict         (rck_verdict[3]),
+    .verdict_chirp   (rck_verdict_chirp[3]),
     .frame_done      (rck_frame_done[3]),
     .frame_set       (rck_frame_set[3]),
     .frame_chirps    (rck_frame_chirps[3]),
@@ -485,7 +510,7 @@ module lsc (
     .flt_check    (flt_check)
   );
 
-  // Chirp counter
+  // Chirp counter and the slices' chirp count
   logic [9:0] chirp_index;
 
   lsc_chirp_count u_chirp_count (
@@ -493,7 +518,9 @@ module lsc (
     .rst_n       (core_reset_n),
     .frame_start (rck_frame_start[0]),
     .chirp_start (rck_chirp_start[0]),
-    .chirp_index (chirp_index)
+    .chirps      (chirps),
+    .chirp_index (chirp_index),
+    .chirp_count (cfg_chirps)
   );
 
   // Status copies and log handshake
@@ -505,6 +532,7 @@ module lsc (
   logic [31:0]      dck_crc_a;
   logic [31:0]      dck_crc_b;
   logic [15:0]      dck_checked;
+  logic [7:0]       dck_column;
   logic             log_pending;
   logic             log_answered;
   logic [63:0]      log_word;
@@ -523,6 +551,7 @@ module lsc (
     .dck_crc_a        (dck_crc_a),
     .dck_crc_b        (dck_crc_b),
     .dck_checked      (dck_checked),
+    .dck_column       (dck_column),
     .log_pending      (log_pending),
     .log_req          (log_req),
     .log_valid        (log_valid),
@@ -535,6 +564,7 @@ module lsc (
   lsc_regs u_regs (
     .clk              (cfg_clk),
     .rst_n            (cfg_reset_n),
+    .rst_early_n      (cfg_reset_early_n),
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_awprot    (s_axil_awprot),
     .s_axil_awvalid   (s_axil_awvalid),
@@ -554,7 +584,7 @@ module lsc (
     .s_axil_rresp     (s_axil_rresp),
     .s_axil_rvalid    (s_axil_rvalid),
     .s_axil_rready    (s_axil_rready),
-    .cfg_chirps       (cfg_chirps),
+    .chirps           (chirps),
     .rck_win          (rck_win),
     .dck_win          (dck_win),
     .deadline         (deadline),
@@ -577,6 +607,7 @@ module lsc (
     .dck_crc_a        (dck_crc_a),
     .dck_crc_b        (dck_crc_b),
     .dck_checked      (dck_checked),
+    .dck_column       (dck_column),
     .log_pending      (log_pending),
     .log_addr         (log_addr),
     .log_answered     (log_answered),

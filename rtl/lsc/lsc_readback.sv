@@ -19,6 +19,7 @@ module lsc_readback (
   output logic [31:0]      dck_crc_a,
   output logic [31:0]      dck_crc_b,
   output logic [15:0]      dck_checked,
+  output logic [7:0]       dck_column,
 
   // Signature log
   input  logic             log_pending,
@@ -71,18 +72,19 @@ module lsc_readback (
     end
   end
 
-  // DCK copies; its fourth word (column length) has no register
+  // DCK copies
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dck_crc_a <= 32'hFFFF_FFFF;
       dck_crc_b <= 32'hFFFF_FFFF;
       dck_checked <= 16'd0;
+      dck_column <= 8'd0;
     end else begin
       case (stat_sel_seen)
         SEL_CRC_A: dck_crc_a <= dck_stat_data;
         SEL_CRC_B: dck_crc_b <= dck_stat_data;
         SEL_CHECKED: dck_checked <= dck_stat_data[15:0];
-        default: ;
+        default: dck_column <= dck_stat_data[7:0];
       endcase
     end
   end

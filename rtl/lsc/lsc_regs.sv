@@ -2,10 +2,12 @@
 // drive the core logic directly, and core values are read from core-domain
 // flops, because both clocks come from one source and are timed together.
 // A log read raises log_pending until the core side has caught DCK's answer,
-// and ends with SLVERR if the core is, or goes, into reset meanwhile.
+// and ends with SLVERR if the core is, or goes, into reset meanwhile, or if no
+// answer has come in time.
 module lsc_regs (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_early_n,
 
   // AXI4-Lite slave
   input  logic [11:0]           s_axil_awaddr,
@@ -29,7 +31,7 @@ module lsc_regs (
   input  logic                  s_axil_rready,
 
   // Configuration
-  output logic [8:0]            cfg_chirps,
+  output logic [8:0]            chirps,
   output logic [4:0]            rck_win,
   output logic [4:0]            dck_win,
   output logic [23:0]           deadline,
@@ -54,6 +56,7 @@ module lsc_regs (
   input  logic [31:0]           dck_crc_a,
   input  logic [31:0]           dck_crc_b,
   input  logic [15:0]           dck_checked,
+  input  logic [7:0]            dck_column,
 
   // Signature log
   output logic                  log_pending,
@@ -79,8 +82,13 @@ module lsc_regs (
   localparam logic [9:0]  WORD_D_CRC_A = 10'h050;
   localparam logic [9:0]  WORD_D_CRC_B = 10'h051;
   localparam logic [9:0]  WORD_D_CHECKED = 10'h052;
+  localparam logic [9:0]  WORD_D_COLUMN = 10'h053;
 
   localparam logic [4:0]  WIN_RESET = 5'(lsc_pkg::WIN_RESET);
+
+  // Loaded at the handshake and counted down to 0, so that a log read still
+  // unanswered ends with rvalid in the 24th cycle after the handshake
+  localparam logic [4:0]  LOG_TIMER_LOAD = 5'd22;
 
   // Protection, the byte offset and the top byte lane are ignored
   logic unused_inputs;
@@ -116,12 +124,12 @@ module lsc_regs (
   logic        chirps_ok;
   logic        write_ok;
 
-  assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid;
+  assign write_fire = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
   assign write_word = s_axil_awaddr[11:2];
   assign write_mask = {{8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
   assign write_bits = s_axil_wdata[23:0] & write_mask;
 
-  assign chirps_merged = (cfg_chirps & ~write_mask[8:0]) | write_bits[8:0];
+  assign chirps_merged = (chirps & ~write_mask[8:0]) | write_bits[8:0];
   assign rck_win_merged = (rck_win & ~write_mask[4:0]) | write_bits[4:0];
   assign dck_win_merged = (dck_win & ~write_mask[12:8]) | write_bits[12:8];
   assign deadline_merged = (deadline & ~write_mask) | write_bits;
@@ -145,32 +153,37 @@ module lsc_regs (
   end
 
   // Write channel
+  logic write_response;
   logic write_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
       write_error <= 1'b0;
     end else begin
-      write_ready <= !write_ready & !s_axil_bvalid & s_axil_awvalid & s_axil_wvalid;
+      write_ready <= !write_ready & !write_response & s_axil_awvalid & s_axil_wvalid;
       if (write_fire) begin
-        s_axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
         write_error <= !write_ok;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
 
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
+  // The handshakes and responses drop as soon as cfg_rst_n asserts, while the
+  // synchronized reset is still on its way. The write and read decode use the
+  // gated ready too, so a transfer cut off at the pin changes nothing.
+  assign s_axil_awready = write_ready & rst_early_n;
+  assign s_axil_wready = write_ready & rst_early_n;
+  assign s_axil_bvalid = write_response & rst_early_n;
   assign s_axil_bresp = write_error ? RESP_SLVERR : RESP_OKAY;
 
   // Configuration registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_chirps <= 9'd256;
+      chirps <= 9'd256;
       rck_win <= WIN_RESET;
       dck_win <= WIN_RESET;
       deadline <= 24'hFF_FFFF;
@@ -184,7 +197,7 @@ module lsc_regs (
       case (write_word)
         WORD_CHIRPS: begin
           if (chirps_ok) begin
-            cfg_chirps <= chirps_merged;
+            chirps <= chirps_merged;
           end
         end
         WORD_WINDOW: begin
@@ -238,7 +251,7 @@ module lsc_regs (
     read_value = 32'd0;
     case (read_word)
       WORD_ID: read_value = ID_VALUE;
-      WORD_CHIRPS: read_value = {23'd0, cfg_chirps};
+      WORD_CHIRPS: read_value = {23'd0, chirps};
       WORD_WINDOW: read_value = window_value;
       WORD_DEADLINE: read_value = {8'd0, deadline};
       WORD_FAULT_STATUS: read_value = unpack_faults(fault_status);
@@ -249,6 +262,7 @@ module lsc_regs (
       WORD_D_CRC_A: read_value = dck_crc_a;
       WORD_D_CRC_B: read_value = dck_crc_b;
       WORD_D_CHECKED: read_value = {16'd0, dck_checked};
+      WORD_D_COLUMN: read_value = {24'd0, dck_column};
       default: begin
         if (read_word[9:4] == 6'h04) begin
           case (read_word[1:0])
@@ -265,52 +279,60 @@ module lsc_regs (
   end
 
   // Read channel
-  logic log_high;
-  logic read_error;
+  logic       read_ready;
+  logic       read_response;
+  logic       read_error;
+  logic       log_high;
+  logic [4:0] log_timer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_ready <= 1'b0;
+      read_response <= 1'b0;
       read_error <= 1'b0;
       s_axil_rdata <= 32'd0;
       log_pending <= 1'b0;
       log_addr <= 6'd0;
       log_high <= 1'b0;
+      log_timer <= 5'd0;
     end else if (read_fire) begin
-      s_axil_arready <= 1'b0;
+      read_ready <= 1'b0;
       if (read_is_log && !core_in_reset) begin
         log_pending <= 1'b1;
         log_addr <= s_axil_araddr[8:3];
         log_high <= s_axil_araddr[2];
+        log_timer <= LOG_TIMER_LOAD;
       end else begin
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
         read_error <= !read_ok;
         s_axil_rdata <= read_value;
       end
     end else if (log_pending) begin
-      if (core_in_reset) begin
+      if (core_in_reset || (!log_answered && log_timer == 5'd0)) begin
         log_pending <= 1'b0;
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
         read_error <= 1'b1;
         s_axil_rdata <= 32'd0;
       end else if (log_answered) begin
         log_pending <= 1'b0;
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
         read_error <= 1'b0;
         s_axil_rdata <= log_high ? log_word[63:32] : log_word[31:0];
+      end else begin
+        log_timer <= log_timer - 5'd1;
       end
-    end else if (s_axil_rvalid) begin
+    end else if (read_response) begin
       if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end else begin
-      // Like awready and wready, arready rises only for a waiting request, so
-      // an idle slave shows no ready while a reset at the pin is synchronized
-      s_axil_arready <= s_axil_arvalid;
+      // arready rises only for a waiting request, like awready and wready
+      read_ready <= s_axil_arvalid;
     end
   end
 
+  assign s_axil_arready = read_ready & rst_early_n;
+  assign s_axil_rvalid = read_response & rst_early_n;
   assign s_axil_rresp = read_error ? RESP_SLVERR : RESP_OKAY;
 
 endmodule
