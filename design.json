@@ -69,7 +69,20 @@
       "tb/*.sv"
     ],
     "inc": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=chirps",
+      "+test=parseval",
+      "+test=cube",
+      "+test=deadline",
+      "+test=mismatch",
+      "+test=inject",
+      "+test=axi",
+      "+test=passthru",
+      "+test=resets",
+      "+test=minreset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,

@@ -1,0 +1,2265 @@
+`timescale 1ns/1ps
+// Top-level testbench of the lockstep checker
+module lsc_tb;
+  import lsc_tb_pkg::*;
+
+  localparam int SLICE_SKEW = 3;
+
+  // Clocks and resets
+  real    core_period;
+  logic   core_clk;
+  logic   cfg_clk;
+  logic   dsp_clk;
+  logic   core_rst_n;
+  logic   cfg_rst_n;
+  longint core_cycle;
+
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_cycle = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.888889;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // dsp_clk runs on its own phase, unrelated to the other two
+  initial begin
+    dsp_clk = 1'b0;
+    #0.37;
+    forever begin
+      #0.5;
+      dsp_clk = ~dsp_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // Engine taps
+  logic        tap_r0_a_in_valid;
+  logic        tap_r0_a_in_sof;
+  logic        tap_r0_a_in_soc;
+  logic [63:0] tap_r0_a_in_data;
+  logic        tap_r0_a_out_valid;
+  logic        tap_r0_a_out_sof;
+  logic        tap_r0_a_out_soc;
+  logic [63:0] tap_r0_a_out_data;
+  logic        tap_r0_b_in_valid;
+  logic        tap_r0_b_in_sof;
+  logic        tap_r0_b_in_soc;
+  logic [63:0] tap_r0_b_in_data;
+  logic        tap_r0_b_out_valid;
+  logic        tap_r0_b_out_sof;
+  logic        tap_r0_b_out_soc;
+  logic [63:0] tap_r0_b_out_data;
+
+  logic        tap_r1_a_in_valid;
+  logic        tap_r1_a_in_sof;
+  logic        tap_r1_a_in_soc;
+  logic [63:0] tap_r1_a_in_data;
+  logic        tap_r1_a_out_valid;
+  logic        tap_r1_a_out_sof;
+  logic        tap_r1_a_out_soc;
+  logic [63:0] tap_r1_a_out_data;
+  logic        tap_r1_b_in_valid;
+  logic        tap_r1_b_in_sof;
+  logic        tap_r1_b_in_soc;
+  logic [63:0] tap_r1_b_in_data;
+  logic        tap_r1_b_out_valid;
+  logic        tap_r1_b_out_sof;
+  logic        tap_r1_b_out_soc;
+  logic [63:0] tap_r1_b_out_data;
+
+  logic        tap_r2_a_in_valid;
+  logic        tap_r2_a_in_sof;
+  logic        tap_r2_a_in_soc;
+  logic [63:0] tap_r2_a_in_data;
+  logic        tap_r2_a_out_valid;
+  logic        tap_r2_a_out_sof;
+  logic        tap_r2_a_out_soc;
+  logic [63:0] tap_r2_a_out_data;
+  logic        tap_r2_b_in_valid;
+  logic        tap_r2_b_in_sof;
+  logic        tap_r2_b_in_soc;
+  logic [63:0] tap_r2_b_in_data;
+  logic        tap_r2_b_out_valid;
+  logic        tap_r2_b_out_sof;
+  logic        tap_r2_b_out_soc;
+  logic [63:0] tap_r2_b_out_data;
+
+  logic        tap_r3_a_in_valid;
+  logic        tap_r3_a_in_sof;
+  logic        tap_r3_a_in_soc;
+  logic [63:0] tap_r3_a_in_data;
+  logic        tap_r3_a_out_valid;
+  logic        tap_r3_a_out_sof;
+  logic        tap_r3_a_out_soc;
+  logic [63:0] tap_r3_a_out_data;
+  logic        tap_r3_b_in_valid;
+  logic        tap_r3_b_in_sof;
+  logic        tap_r3_b_in_soc;
+  logic [63:0] tap_r3_b_in_data;
+  logic        tap_r3_b_out_valid;
+  logic        tap_r3_b_out_sof;
+  logic        tap_r3_b_out_soc;
+  logic [63:0] tap_r3_b_out_data;
+
+  logic        tap_d_a_in_valid;
+  logic        tap_d_a_in_sof;
+  logic        tap_d_a_in_soc;
+  logic [63:0] tap_d_a_in_data;
+  logic        tap_d_a_out_valid;
+  logic        tap_d_a_out_sof;
+  logic        tap_d_a_out_soc;
+  logic [63:0] tap_d_a_out_data;
+  logic        tap_d_b_in_valid;
+  logic        tap_d_b_in_sof;
+  logic        tap_d_b_in_soc;
+  logic [63:0] tap_d_b_in_data;
+  logic        tap_d_b_out_valid;
+  logic        tap_d_b_out_sof;
+  logic        tap_d_b_out_soc;
+  logic [63:0] tap_d_b_out_data;
+
+
+  // Faults, AXI4-Lite, pass-through and scan
+  logic         flt_lockstep;
+  logic         flt_check;
+  logic [11:0]  s_axil_awaddr;
+  logic [2:0]   s_axil_awprot;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [11:0]  s_axil_araddr;
+  logic [2:0]   s_axil_arprot;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [511:0] pt_in_data;
+  logic         pt_in_valid;
+  logic         pt_in_credit;
+  logic [511:0] pt_out_data;
+  logic         pt_out_valid;
+  logic         pt_out_credit;
+  logic         test_mode;
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  lsc dut (.*);
+
+  lsc_tb_engine #(.DEPTH(RANGE_DEPTH), .LATENCY(RANGE_LATENCY)) u_range0 (
+    .clk         (core_clk),
+    .cycle       (core_cycle),
+    .a_in_valid  (tap_r0_a_in_valid),
+    .a_in_sof    (tap_r0_a_in_sof),
+    .a_in_soc    (tap_r0_a_in_soc),
+    .a_in_data   (tap_r0_a_in_data),
+    .a_out_valid (tap_r0_a_out_valid),
+    .a_out_sof   (tap_r0_a_out_sof),
+    .a_out_soc   (tap_r0_a_out_soc),
+    .a_out_data  (tap_r0_a_out_data),
+    .b_in_valid  (tap_r0_b_in_valid),
+    .b_in_sof    (tap_r0_b_in_sof),
+    .b_in_soc    (tap_r0_b_in_soc),
+    .b_in_data   (tap_r0_b_in_data),
+    .b_out_valid (tap_r0_b_out_valid),
+    .b_out_sof   (tap_r0_b_out_sof),
+    .b_out_soc   (tap_r0_b_out_soc),
+    .b_out_data  (tap_r0_b_out_data)
+  );
+
+  lsc_tb_engine #(.DEPTH(RANGE_DEPTH), .LATENCY(RANGE_LATENCY)) u_range1 (
+    .clk         (core_clk),
+    .cycle       (core_cycle),
+    .a_in_valid  (tap_r1_a_in_valid),
+    .a_in_sof    (tap_r1_a_in_sof),
+    .a_in_soc    (tap_r1_a_in_soc),
+    .a_in_data   (tap_r1_a_in_data),
+    .a_out_valid (tap_r1_a_out_valid),
+    .a_out_sof   (tap_r1_a_out_sof),
+    .a_out_soc   (tap_r1_a_out_soc),
+    .a_out_data  (tap_r1_a_out_data),
+    .b_in_valid  (tap_r1_b_in_valid),
+    .b_in_sof    (tap_r1_b_in_sof),
+    .b_in_soc    (tap_r1_b_in_soc),
+    .b_in_data   (tap_r1_b_in_data),
+    .b_out_valid (tap_r1_b_out_valid),
+    .b_out_sof   (tap_r1_b_out_sof),
+    .b_out_soc   (tap_r1_b_out_soc),
+    .b_out_data  (tap_r1_b_out_data)
+  );
+
+  lsc_tb_engine #(.DEPTH(RANGE_DEPTH), .LATENCY(RANGE_LATENCY)) u_range2 (
+    .clk         (core_clk),
+    .cycle       (core_cycle),
+    .a_in_valid  (tap_r2_a_in_valid),
+    .a_in_sof    (tap_r2_a_in_sof),
+    .a_in_soc    (tap_r2_a_in_soc),
+    .a_in_data   (tap_r2_a_in_data),
+    .a_out_valid (tap_r2_a_out_valid),
+    .a_out_sof   (tap_r2_a_out_sof),
+    .a_out_soc   (tap_r2_a_out_soc),
+    .a_out_data  (tap_r2_a_out_data),
+    .b_in_valid  (tap_r2_b_in_valid),
+    .b_in_sof    (tap_r2_b_in_sof),
+    .b_in_soc    (tap_r2_b_in_soc),
+    .b_in_data   (tap_r2_b_in_data),
+    .b_out_valid (tap_r2_b_out_valid),
+    .b_out_sof   (tap_r2_b_out_sof),
+    .b_out_soc   (tap_r2_b_out_soc),
+    .b_out_data  (tap_r2_b_out_data)
+  );
+
+  lsc_tb_engine #(.DEPTH(RANGE_DEPTH), .LATENCY(RANGE_LATENCY)) u_range3 (
+    .clk         (core_clk),
+    .cycle       (core_cycle),
+    .a_in_valid  (tap_r3_a_in_valid),
+    .a_in_sof    (tap_r3_a_in_sof),
+    .a_in_soc    (tap_r3_a_in_soc),
+    .a_in_data   (tap_r3_a_in_data),
+    .a_out_valid (tap_r3_a_out_valid),
+    .a_out_sof   (tap_r3_a_out_sof),
+    .a_out_soc   (tap_r3_a_out_soc),
+    .a_out_data  (tap_r3_a_out_data),
+    .b_in_valid  (tap_r3_b_in_valid),
+    .b_in_sof    (tap_r3_b_in_sof),
+    .b_in_soc    (tap_r3_b_in_soc),
+    .b_in_data   (tap_r3_b_in_data),
+    .b_out_valid (tap_r3_b_out_valid),
+    .b_out_sof   (tap_r3_b_out_sof),
+    .b_out_soc   (tap_r3_b_out_soc),
+    .b_out_data  (tap_r3_b_out_data)
+  );
+
+  lsc_tb_engine #(.DEPTH(DOPPLER_DEPTH), .LATENCY(DOPPLER_LATENCY)) u_doppler (
+    .clk         (core_clk),
+    .cycle       (core_cycle),
+    .a_in_valid  (tap_d_a_in_valid),
+    .a_in_sof    (tap_d_a_in_sof),
+    .a_in_soc    (tap_d_a_in_soc),
+    .a_in_data   (tap_d_a_in_data),
+    .a_out_valid (tap_d_a_out_valid),
+    .a_out_sof   (tap_d_a_out_sof),
+    .a_out_soc   (tap_d_a_out_soc),
+    .a_out_data  (tap_d_a_out_data),
+    .b_in_valid  (tap_d_b_in_valid),
+    .b_in_sof    (tap_d_b_in_sof),
+    .b_in_soc    (tap_d_b_in_soc),
+    .b_in_data   (tap_d_b_in_data),
+    .b_out_valid (tap_d_b_out_valid),
+    .b_out_sof   (tap_d_b_out_sof),
+    .b_out_soc   (tap_d_b_out_soc),
+    .b_out_data  (tap_d_b_out_data)
+  );
+
+
+  lsc_tb_axil_master u_axi (
+    .clk        (cfg_clk),
+    .rst_n      (cfg_rst_n),
+    .core_cycle (core_cycle),
+    .awaddr     (s_axil_awaddr),
+    .awprot     (s_axil_awprot),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .wdata      (s_axil_wdata),
+    .wstrb      (s_axil_wstrb),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .bresp      (s_axil_bresp),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .araddr     (s_axil_araddr),
+    .arprot     (s_axil_arprot),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready)
+  );
+
+  lsc_tb_passthru u_pt (
+    .clk        (dsp_clk),
+    .in_data    (pt_in_data),
+    .in_valid   (pt_in_valid),
+    .in_credit  (pt_in_credit),
+    .out_data   (pt_out_data),
+    .out_valid  (pt_out_valid),
+    .out_credit (pt_out_credit)
+  );
+
+  // Bookkeeping
+  int     errors;
+  longint watchdog_limit;
+  string  test_name;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("%s", message);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_cycle > watchdog_limit) begin
+      $error("watchdog: %s still running after %0d core cycles", test_name, watchdog_limit);
+      $finish;
+    end
+  end
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (core_cycle < target) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_cfg(int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  // Fault pins, high only where a phase allows it
+  bit     judge_pins;
+  bit     lockstep_allowed;
+  bit     check_allowed;
+  bit     lockstep_before;
+  bit     check_before;
+  longint lockstep_rise;
+  longint lockstep_fall;
+  int     check_rises;
+  int     pin_reports;
+
+  always @(posedge core_clk) begin
+    if (flt_lockstep === 1'b1 && !lockstep_before) begin
+      lockstep_rise = core_cycle;
+    end
+    if (flt_lockstep === 1'b0 && lockstep_before) begin
+      lockstep_fall = core_cycle;
+    end
+    if (flt_check === 1'b1 && !check_before) begin
+      check_rises++;
+    end
+    lockstep_before = flt_lockstep === 1'b1;
+    check_before = flt_check === 1'b1;
+    if (judge_pins && pin_reports < 4) begin
+      if (flt_lockstep !== 1'b0 && !lockstep_allowed) begin
+        pin_reports++;
+        fail($sformatf("flt_lockstep is %b at edge %0d with no mismatch in flight", flt_lockstep, core_cycle));
+      end
+      if (flt_check !== 1'b0 && !check_allowed) begin
+        pin_reports++;
+        fail($sformatf("flt_check is %b at edge %0d with no check fault expected", flt_check, core_cycle));
+      end
+    end
+  end
+
+  // Register access
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("read of 0x%03h answered %b", address, response));
+    end
+  endtask
+
+  task automatic read_stamped(input logic [11:0] address, output logic [31:0] data, output longint accepted);
+    logic [1:0] response;
+    bit dropped;
+    u_axi.read_at(address, data, response, accepted, dropped, 1'b0);
+    if (dropped || response !== RESP_OKAY) begin
+      fail($sformatf("read of 0x%03h answered %b (dropped %b)", address, response, dropped));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: 0x%03h read 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    u_axi.write(address, data, 4'hF, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("write of 0x%08h to 0x%03h answered %b", data, address, response));
+    end
+  endtask
+
+  task automatic write_stamped(input logic [11:0] address, input logic [31:0] data, output longint accepted);
+    logic [1:0] response;
+    bit dropped;
+    u_axi.write_at(address, data, 4'hF, response, accepted, dropped, 1'b0);
+    if (dropped || response !== RESP_OKAY) begin
+      fail($sformatf("write of 0x%08h to 0x%03h answered %b (dropped %b)", data, address, response, dropped));
+    end
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected, input string what);
+    logic [1:0] response;
+    u_axi.write(address, data, strobe, response);
+    if (response !== expected) begin
+      fail($sformatf("%s: write of 0x%08h to 0x%03h answered %b, expected %b", what, data, address, response,
+                     expected));
+    end
+  endtask
+
+  task automatic read_expect_error(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    if (response !== RESP_SLVERR || data !== 32'h0) begin
+      fail($sformatf("%s: read of 0x%03h answered %b with 0x%08h, expected SLVERR and 0", what, address,
+                     response, data));
+    end
+  endtask
+
+  task automatic clear_faults();
+    write_reg(REG_FAULT_STATUS, 32'hFFFF_FFFF);
+  endtask
+
+  // Engines by number: 0 to 3 range, 4 Doppler
+  task automatic engine_play(int engine, longint start, int index, int units, int unit_beats, bit sof);
+    case (engine)
+      0: u_range0.play(start, index, units, unit_beats, sof);
+      1: u_range1.play(start, index, units, unit_beats, sof);
+      2: u_range2.play(start, index, units, unit_beats, sof);
+      3: u_range3.play(start, index, units, unit_beats, sof);
+      default: u_doppler.play(start, index, units, unit_beats, sof);
+    endcase
+  endtask
+
+  task automatic engine_corrupt_at(int engine, int side, int kind, int bit_index, longint when,
+                                   output longint launched);
+    case (engine)
+      0: u_range0.corrupt_at(side, kind, bit_index, when, launched);
+      1: u_range1.corrupt_at(side, kind, bit_index, when, launched);
+      2: u_range2.corrupt_at(side, kind, bit_index, when, launched);
+      3: u_range3.corrupt_at(side, kind, bit_index, when, launched);
+      default: u_doppler.corrupt_at(side, kind, bit_index, when, launched);
+    endcase
+  endtask
+
+  function automatic bit engine_next_done(int engine, output longint at, output int index);
+    case (engine)
+      0: return u_range0.next_done(at, index);
+      1: return u_range1.next_done(at, index);
+      2: return u_range2.next_done(at, index);
+      3: return u_range3.next_done(at, index);
+      default: return u_doppler.next_done(at, index);
+    endcase
+  endfunction
+
+  function automatic void engines_forget();
+    longint at;
+    int index;
+    for (int engine = 0; engine < 5; engine++) begin
+      while (engine_next_done(engine, at, index)) begin
+      end
+    end
+  endfunction
+
+  // A copy mismatch must be on flt_lockstep for the safety island's edge t+6
+  int     mismatch_checks;
+  longint last_launched;
+
+  task automatic check_lockstep_by(longint launched, string what);
+    wait_until(launched + 6);
+    if (flt_lockstep !== 1'b1) begin
+      fail($sformatf("%s: copy B launched at edge %0d, flt_lockstep still low at edge %0d", what, launched,
+                     launched + 6));
+    end
+    mismatch_checks++;
+  endtask
+
+  task automatic make_mismatch(int engine, int side, int kind, int bit_index, longint when, bit timed,
+                               output longint launched);
+    string what;
+    what = $sformatf("engine %0d %s %s", engine, side == SIDE_IN ? "in" : "out", flip_name(kind));
+    engine_corrupt_at(engine, side, kind, bit_index, when, launched);
+    last_launched = launched;
+    if (timed) begin
+      fork
+        begin
+          longint at = launched;
+          string label = what;
+          check_lockstep_by(at, label);
+        end
+      join_none
+    end
+  endtask
+
+  // Case files
+  string       case_name;
+  int          frames;
+  int          doppler_frames;
+  int          sq_width;
+  int          total_chirps;
+  int          chirps [MAX_FRAMES];
+  int          doppler_source [MAX_FRAMES];
+  bit          doppler_checked [MAX_FRAMES];
+  int          range_base [MAX_FRAMES];
+  int          doppler_base [MAX_FRAMES];
+  logic [31:0] params [64];
+  logic [31:0] exp_crc [64];
+  logic [63:0] exp_log [MAX_FRAMES * 64];
+  logic [7:0]  exp_parseval [4 * RANGE_DEPTH / CHIRP_BEATS];
+  logic [7:0]  exp_energy [MAX_FRAMES * 1024];
+  logic [31:0] exp_status [1];
+
+  function automatic string case_file(string name);
+    return {"tests/cases/", case_name, "/", name};
+  endfunction
+
+  task automatic load_case(string name);
+    int range_words;
+    int doppler_words;
+    case_name = name;
+    for (int i = 0; i < 64; i++) begin
+      params[i] = 32'hFFFF_FFFF;
+    end
+    $readmemh(case_file("params.hex"), params);
+    frames = int'(params[0]);
+    doppler_frames = int'(params[1]);
+    if (frames < 1 || frames > MAX_FRAMES || doppler_frames < 0 || doppler_frames > MAX_FRAMES) begin
+      fail($sformatf("case %s: params.hex missing or malformed (%0d range, %0d Doppler frames)", name, frames,
+                     doppler_frames));
+      return;
+    end
+    total_chirps = 0;
+    for (int f = 0; f < frames; f++) begin
+      chirps[f] = int'(params[2 + f]);
+      range_base[f] = total_chirps * CHIRP_BEATS;
+      total_chirps += chirps[f];
+      if (chirps[f] < 16 || chirps[f] > MAX_CHIRPS || chirps[f] % 4 != 0) begin
+        fail($sformatf("case %s: frame %0d has %0d chirps", name, f, chirps[f]));
+      end
+    end
+    doppler_words = 0;
+    for (int d = 0; d < doppler_frames; d++) begin
+      doppler_source[d] = int'(params[2 + frames + d]);
+      doppler_checked[d] = params[2 + frames + doppler_frames + d][0];
+      doppler_base[d] = doppler_words;
+      if (doppler_source[d] >= frames || (d > 0 && doppler_source[d] < doppler_source[d - 1])) begin
+        fail($sformatf("case %s: Doppler frame %0d reads range frame %0d", name, d, doppler_source[d]));
+        return;
+      end
+      doppler_words += COLUMNS * chirps[doppler_source[d]] / 2;
+    end
+    sq_width = int'(params[2 + frames + 2 * doppler_frames]);
+    if (sq_width < 12 || sq_width > 16) begin
+      fail($sformatf("case %s: SQ_WIDTH %0d in params.hex", name, sq_width));
+    end
+    range_words = total_chirps * CHIRP_BEATS;
+    if (range_words > RANGE_DEPTH || doppler_words > DOPPLER_DEPTH) begin
+      fail($sformatf("case %s is larger than the testbench memories", name));
+      return;
+    end
+
+    u_range0.load(case_file("r0_in.hex"), case_file("r0_out.hex"), range_words);
+    u_range1.load(case_file("r1_in.hex"), case_file("r1_out.hex"), range_words);
+    u_range2.load(case_file("r2_in.hex"), case_file("r2_out.hex"), range_words);
+    u_range3.load(case_file("r3_in.hex"), case_file("r3_out.hex"), range_words);
+    if (doppler_frames > 0) begin
+      u_doppler.load(case_file("d_in.hex"), case_file("d_out.hex"), doppler_words);
+    end
+
+    // Expected results, each checked for its last word
+    exp_crc[4 * frames + doppler_frames - 1] = 32'h5A5A_C3C3;
+    exp_parseval[4 * total_chirps - 1] = 8'hA5;
+    exp_status[0] = 32'h5A5A_C3C3;
+    $readmemh(case_file("exp_crc.hex"), exp_crc);
+    $readmemh(case_file("exp_parseval.hex"), exp_parseval);
+    $readmemh(case_file("exp_status.hex"), exp_status);
+    if (exp_crc[4 * frames + doppler_frames - 1] === 32'h5A5A_C3C3 || exp_parseval[4 * total_chirps - 1] === 8'hA5
+        || exp_status[0] === 32'h5A5A_C3C3) begin
+      fail($sformatf("case %s: expected CRC, Parseval or status file missing or short", name));
+    end
+    if (doppler_frames > 0) begin
+      exp_log[64 * doppler_frames - 1] = SENTINEL;
+      exp_energy[1024 * doppler_frames - 1] = 8'hA5;
+      $readmemh(case_file("exp_log.hex"), exp_log);
+      $readmemh(case_file("exp_energy.hex"), exp_energy);
+      if (exp_log[64 * doppler_frames - 1] === SENTINEL || exp_energy[1024 * doppler_frames - 1] === 8'hA5) begin
+        fail($sformatf("case %s: expected log or energy file missing or short", name));
+      end
+    end
+    $display("case %s: %0d range frames, %0d Doppler frames, SQ_WIDTH %0d", name, frames, doppler_frames, sq_width);
+  endtask
+
+  // Schedule of a case
+  typedef struct {
+    longint start;
+    int     frame_gap;
+    int     chirp_gap;
+    int     doppler_delay;
+    int     doppler_gap;
+    int     range_period;
+    int     range_frames;
+    int     doppler_frames;
+    int     doppler_cut;
+    int     doppler_abandon;
+    longint finish;
+  } plan_t;
+
+  localparam int WITH_FIGURE     = 1;
+  localparam int WITH_CRC_RACE   = 2;
+  localparam int WITH_DEADLINE   = 4;
+  localparam int WITH_CHIRPS     = 8;
+  localparam int WITH_TIMERS_OFF = 16;
+
+  int     played_frames;
+  int     played_doppler;
+  int     complete_doppler;
+  longint chirp_in_start [MAX_FRAMES][MAX_CHIRPS][4];
+  longint range_out_first [MAX_FRAMES][4];
+  longint range_out_last [MAX_FRAMES][4];
+  longint range_end [MAX_FRAMES];
+  longint doppler_in_start [MAX_FRAMES];
+  longint doppler_in_last [MAX_FRAMES];
+  longint doppler_out_last [MAX_FRAMES];
+  longint abandoned_start;
+  int     abandoned_columns;
+  bit     bus_reserved;
+
+  function automatic plan_t default_plan();
+    plan_t plan;
+    plan.start = core_cycle + 100;
+    plan.frame_gap = 0;
+    plan.chirp_gap = 0;
+    plan.doppler_delay = 0;
+    plan.doppler_gap = 0;
+    plan.range_period = 0;
+    plan.range_frames = 0;
+    plan.doppler_frames = -1;
+    plan.doppler_cut = 0;
+    plan.doppler_abandon = 0;
+    plan.finish = 0;
+    return plan;
+  endfunction
+
+  function automatic int chirp_gap_after(int frame, int chirp, int largest);
+    if (largest == 0) begin
+      return 0;
+    end
+    return (chirp * 5 + frame * 3 + 1) % (largest + 1);
+  endfunction
+
+  function automatic int column_beats(int doppler);
+    return chirps[doppler_source[doppler]] / 2;
+  endfunction
+
+  function automatic void build_schedule(plan_t plan);
+    longint next_start;
+    played_frames = plan.range_frames > 0 ? plan.range_frames : frames;
+    abandoned_columns = plan.doppler_abandon;
+    played_doppler = plan.doppler_frames >= 0 ? plan.doppler_frames : doppler_frames;
+    complete_doppler = plan.doppler_cut > 0 ? played_doppler - 1 : played_doppler;
+    next_start = plan.start;
+    for (int f = 0; f < played_frames; f++) begin
+      longint frame_start;
+      frame_start = f > 0 ? next_start + plan.frame_gap : next_start;
+      if (plan.range_period > 0) begin
+        frame_start = plan.start + longint'(f) * plan.range_period;
+      end
+
+      // Range frame f+2 waits for the end of the Doppler frame that reads f
+      for (int d = 0; d < played_doppler; d++) begin
+        if (doppler_source[d] == f - 2 && doppler_out_last[d] + 1 > frame_start) begin
+          frame_start = doppler_out_last[d] + 1;
+        end
+      end
+
+      range_end[f] = 0;
+      for (int k = 0; k < 4; k++) begin
+        longint at;
+        at = frame_start + SLICE_SKEW * k;
+        range_out_first[f][k] = at + RANGE_LATENCY;
+        for (int c = 0; c < chirps[f]; c++) begin
+          chirp_in_start[f][c][k] = at;
+          at += CHIRP_BEATS;
+          if (c < chirps[f] - 1) begin
+            at += chirp_gap_after(f, c, plan.chirp_gap);
+          end
+        end
+        range_out_last[f][k] = at - 1 + RANGE_LATENCY;
+        if (range_out_last[f][k] > range_end[f]) begin
+          range_end[f] = range_out_last[f][k];
+        end
+      end
+      next_start = chirp_in_start[f][chirps[f] - 1][0] + CHIRP_BEATS;
+
+      // Doppler frame d starts 64 cycles after the last cube write of its range frame
+      for (int d = 0; d < played_doppler; d++) begin
+        if (doppler_source[d] == f) begin
+          longint start;
+          start = range_end[f] + DOPPLER_AFTER_RANGE + plan.doppler_delay;
+          if (d > 0 && doppler_in_last[d - 1] + 1 + plan.doppler_gap > start) begin
+            start = doppler_in_last[d - 1] + 1 + plan.doppler_gap;
+          end
+          if (d == 0 && plan.doppler_abandon > 0) begin
+            abandoned_start = start;
+            start += longint'(plan.doppler_abandon) * column_beats(d);
+          end
+          doppler_in_start[d] = start;
+          doppler_in_last[d] = start + longint'(COLUMNS) * column_beats(d) - 1;
+          doppler_out_last[d] = doppler_in_last[d] + DOPPLER_LATENCY;
+        end
+      end
+    end
+  endfunction
+
+  task automatic queue_traffic();
+    for (int f = 0; f < played_frames; f++) begin
+      for (int c = 0; c < chirps[f]; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          engine_play(k, chirp_in_start[f][c][k], range_base[f] + c * CHIRP_BEATS, 1, CHIRP_BEATS, c == 0);
+        end
+      end
+    end
+    if (abandoned_columns > 0) begin
+      u_doppler.play(abandoned_start, doppler_base[0], abandoned_columns, column_beats(0), 1'b1);
+    end
+    for (int d = 0; d < played_doppler; d++) begin
+      u_doppler.play(doppler_in_start[d], doppler_base[d], COLUMNS, column_beats(d), 1'b1);
+    end
+    check_data_rules();
+  endtask
+
+  // The engines' side of the contract, so that a schedule cannot test the checker outside it
+  function automatic void check_data_rules();
+    for (int d = 0; d < played_doppler; d++) begin
+      int f;
+      f = doppler_source[d];
+      if (doppler_in_start[d] < range_end[f] + DOPPLER_AFTER_RANGE
+          || (abandoned_columns > 0 && d == 0 && abandoned_start < range_end[f] + DOPPLER_AFTER_RANGE)) begin
+        fail($sformatf("schedule: Doppler frame %0d starts too soon after range frame %0d", d, f));
+      end
+      if (f + 1 < played_frames && doppler_in_start[d] >= range_end[f + 1]) begin
+        fail($sformatf("schedule: Doppler frame %0d starts after the last cube write of range frame %0d", d, f + 1));
+      end
+      if (f + 2 < played_frames && chirp_in_start[f + 2][0][0] <= doppler_out_last[d]) begin
+        fail($sformatf("schedule: range frame %0d starts before Doppler frame %0d ends", f + 2, d));
+      end
+    end
+    for (int f = 0; f < played_frames; f++) begin
+      if (chirp_in_start[f][0][3] - chirp_in_start[f][0][0] >= CHIRP_BEATS) begin
+        fail($sformatf("schedule: range frame %0d starts more than a chirp apart", f));
+      end
+    end
+  endfunction
+
+  function automatic longint schedule_end();
+    longint last;
+    last = range_end[played_frames - 1];
+    if (complete_doppler > 0 && doppler_out_last[complete_doppler - 1] > last) begin
+      last = doppler_out_last[complete_doppler - 1];
+    end
+    return last;
+  endfunction
+
+  // Expected check faults, from the case files and the beats actually played.
+  // A fault bit must rise within the verdict margin after the last beat of a
+  // failing chirp or group, and must not rise elsewhere. The bench clears each
+  // bit it sees, so one fault cannot hide the next.
+  longint      fault_events [32][$];
+  int          fault_seen [32];
+  logic [31:0] expected_status;
+  logic [31:0] observed_status;
+
+  function automatic void watch_reset();
+    for (int b = 0; b < 32; b++) begin
+      fault_events[b].delete();
+      fault_seen[b] = 0;
+    end
+    expected_status = '0;
+    observed_status = '0;
+    engines_forget();
+  endfunction
+
+  function automatic void add_event(int bit_index, longint at);
+    fault_events[bit_index].push_back(at);
+    expected_status[bit_index] = 1'b1;
+  endfunction
+
+  function automatic int doppler_frame_of(int index);
+    for (int d = 0; d < played_doppler; d++) begin
+      if (index >= doppler_base[d] && index < doppler_base[d] + COLUMNS * column_beats(d)) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void collect_events();
+    longint at;
+    int index;
+    for (int k = 0; k < 4; k++) begin
+      while (engine_next_done(k, at, index)) begin
+        logic [7:0] flags;
+        flags = exp_parseval[k * total_chirps + index / CHIRP_BEATS];
+        if (flags[0]) begin
+          add_event(BIT_PARSEVAL_A + k, at);
+        end
+        if (flags[1]) begin
+          add_event(BIT_PARSEVAL_B + k, at);
+        end
+      end
+    end
+    while (engine_next_done(4, at, index)) begin
+      int d;
+      int column;
+      d = doppler_frame_of(index);
+      if (d >= 0 && doppler_checked[d]) begin
+        column = (index - doppler_base[d]) / column_beats(d);
+        if (column % 4 == 3) begin
+          logic [7:0] flags;
+          flags = exp_energy[d * 1024 + column / 4];
+          if (flags[0]) begin
+            add_event(BIT_ENERGY_A, at);
+          end
+          if (flags[1]) begin
+            add_event(BIT_ENERGY_B, at);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit event_near(int bit_index, longint at);
+    for (int i = fault_events[bit_index].size() - 1; i >= 0; i--) begin
+      longint event_at;
+      event_at = fault_events[bit_index][i];
+      if (event_at <= at) begin
+        return at - event_at <= VERDICT_MARGIN + READ_SLACK;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void mark_seen(int bit_index, longint upto);
+    while (fault_seen[bit_index] < fault_events[bit_index].size()
+           && fault_events[bit_index][fault_seen[bit_index]] <= upto) begin
+      fault_seen[bit_index]++;
+    end
+  endfunction
+
+  task automatic poll_faults();
+    logic [31:0] value;
+    logic [31:0] clear;
+    longint at;
+    longint cleared_at;
+    collect_events();
+    read_stamped(REG_FAULT_STATUS, value, at);
+    observed_status |= value & FAULT_BITS;
+    clear = '0;
+    for (int b = 0; b < 32; b++) begin
+      if (FAULT_BITS[b]) begin
+        if (value[b]) begin
+          if (!event_near(b, at)) begin
+            fail($sformatf("FAULT_STATUS bit %0d set at edge %0d with no failing verdict before it", b, at));
+          end
+          mark_seen(b, at);
+          clear[b] = 1'b1;
+        end else if (fault_seen[b] < fault_events[b].size()
+                     && fault_events[b][fault_seen[b]] + VERDICT_MARGIN + READ_SLACK < at) begin
+          fail($sformatf("FAULT_STATUS bit %0d still clear at edge %0d, verdict due after edge %0d", b, at,
+                         fault_events[b][fault_seen[b]]));
+          mark_seen(b, at);
+        end
+      end
+    end
+    if (clear != 0) begin
+      write_stamped(REG_FAULT_STATUS, clear, cleared_at);
+      for (int b = 0; b < 32; b++) begin
+        if (clear[b]) begin
+          mark_seen(b, cleared_at);
+        end
+      end
+    end
+  endtask
+
+  task automatic watch_faults(longint finish_at);
+    while (core_cycle < finish_at) begin
+      if (!bus_reserved) begin
+        poll_faults();
+      end
+      wait_core(12);
+    end
+    poll_faults();
+    for (int b = 0; b < 32; b++) begin
+      if (fault_seen[b] < fault_events[b].size()) begin
+        fail($sformatf("FAULT_STATUS bit %0d never rose for the verdict after edge %0d", b,
+                       fault_events[b][fault_seen[b]]));
+      end
+    end
+  endtask
+
+  // Frame results
+  task automatic check_range_frames();
+    int total;
+    logic [31:0] status;
+    total = 0;
+    for (int f = 0; f < played_frames; f++) begin
+      total += chirps[f];
+      wait_until(range_end[f] + SWAP_SETTLE);
+      for (int k = 0; k < 4; k++) begin
+        expect_reg(reg_checked(k), COUNT_MASK, 32'(total), $sformatf("slice %0d checked chirps after frame %0d", k, f));
+      end
+      read_reg(REG_STATUS, status);
+      if (!status[f % 2]) begin
+        fail($sformatf("STATUS 0x%02h: set %0d not ready after range frame %0d", status, f % 2, f));
+      end
+      for (int k = 0; k < 4; k++) begin
+        expect_reg(reg_crc_a(k), 32'hFFFF_FFFF, exp_crc[4 * f + k], $sformatf("slice %0d copy A CRC of frame %0d", k, f));
+        expect_reg(reg_crc_b(k), 32'hFFFF_FFFF, exp_crc[4 * f + k], $sformatf("slice %0d copy B CRC of frame %0d", k, f));
+        expect_reg(reg_frame_chirps(k), CHIRPS_MASK, 32'(chirps[f]), $sformatf("slice %0d chirps of frame %0d", k, f));
+      end
+    end
+  endtask
+
+  task automatic check_log(int doppler);
+    int words;
+    logic [31:0] low;
+    logic [31:0] high;
+    words = chirps[doppler_source[doppler]] / 4;
+    for (int w = 0; w < 64; w++) begin
+      read_reg(reg_log_lo(w), low);
+      read_reg(reg_log_hi(w), high);
+      if (w < words && {high, low} !== exp_log[64 * doppler + w]) begin
+        fail($sformatf("Doppler frame %0d log word %0d: read 0x%016h, expected 0x%016h", doppler, w, {high, low},
+                       exp_log[64 * doppler + w]));
+      end
+    end
+  endtask
+
+  task automatic check_doppler_frames();
+    int checked;
+    logic [31:0] status;
+    checked = 0;
+    for (int d = 0; d < complete_doppler; d++) begin
+      if (doppler_checked[d]) begin
+        checked++;
+      end
+      wait_until(doppler_out_last[d] + SWAP_SETTLE);
+      expect_reg(REG_D_CRC_A, 32'hFFFF_FFFF, exp_crc[4 * frames + d], $sformatf("Doppler frame %0d copy A CRC", d));
+      expect_reg(REG_D_CRC_B, 32'hFFFF_FFFF, exp_crc[4 * frames + d], $sformatf("Doppler frame %0d copy B CRC", d));
+      expect_reg(REG_D_CHECKED, COUNT_MASK, 32'(checked), $sformatf("checked frames after Doppler frame %0d", d));
+      if (doppler_checked[d]) begin
+        read_reg(REG_STATUS, status);
+        if (status[doppler_source[d] % 2]) begin
+          fail($sformatf("STATUS 0x%02h: set %0d still ready after its Doppler check", status,
+                         doppler_source[d] % 2));
+        end
+      end
+      check_log(d);
+    end
+  endtask
+
+  // L is known once the second column of a frame has begun
+  task automatic check_column_length();
+    for (int d = 0; d < complete_doppler; d++) begin
+      wait_until(doppler_in_start[d] + 4 * column_beats(d) + 20);
+      expect_reg(REG_D_COLUMN, COLUMN_MASK, 32'(column_beats(d)), $sformatf("column length of Doppler frame %0d", d));
+    end
+  endtask
+
+  task automatic check_chirp_index();
+    for (int f = 0; f < played_frames; f++) begin
+      for (int c = 0; c < chirps[f]; c++) begin
+        wait_until(chirp_in_start[f][c][0] + CHIRP_BEATS / 2);
+        if (!bus_reserved) begin
+          expect_reg(REG_CHIRP_INDEX, INDEX_MASK, 32'(c), $sformatf("CHIRP_INDEX in chirp %0d of frame %0d", c, f));
+        end
+      end
+    end
+  endtask
+
+  task automatic program_chirps();
+    for (int f = 1; f < played_frames; f++) begin
+      wait_until(range_out_first[f - 1][3] + (range_out_last[f - 1][0] - range_out_first[f - 1][0]) / 2);
+      write_reg(REG_CHIRPS, 32'(chirps[f]));
+    end
+  endtask
+
+  // Throughput: slice 0's checked count over AXI, timed at each read's address handshake
+  task automatic measure_chirp_cycles(int frame);
+    longint first;
+    longint at;
+    int target;
+    logic [31:0] value;
+    target = 0;
+    for (int f = 0; f <= frame; f++) begin
+      target += chirps[f];
+    end
+    first = range_out_first[frame][0];
+    wait_until(first);
+    forever begin
+      if (core_cycle > first + longint'(chirps[frame]) * CHIRP_BEATS - 256) begin
+        bus_reserved = 1'b1;
+      end
+      read_stamped(reg_checked(0), value, at);
+      if (value[15:0] >= target) begin
+        break;
+      end
+      wait_cfg(1);
+    end
+    bus_reserved = 1'b0;
+    $display("slice 0 reached %0d checked chirps at edge %0d, frame %0d output began at edge %0d", target, at,
+             frame, first);
+    $display("FIGURE chirp_cycles %0d", (at - first) / chirps[frame]);
+  endtask
+
+  // A CRC read around the swap returns the old or the new frame's CRC
+  task automatic check_crc_race();
+    for (int f = 0; f < played_frames; f++) begin
+      logic [31:0] old_crc;
+      logic [31:0] new_crc;
+      logic [31:0] value;
+      bit seen_new;
+      old_crc = f == 0 ? CRC_RESET : exp_crc[4 * (f - 1)];
+      new_crc = exp_crc[4 * f];
+      seen_new = 1'b0;
+      wait_until(range_out_last[f][0] - 40);
+      while (core_cycle < range_out_last[f][0] + 80) begin
+        read_reg(reg_crc_a(0), value);
+        if (value === new_crc) begin
+          seen_new = 1'b1;
+        end else if (value !== old_crc || seen_new) begin
+          fail($sformatf("R0_CRC_A read 0x%08h at the end of frame %0d, expected 0x%08h or 0x%08h", value, f,
+                         old_crc, new_crc));
+        end
+      end
+      if (!seen_new) begin
+        fail($sformatf("R0_CRC_A did not take frame %0d's CRC within 80 cycles of its last beat", f));
+      end
+    end
+  endtask
+
+  // Timers of both sets run together while set 1 waits for its check
+  longint deadline_expiry;
+
+  task automatic check_deadline_status();
+    int rises;
+    add_event(BIT_DEADLINE, deadline_expiry);
+    wait_until(range_end[1] + 300);
+    expect_reg(REG_STATUS, 32'h0F, 32'h0F, "both sets ready and both timers running");
+    wait_until(doppler_out_last[0] + 300);
+    expect_reg(REG_STATUS, 32'h0F, 32'h0A, "set 0 checked, set 1 ready with its timer running");
+    wait_until(deadline_expiry - 1);
+    check_allowed = 1'b1;
+    rises = check_rises;
+    wait_until(deadline_expiry + 200);
+    expect_reg(REG_STATUS, 32'h0F, 32'h02, "set 1 still ready, its timer stopped by the deadline");
+    if (check_rises == rises) begin
+      fail("flt_check did not rise for the deadline fault");
+    end
+  endtask
+
+  task automatic check_chirps_writes();
+    logic [31:0] value;
+
+    // Between frames: the last accepted value is what the next frame latches
+    wait_until(range_end[0] + 100);
+    if (range_out_first[1][0] < core_cycle + 200) begin
+      fail("no gap between frames 0 and 1 for the CHIRPS writes");
+    end
+    write_reg(REG_CHIRPS, 32'd20);
+    write_expect(REG_CHIRPS, 32'd33, 4'hF, RESP_SLVERR, "CHIRPS of 33 between frames");
+    write_reg(REG_CHIRPS, 32'(chirps[1]));
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'(chirps[1]), "CHIRPS between frames");
+
+    // In mid-frame: the running frame keeps its latched count
+    wait_until(range_out_first[1][0] + (range_out_last[1][0] - range_out_first[1][0]) / 2);
+    write_reg(REG_CHIRPS, 32'(chirps[0]));
+    write_expect(REG_CHIRPS, 32'd258, 4'hF, RESP_SLVERR, "CHIRPS of 258 in mid-frame");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'(chirps[0]), "CHIRPS written in mid-frame");
+  endtask
+
+  task automatic run_case(plan_t plan, int options);
+    longint finish;
+    write_reg(REG_CHIRPS, 32'(chirps[0]));
+    build_schedule(plan);
+    watch_reset();
+    queue_traffic();
+    finish = plan.finish > 0 ? plan.finish : schedule_end() + SWAP_SETTLE + 200;
+    watchdog_limit = finish + 20000;
+    fork
+      program_chirps();
+      check_range_frames();
+      check_doppler_frames();
+      check_chirp_index();
+      check_column_length();
+      watch_faults(finish);
+      begin
+        if (options & WITH_FIGURE) begin
+          measure_chirp_cycles(1);
+        end
+      end
+      begin
+        if (options & WITH_CRC_RACE) begin
+          check_crc_race();
+        end
+      end
+      begin
+        if (options & WITH_DEADLINE) begin
+          check_deadline_status();
+        end
+      end
+      begin
+        if (options & WITH_CHIRPS) begin
+          check_chirps_writes();
+        end
+      end
+      begin
+        if (options & WITH_TIMERS_OFF) begin
+          wait_until(range_end[0] + SWAP_SETTLE + 200);
+          expect_reg(REG_STATUS, 32'h0F, 32'h01, "set 0 ready with DEADLINE off and no timer running");
+        end
+      end
+      begin
+        if (plan.doppler_cut > 0) begin
+          wait_until(doppler_in_start[played_doppler - 1] + plan.doppler_cut);
+          u_doppler.stop();
+        end
+      end
+    join
+
+    if (observed_status !== expected_status) begin
+      fail($sformatf("FAULT_STATUS bits seen 0x%08h, expected 0x%08h", observed_status, expected_status));
+    end
+    if (played_frames == frames && complete_doppler == doppler_frames && expected_status !== (exp_status[0] & FAULT_BITS)) begin
+      fail($sformatf("case %s: faults 0x%08h from the verdict files, 0x%08h in exp_status.hex", case_name,
+                     expected_status, exp_status[0]));
+    end
+    $display("case %s: %0d range frames, %0d Doppler frames checked, faults 0x%08h", case_name, played_frames,
+             complete_doppler, observed_status);
+  endtask
+
+  // Resets
+  task automatic power_on(int core_cycles, int cfg_cycles);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (core_cycles) @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (cfg_cycles) @(posedge cfg_clk);
+        #0.1;
+        cfg_rst_n = 1'b1;
+      end
+    join
+    wait_core(16);
+    judge_pins = 1'b1;
+  endtask
+
+  // Asserted just after an edge and held across exactly `cycles` edges of its clock
+  task automatic pulse_core_reset(int cycles);
+    #0.1;
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_cfg_reset(int cycles);
+    @(posedge cfg_clk);
+    #0.1;
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    #0.1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic expect_reset_values(string what);
+    logic [31:0] window;
+    window = 32'((sq_width - 10) * 257);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID"});
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd256, {what, ": CHIRPS"});
+    expect_reg(REG_WINDOW, WINDOW_MASK, window, {what, ": WINDOW"});
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h00FF_FFFF, {what, ": DEADLINE"});
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, 32'h0, {what, ": FAULT_MASK"});
+    expect_reg(REG_FAULT_INJECT, FAULT_BITS, 32'h0, {what, ": FAULT_INJECT"});
+    expect_core_reset_values(what);
+  endtask
+
+  task automatic expect_core_reset_values(string what);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, {what, ": FAULT_STATUS"});
+    expect_reg(REG_CHIRP_INDEX, INDEX_MASK, 32'h0, {what, ": CHIRP_INDEX"});
+    expect_reg(REG_STATUS, STATUS_MASK, 32'h0, {what, ": STATUS"});
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(reg_crc_a(k), 32'hFFFF_FFFF, CRC_RESET, $sformatf("%s: R%0d_CRC_A", what, k));
+      expect_reg(reg_crc_b(k), 32'hFFFF_FFFF, CRC_RESET, $sformatf("%s: R%0d_CRC_B", what, k));
+      expect_reg(reg_checked(k), COUNT_MASK, 32'h0, $sformatf("%s: R%0d_CHECKED", what, k));
+      expect_reg(reg_frame_chirps(k), CHIRPS_MASK, 32'h0, $sformatf("%s: R%0d_FRAME_CHIRPS", what, k));
+    end
+    expect_reg(REG_D_CRC_A, 32'hFFFF_FFFF, CRC_RESET, {what, ": D_CRC_A"});
+    expect_reg(REG_D_CRC_B, 32'hFFFF_FFFF, CRC_RESET, {what, ": D_CRC_B"});
+    expect_reg(REG_D_CHECKED, COUNT_MASK, 32'h0, {what, ": D_CHECKED"});
+    expect_reg(REG_D_COLUMN, COLUMN_MASK, 32'h0, {what, ": D_COLUMN"});
+  endtask
+
+  // A copy B valid of one cycle on an idle engine sets that engine's FAULT_STATUS bit
+  task automatic single_mismatch(int engine, bit timed);
+    longint launched;
+    lockstep_allowed = 1'b1;
+    make_mismatch(engine, SIDE_IN, FLIP_VALID, 0, core_cycle + 1, timed, launched);
+    wait_core(10);
+  endtask
+
+  task automatic settle_lockstep(string what);
+    wait_core(6);
+    if (flt_lockstep !== 1'b0) begin
+      fail($sformatf("%s: flt_lockstep still high after the status was cleared", what));
+    end
+    lockstep_allowed = 1'b0;
+  endtask
+
+  // Runs
+  task automatic test_workload();
+    load_case("workload");
+    run_case(default_plan(), WITH_FIGURE);
+  endtask
+
+  // Gaps between frames and chirps, and Doppler frame 0 abandoned by a new
+  // sof after 700 columns, which must then still be checked
+  task automatic test_frames();
+    plan_t plan;
+    load_case("workload");
+    plan = default_plan();
+    plan.frame_gap = 1500;
+    plan.chirp_gap = 20;
+    plan.doppler_delay = 300;
+    plan.doppler_gap = 500;
+    plan.doppler_abandon = 700;
+    run_case(plan, WITH_CRC_RACE);
+  endtask
+
+  // All four slices take CHIRPS as it stood at slice 0's input-side sof.
+  // Frame 0 is played once more with the engines 100 cycles apart, and
+  // CHIRPS is written after slice 0's start and before the others'.
+  task automatic test_chirps();
+    plan_t plan;
+    longint start;
+    longint last;
+    load_case("chirps");
+    plan = default_plan();
+    plan.frame_gap = 800;
+    run_case(plan, WITH_CHIRPS);
+
+    write_reg(REG_CHIRPS, 32'(chirps[0]));
+    start = core_cycle + 100;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < chirps[0]; c++) begin
+        engine_play(k, start + 100 * k + c * CHIRP_BEATS, range_base[0] + c * CHIRP_BEATS, 1, CHIRP_BEATS,
+                    c == 0);
+      end
+    end
+    last = start + 300 + chirps[0] * CHIRP_BEATS - 1 + RANGE_LATENCY;
+    watchdog_limit = last + 5000;
+    wait_until(start + 20);
+    write_reg(REG_CHIRPS, 32'd20);
+    if (core_cycle >= start + 100) begin
+      fail("CHIRPS write did not land between the engines' starts");
+    end
+    wait_until(last + SWAP_SETTLE);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(reg_frame_chirps(k), CHIRPS_MASK, 32'(chirps[0]),
+                 $sformatf("slice %0d chirps of a frame with CHIRPS written after slice 0's start", k));
+      expect_reg(reg_crc_a(k), 32'hFFFF_FFFF, exp_crc[k], $sformatf("slice %0d copy A CRC of the replayed frame", k));
+    end
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, "faults after the replayed frame");
+  endtask
+
+  // DEADLINE is off, so no timer runs, and one that took 0 as its limit
+  // would show up as a false fault
+  task automatic test_corruption(string name);
+    load_case(name);
+    write_reg(REG_DEADLINE, 32'h0);
+    check_allowed = 1'b1;
+    run_case(default_plan(), WITH_TIMERS_OFF);
+    if (check_rises == 0) begin
+      fail($sformatf("case %s: flt_check never rose", name));
+    end
+  endtask
+
+  // Range frames at the shortest period of 2048 N cycles, the Doppler
+  // engine stopping in the second frame
+  task automatic test_deadline();
+    plan_t plan;
+    int deadline;
+    load_case("workload");
+    plan = default_plan();
+    plan.range_period = 2048 * chirps[0];
+    plan.doppler_delay = 4000;
+    plan.range_frames = 2;
+    plan.doppler_frames = 2;
+    plan.doppler_cut = 3000;
+    build_schedule(plan);
+    deadline = int'(doppler_out_last[0] - range_end[0]) + 300;
+    deadline_expiry = range_end[1] + deadline;
+    plan.finish = deadline_expiry + 400;
+    write_reg(REG_DEADLINE, 32'(deadline));
+    $display("DEADLINE %0d cycles, frame 1 expires at edge %0d", deadline, deadline_expiry);
+    run_case(plan, WITH_DEADLINE);
+  endtask
+
+  // Copy mismatches
+  task automatic one_mismatch(int engine, int side, int kind, int bit_index);
+    longint launched;
+    string what;
+    what = $sformatf("engine %0d %s %s", engine, side == SIDE_IN ? "in" : "out", flip_name(kind));
+    lockstep_allowed = 1'b1;
+    make_mismatch(engine, side, kind, bit_index, core_cycle + 1, 1'b1, launched);
+    wait_until(launched + 8);
+    $display("%s: copy B launched at edge %0d, flt_lockstep at edge %0d", what, launched, lockstep_rise);
+    expect_reg(REG_FAULT_STATUS, LOCKSTEP_BITS, 32'(1) << engine, what);
+    clear_faults();
+    settle_lockstep(what);
+    expect_reg(REG_FAULT_STATUS, LOCKSTEP_BITS, 32'h0, {what, ", after the clear"});
+  endtask
+
+  // Markers and data differ while both copies are idle, which is no fault
+  task automatic idle_difference(int engine, int side);
+    longint launched;
+    string what;
+    what = $sformatf("engine %0d %s data and soc while both copies idle", engine, side == SIDE_IN ? "in" : "out");
+    lockstep_allowed = 1'b0;
+    make_mismatch(engine, side, IDLE_DATA, 0, core_cycle + 1, 1'b0, launched);
+    make_mismatch(engine, side, IDLE_SOC, 0, core_cycle + 1, 1'b0, launched);
+    wait_until(launched + 12);
+    expect_reg(REG_FAULT_STATUS, LOCKSTEP_BITS, 32'h0, what);
+  endtask
+
+  task automatic mismatch_round(int engine);
+    one_mismatch(engine, SIDE_IN, FLIP_DATA, (engine * 13 + 5) % 64);
+    one_mismatch(engine, SIDE_OUT, FLIP_DATA, (engine * 17 + 40) % 64);
+    one_mismatch(engine, SIDE_IN, FLIP_VALID, 0);
+    one_mismatch(engine, SIDE_OUT, FLIP_VALID, 0);
+    one_mismatch(engine, SIDE_IN, FLIP_SOC, 0);
+    one_mismatch(engine, SIDE_OUT, FLIP_SOF, 0);
+  endtask
+
+  task automatic test_mismatch();
+    plan_t plan;
+    load_case("workload");
+    write_reg(REG_CHIRPS, 32'(chirps[0]));
+    plan = default_plan();
+    plan.range_frames = 1;
+    plan.doppler_frames = 1;
+    plan.chirp_gap = 24;
+    plan.doppler_cut = 1500;
+    build_schedule(plan);
+    queue_traffic();
+    watchdog_limit = doppler_in_start[0] + 6000;
+    check_allowed = 1'b1;
+
+    wait_until(chirp_in_start[0][1][3]);
+    for (int k = 0; k < 4; k++) begin
+      idle_difference(k, SIDE_IN);
+      idle_difference(k, SIDE_OUT);
+      mismatch_round(k);
+    end
+    idle_difference(4, SIDE_IN);
+    idle_difference(4, SIDE_OUT);
+
+    wait_until(doppler_in_start[0] + DOPPLER_LATENCY + 20);
+    mismatch_round(4);
+    wait_until(doppler_in_start[0] + plan.doppler_cut);
+    u_doppler.stop();
+    wait_core(DOPPLER_LATENCY + 10);
+    idle_difference(4, SIDE_IN);
+    idle_difference(4, SIDE_OUT);
+    if (mismatch_checks != 30) begin
+      fail($sformatf("%0d mismatches timed, expected 30", mismatch_checks));
+    end
+  endtask
+
+  // Latent-fault test through FAULT_INJECT
+  task automatic forced_mismatch(int bit_index);
+    logic [31:0] bit_mask;
+    longint accepted;
+    string what;
+    bit_mask = 32'(1) << bit_index;
+    what = $sformatf("forced mismatch %0d", bit_index);
+    lockstep_allowed = 1'b1;
+    write_stamped(REG_FAULT_INJECT, bit_mask, accepted);
+    wait_until(accepted + 16);
+    if (flt_lockstep !== 1'b1 || lockstep_rise < accepted) begin
+      fail($sformatf("%s: flt_lockstep not raised within 16 cycles of the write", what));
+    end
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, bit_mask, what);
+    expect_reg(REG_FAULT_INJECT, FAULT_BITS, bit_mask, {what, ", FAULT_INJECT"});
+
+    // A clear cannot hold while the mismatch is forced
+    clear_faults();
+    wait_core(8);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, bit_mask, {what, ", after a clear"});
+
+    // Masked, the bit stays held and the pin drops
+    write_reg(REG_FAULT_MASK, bit_mask);
+    wait_core(6);
+    lockstep_allowed = 1'b0;
+    wait_core(24);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, bit_mask, {what, ", masked"});
+    lockstep_allowed = 1'b1;
+    write_reg(REG_FAULT_MASK, 32'h0);
+    wait_core(8);
+    if (flt_lockstep !== 1'b1) begin
+      fail($sformatf("%s: flt_lockstep low after the mask was removed", what));
+    end
+
+    write_reg(REG_FAULT_INJECT, 32'h0);
+    wait_core(8);
+    clear_faults();
+    settle_lockstep(what);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, {what, ", after the injection ended"});
+  endtask
+
+  function automatic longint chirp_out_end(int frame, int chirp);
+    longint last;
+    last = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (chirp_in_start[frame][chirp][k] + CHIRP_BEATS - 1 + RANGE_LATENCY > last) begin
+        last = chirp_in_start[frame][chirp][k] + CHIRP_BEATS - 1 + RANGE_LATENCY;
+      end
+    end
+    return last;
+  endfunction
+
+  // Bit 8+i fails the verdicts of chirp 2i, and chirp 2i+1 must pass again
+  task automatic injected_parseval(int index);
+    logic [31:0] bit_mask;
+    string what;
+    bit_mask = 32'(1) << (BIT_PARSEVAL_A + index);
+    what = $sformatf("Parseval injection %0d", BIT_PARSEVAL_A + index);
+    wait_until(chirp_out_end(0, 2 * index) - 300);
+    if (index == 0) begin
+      write_reg(REG_FAULT_MASK, bit_mask);
+    end else begin
+      check_allowed = 1'b1;
+    end
+    write_reg(REG_FAULT_INJECT, bit_mask);
+    wait_until(chirp_out_end(0, 2 * index) + 100);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, bit_mask, what);
+    if (index == 0) begin
+      check_allowed = 1'b1;
+      write_reg(REG_FAULT_MASK, 32'h0);
+      wait_core(8);
+    end
+    if (flt_check !== 1'b1) begin
+      fail($sformatf("%s: flt_check low", what));
+    end
+    write_reg(REG_FAULT_INJECT, 32'h0);
+    clear_faults();
+    wait_core(8);
+    check_allowed = 1'b0;
+    wait_until(chirp_out_end(0, 2 * index + 1) + 100);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, {what, ", next chirp"});
+  endtask
+
+  task automatic injected_energy(int bit_index);
+    logic [31:0] bit_mask;
+    string what;
+    bit_mask = 32'(1) << bit_index;
+    what = $sformatf("energy injection %0d", bit_index);
+    check_allowed = 1'b1;
+    write_reg(REG_FAULT_INJECT, bit_mask);
+    wait_core(200);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, bit_mask, what);
+    if (flt_check !== 1'b1) begin
+      fail($sformatf("%s: flt_check low", what));
+    end
+    write_reg(REG_FAULT_INJECT, 32'h0);
+    clear_faults();
+    wait_core(8);
+    check_allowed = 1'b0;
+    wait_core(300);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, {what, ", later groups"});
+  endtask
+
+  task automatic test_inject();
+    plan_t plan;
+    load_case("workload");
+    write_reg(REG_CHIRPS, 32'(chirps[0]));
+    for (int b = 0; b <= BIT_DOPPLER; b++) begin
+      forced_mismatch(b);
+    end
+
+    // Bit 20 has no injection behind it
+    write_reg(REG_FAULT_INJECT, 32'(1) << BIT_DEADLINE);
+    wait_core(100);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, "injection bit 20");
+    write_reg(REG_FAULT_INJECT, 32'h0);
+
+    plan = default_plan();
+    plan.range_frames = 1;
+    plan.doppler_frames = 1;
+    plan.doppler_cut = 2500;
+    build_schedule(plan);
+    queue_traffic();
+    watchdog_limit = doppler_in_start[0] + 5000;
+    for (int i = 0; i < 8; i++) begin
+      injected_parseval(i);
+    end
+    wait_until(doppler_in_start[0] + DOPPLER_LATENCY + 100);
+    injected_energy(BIT_ENERGY_A);
+    injected_energy(BIT_ENERGY_B);
+    wait_until(doppler_in_start[0] + plan.doppler_cut);
+    u_doppler.stop();
+  endtask
+
+  // AXI4-Lite requests that meet
+  task automatic register_access();
+    logic [31:0] bad_chirps [7];
+    write_reg(REG_CHIRPS, 32'd16);
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd16, "CHIRPS of 16");
+    write_reg(REG_CHIRPS, 32'd256);
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd256, "CHIRPS of 256");
+    write_reg(REG_CHIRPS, 32'd20);
+    bad_chirps = '{32'd0, 32'd12, 32'd17, 32'd258, 32'd260, 32'd512, 32'h1FF};
+    foreach (bad_chirps[i]) begin
+      write_expect(REG_CHIRPS, bad_chirps[i], 4'hF, RESP_SLVERR, $sformatf("CHIRPS of %0d", bad_chirps[i]));
+    end
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd20, "CHIRPS after refused writes");
+
+    write_reg(REG_WINDOW, 32'h0000_0A05);
+    expect_reg(REG_WINDOW, WINDOW_MASK, 32'h0000_0A05, "WINDOW");
+    write_reg(REG_WINDOW, 32'hFFFF_FFFF);
+    expect_reg(REG_WINDOW, WINDOW_MASK, WINDOW_MASK, "WINDOW all ones");
+
+    write_reg(REG_DEADLINE, 32'h0012_3456);
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h0012_3456, "DEADLINE");
+    write_expect(REG_DEADLINE, 32'hAABB_CCDD, 4'b0100, RESP_OKAY, "DEADLINE byte 2");
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h00BB_3456, "DEADLINE after a byte 2 write");
+    write_expect(REG_DEADLINE, 32'h0000_0099, 4'b0001, RESP_OKAY, "DEADLINE byte 0");
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h00BB_3499, "DEADLINE after a byte 0 write");
+
+    write_reg(REG_FAULT_MASK, FAULT_BITS);
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, FAULT_BITS, "FAULT_MASK");
+    write_reg(REG_FAULT_MASK, 32'h0);
+
+    // CHIRPS is judged after its byte lanes are merged
+    write_expect(REG_CHIRPS, 32'h0000_0120, 4'b0001, RESP_OKAY, "CHIRPS byte 0 of 0x20");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd32, "CHIRPS after a byte 0 write");
+    write_expect(REG_CHIRPS, 32'h0000_0100, 4'b0010, RESP_SLVERR, "CHIRPS byte 1 making 288");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd32, "CHIRPS after a refused byte 1 write");
+    write_expect(REG_CHIRPS, 32'd64, 4'b0000, RESP_OKAY, "CHIRPS with no byte lane");
+    write_expect(REG_DEADLINE, 32'h0000_0001, 4'b0000, RESP_OKAY, "DEADLINE with no byte lane");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd32, "CHIRPS after a write with no byte lane");
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h00BB_3499, "DEADLINE after a write with no byte lane");
+
+    // Address bits 1:0 are ignored
+    expect_reg(12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID at 0x003");
+    write_reg(REG_CHIRPS + 12'h2, 32'd24);
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd24, "CHIRPS written at 0x006");
+  endtask
+
+  task automatic error_responses();
+    logic [11:0] read_only [13];
+    logic [11:0] unmapped [9];
+    read_only = '{REG_ID, REG_CHIRP_INDEX, REG_STATUS, reg_crc_a(0), reg_crc_b(1), reg_checked(2),
+                  reg_frame_chirps(3), REG_D_CRC_A, REG_D_CRC_B, REG_D_CHECKED, REG_D_COLUMN, reg_log_lo(0),
+                  reg_log_hi(63)};
+    unmapped = '{12'h024, 12'h028, 12'h0FC, 12'h150, 12'h154, 12'h200, 12'h7FC, 12'hA00, 12'hFFC};
+    foreach (read_only[i]) begin
+      write_expect(read_only[i], 32'h1234_5678, 4'hF, RESP_SLVERR, "write to a read-only register");
+    end
+    foreach (unmapped[i]) begin
+      read_expect_error(unmapped[i], "unmapped read");
+      write_expect(unmapped[i], 32'h1234_5678, 4'hF, RESP_SLVERR, "unmapped write");
+    end
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after refused writes");
+    expect_core_reset_values("after refused writes");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd24, "CHIRPS after refused writes");
+  endtask
+
+  // Responses wait for rready and bready held low for a few cycles
+  task automatic held_responses();
+    logic [31:0] value;
+    logic [1:0] response;
+    longint accepted;
+    bit dropped;
+    u_axi.write_at(REG_DEADLINE, 32'h0000_0ABC, 4'hF, response, accepted, dropped, 1'b0, 3);
+    if (dropped || response !== RESP_OKAY) begin
+      fail($sformatf("write with bready held low answered %b", response));
+    end
+    u_axi.read_at(REG_DEADLINE, value, response, accepted, dropped, 1'b0, 4);
+    if (dropped || response !== RESP_OKAY || (value & DEADLINE_MASK) !== 32'h0000_0ABC) begin
+      fail($sformatf("read with rready held low answered %b with 0x%08h", response, value));
+    end
+    u_axi.read_at(12'h0FC, value, response, accepted, dropped, 1'b0, 2);
+    if (dropped || response !== RESP_SLVERR || value !== 32'h0) begin
+      fail($sformatf("unmapped read with rready held low answered %b with 0x%08h", response, value));
+    end
+    u_axi.write_at(REG_ID, 32'h0, 4'hF, response, accepted, dropped, 1'b0, 2);
+    if (dropped || response !== RESP_SLVERR) begin
+      fail($sformatf("read-only write with bready held low answered %b", response));
+    end
+  endtask
+
+  // The write may be accepted later than a read presented with it, so the
+  // read is started up to three cycles after the write until both meet on
+  // one edge. Each try first writes the old value, or sets the bit, again.
+  task automatic same_cycle(logic [11:0] address, logic [31:0] written, logic [31:0] previous, logic [31:0] mask,
+                            bit status_bit, string what);
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    longint read_accepted;
+    longint write_accepted;
+    bit read_dropped;
+    bit write_dropped;
+    bit met;
+    met = 1'b0;
+    for (int delay = 0; delay < 4 && !met; delay++) begin
+      if (status_bit) begin
+        single_mismatch(1, 1'b1);
+      end else begin
+        write_reg(address, previous);
+      end
+      @(posedge cfg_clk);
+      fork
+        begin
+          repeat (delay) @(posedge cfg_clk);
+          u_axi.read_at(address, data, read_response, read_accepted, read_dropped, 1'b1);
+        end
+        u_axi.write_at(address, written, 4'hF, write_response, write_accepted, write_dropped, 1'b1);
+      join
+      met = read_accepted == write_accepted;
+    end
+    if (!met) begin
+      fail($sformatf("%s: a read and a write were never accepted on one edge", what));
+    end else if (read_response !== RESP_OKAY || write_response !== RESP_OKAY
+                 || (data & mask) !== (previous & mask)) begin
+      fail($sformatf("%s: read 0x%08h (%b) on the edge of the write, expected 0x%08h", what, data,
+                     read_response, previous));
+    end
+  endtask
+
+  // A W1C meeting a new fault of the same bit. The edge at which a clear
+  // acts is found first from the fall of flt_lockstep, then a new mismatch
+  // is timed to set the bit one edge before it, on it and two edges after.
+  task automatic clear_against_fault();
+    longint start;
+    longint accepted;
+    longint clear_offset;
+    longint write_offset;
+    int set_delay;
+    logic [1:0] response;
+    bit dropped;
+
+    single_mismatch(1, 1'b1);
+    set_delay = int'(lockstep_rise - last_launched) - 2;
+    @(posedge cfg_clk);
+    start = core_cycle;
+    u_axi.write_at(REG_FAULT_STATUS, 32'h2, 4'hF, response, accepted, dropped, 1'b1);
+    wait_core(12);
+    if (lockstep_fall <= start) begin
+      fail("W1C of FAULT_STATUS bit 1 did not drop flt_lockstep");
+    end
+    clear_offset = lockstep_fall - 2 - start;
+    write_offset = accepted - start;
+    settle_lockstep("W1C calibration");
+
+    for (int offset = -1; offset <= 2; offset++) begin
+      longint target;
+      string what;
+      what = $sformatf("W1C with a new fault %0d edges from the clear", offset);
+      single_mismatch(1, 1'b1);
+      target = start + 2 * ((core_cycle + 20 - start) / 2);
+      fork
+        begin
+          longint when = target + clear_offset - set_delay + offset;
+          longint at;
+          engine_corrupt_at(1, SIDE_IN, FLIP_VALID, 0, when, at);
+        end
+      join_none
+      wait_until(target);
+      u_axi.write_at(REG_FAULT_STATUS, 32'h2, 4'hF, response, accepted, dropped, 1'b1);
+      wait_core(16);
+      if (accepted - target != write_offset) begin
+        fail($sformatf("%s: write accepted %0d edges after its start, %0d in calibration", what,
+                       accepted - target, write_offset));
+      end
+      expect_reg(REG_FAULT_STATUS, 32'h2, offset >= 0 ? 32'h2 : 32'h0, what);
+      clear_faults();
+      settle_lockstep(what);
+    end
+    $display("W1C acts %0d edges after the write starts, a mismatch sets the status %0d edges after launch",
+             clear_offset, set_delay);
+  endtask
+
+  task automatic log_during_traffic();
+    logic [31:0] value;
+    logic [1:0] response;
+    u_doppler.play(core_cycle + 20, 0, 600, column_beats(0), 1'b1);
+    wait_core(120);
+    for (int i = 0; i < 32; i++) begin
+      u_axi.read(i % 2 == 0 ? reg_log_lo(i) : reg_log_hi(i), value, response);
+      if (response !== RESP_OKAY) begin
+        fail($sformatf("log read %0d during Doppler traffic answered %b", i, response));
+      end
+    end
+
+    // The write channel does not wait for a log read
+    fork
+      u_axi.read(reg_log_lo(5), value, response);
+      begin
+        wait_cfg(1);
+        write_reg(REG_FAULT_MASK, 32'h1);
+      end
+    join
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, 32'h1, "FAULT_MASK written during a log read");
+    write_reg(REG_FAULT_MASK, 32'h0);
+    u_doppler.stop();
+    $display("longest log read during Doppler traffic: %0d cfg cycles", u_axi.longest_log_read);
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [1:0] response;
+    load_case("workload");
+    expect_reset_values("after reset");
+    u_axi.read(reg_log_lo(0), value, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("log read before any frame answered %b", response));
+    end
+    register_access();
+    error_responses();
+    held_responses();
+
+    same_cycle(REG_CHIRPS, 32'd32, 32'd24, CHIRPS_MASK, 1'b0, "CHIRPS read and written together");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd32, "CHIRPS after the shared cycle");
+    same_cycle(REG_FAULT_MASK, 32'h3, 32'h0, FAULT_BITS, 1'b0, "FAULT_MASK read and written together");
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, 32'h3, "FAULT_MASK after the shared cycle");
+    write_reg(REG_FAULT_MASK, 32'h0);
+    same_cycle(REG_FAULT_STATUS, 32'h2, 32'h2, LOCKSTEP_BITS, 1'b1, "FAULT_STATUS read and cleared together");
+    settle_lockstep("FAULT_STATUS read and cleared together");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, "FAULT_STATUS after the shared cycle");
+
+    clear_against_fault();
+    log_during_traffic();
+  endtask
+
+  // Pass-through around resets of its neighbours and of the other domains
+  task automatic test_passthru();
+    watchdog_limit = core_cycle + 20000;
+    wait (u_pt.judging);
+    u_pt.enable = 1'b1;
+    repeat (400) @(posedge dsp_clk);
+    u_pt.neighbour_reset(2);
+    repeat (300) @(posedge dsp_clk);
+    fork
+      pulse_core_reset(40);
+      pulse_cfg_reset(40);
+    join
+    repeat (300) @(posedge dsp_clk);
+    u_pt.neighbour_reset(3);
+    repeat (300) @(posedge dsp_clk);
+    u_pt.enable = 1'b0;
+    repeat (40) @(posedge dsp_clk);
+    if (u_pt.credits != u_pt.CREDITS) begin
+      fail($sformatf("cube memory holds %0d credits after the traffic, expected %0d", u_pt.credits, u_pt.CREDITS));
+    end
+    if (u_pt.words_received < 500 || u_pt.credits_received < 500) begin
+      fail($sformatf("only %0d words and %0d credits crossed", u_pt.words_received, u_pt.credits_received));
+    end
+    $display("pass-through: %0d words sent, %0d received, %0d credits returned, %0d neighbour resets",
+             u_pt.words_sent, u_pt.words_received, u_pt.credits_received, u_pt.neighbour_resets);
+  endtask
+
+  // Core reset in mid-chirp, then a register block reset in mid-frame
+  task automatic test_resets();
+    longint first;
+    longint replay;
+    longint replay_end;
+    longint asserted;
+    logic [31:0] value;
+    logic [31:0] window;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    longint accepted;
+    longint write_accepted;
+    bit dropped;
+    bit write_dropped;
+    longint launched;
+
+    load_case("workload");
+    window = 32'((sq_width - 11) * 257);
+    u_pt.enable = 1'b1;
+    write_reg(REG_CHIRPS, 32'd16);
+    write_reg(REG_WINDOW, window);
+    write_reg(REG_DEADLINE, 32'h0012_3456);
+    write_reg(REG_FAULT_MASK, 32'h8);
+
+    // Eight chirps of frame 0, then frame 0 again from its sof
+    first = core_cycle + 100;
+    replay = first + 8 * CHIRP_BEATS;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 8; c++) begin
+        engine_play(k, first + SLICE_SKEW * k + c * CHIRP_BEATS, c * CHIRP_BEATS, 1, CHIRP_BEATS, c == 0);
+      end
+      for (int c = 0; c < 16; c++) begin
+        engine_play(k, replay + SLICE_SKEW * k + c * CHIRP_BEATS, c * CHIRP_BEATS, 1, CHIRP_BEATS, c == 0);
+      end
+    end
+    replay_end = replay + 3 * SLICE_SKEW + 16 * CHIRP_BEATS - 1 + RANGE_LATENCY;
+    watchdog_limit = replay_end + 5000;
+
+    // Core reset alone, both sides of every slice inside chirp 5
+    wait_until(first + 5 * CHIRP_BEATS + 300);
+    asserted = core_cycle;
+    #0.1;
+    core_rst_n = 1'b0;
+    wait_core(12);
+    expect_reg(REG_STATUS, 32'h10, 32'h10, "STATUS[4] while the core is in reset");
+    read_expect_error(reg_log_lo(3), "log read while the core is in reset");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, "FAULT_STATUS while the core is in reset");
+    expect_reg(reg_checked(1), COUNT_MASK, 32'h0, "R1_CHECKED while the core is in reset");
+    expect_reg(reg_crc_a(2), 32'hFFFF_FFFF, CRC_RESET, "R2_CRC_A while the core is in reset");
+    expect_reg(REG_D_CHECKED, COUNT_MASK, 32'h0, "D_CHECKED while the core is in reset");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd16, "CHIRPS kept through a core reset");
+    expect_reg(REG_WINDOW, WINDOW_MASK, window, "WINDOW kept through a core reset");
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h0012_3456, "DEADLINE kept through a core reset");
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, 32'h8, "FAULT_MASK kept through a core reset");
+    wait_until(asserted + 80);
+    @(posedge cfg_clk);
+    #0.05;
+    core_rst_n = 1'b1;
+    fork
+      u_axi.read_at(REG_FAULT_STATUS, value, response, accepted, dropped, 1'b1);
+      u_axi.write_at(REG_WINDOW, window, 4'hF, write_response, write_accepted, write_dropped, 1'b1);
+    join
+    if (dropped || write_dropped || response !== RESP_OKAY || write_response !== RESP_OKAY
+        || (value & FAULT_BITS) !== 32'h0) begin
+      fail($sformatf("access in the first cycle after the core reset: read %b 0x%08h, write %b", response,
+                     value, write_response));
+    end
+    wait_core(16);
+    expect_reg(REG_STATUS, 32'h10, 32'h0, "STATUS[4] after the core reset");
+
+    // Register block reset alone, with a read in flight and a masked fault held
+    wait_until(replay + 4 * CHIRP_BEATS);
+    lockstep_allowed = 1'b0;
+    make_mismatch(3, SIDE_IN, FLIP_DATA, 0, core_cycle + 1, 1'b0, launched);
+    wait_core(10);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h8, "masked mismatch of slice 3");
+    fork
+      u_axi.read_at(reg_checked(0), value, response, accepted, dropped, 1'b0);
+      begin
+        wait (u_axi.read_outstanding);
+        #0.1;
+        cfg_rst_n = 1'b0;
+        lockstep_allowed = 1'b1;
+      end
+    join
+    if (!dropped) begin
+      fail("a read in flight was answered through the register block reset");
+    end
+    asserted = core_cycle;
+    wait_core(16);
+    if (flt_lockstep !== 1'b1) begin
+      fail("flt_lockstep low with FAULT_MASK at its reset value");
+    end
+    wait_until(asserted + 80);
+    @(posedge cfg_clk);
+    #0.05;
+    cfg_rst_n = 1'b1;
+    asserted = core_cycle;
+    fork
+      u_axi.read_at(REG_CHIRPS, value, response, accepted, dropped, 1'b1);
+      u_axi.write_at(REG_FAULT_MASK, 32'h8, 4'hF, write_response, write_accepted, write_dropped, 1'b1);
+    join
+    if (dropped || write_dropped || response !== RESP_OKAY || write_response !== RESP_OKAY
+        || (value & CHIRPS_MASK) !== 32'd256) begin
+      fail($sformatf("access in the first cycle after the register block reset: read %b 0x%08h, write %b",
+                     response, value, write_response));
+    end
+    if (accepted - asserted > 16 || write_accepted - asserted > 16) begin
+      fail($sformatf("first access after the register block reset accepted %0d edges late", accepted - asserted));
+    end
+    settle_lockstep("FAULT_MASK written again");
+    expect_reg(REG_WINDOW, WINDOW_MASK, 32'((sq_width - 10) * 257), "WINDOW after the register block reset");
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h00FF_FFFF, "DEADLINE after the register block reset");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h8, "FAULT_STATUS kept through the register block reset");
+
+    // The replayed frame ends with the count it latched
+    wait_until(replay_end + SWAP_SETTLE);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(reg_checked(k), COUNT_MASK, 32'd16, $sformatf("slice %0d checked chirps after the resets", k));
+      expect_reg(reg_crc_a(k), 32'hFFFF_FFFF, exp_crc[k], $sformatf("slice %0d copy A CRC after the resets", k));
+      expect_reg(reg_crc_b(k), 32'hFFFF_FFFF, exp_crc[k], $sformatf("slice %0d copy B CRC after the resets", k));
+      expect_reg(reg_frame_chirps(k), CHIRPS_MASK, 32'd16, $sformatf("slice %0d chirps after the resets", k));
+    end
+    expect_reg(REG_STATUS, 32'h3, 32'h1, "set 0 ready after the replayed frame");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h8, "faults after the resets");
+
+    u_pt.enable = 1'b0;
+    repeat (40) @(posedge dsp_clk);
+    if (u_pt.credits != u_pt.CREDITS) begin
+      fail($sformatf("cube memory holds %0d credits after the resets, expected %0d", u_pt.credits, u_pt.CREDITS));
+    end
+  endtask
+
+  // Resets at their minimum length
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CFG  = 1;
+  localparam int RESET_BOTH = 2;
+
+  task automatic pulse_resets(int kind);
+    #0.1;
+    if (kind != RESET_CFG) begin
+      core_rst_n = 1'b0;
+    end
+    if (kind != RESET_CORE) begin
+      cfg_rst_n = 1'b0;
+    end
+    fork
+      begin
+        if (kind != RESET_CFG) begin
+          repeat (32) @(posedge core_clk);
+          #0.1;
+          core_rst_n = 1'b1;
+        end
+      end
+      begin
+        if (kind != RESET_CORE) begin
+          repeat (32) @(posedge cfg_clk);
+          #0.1;
+          cfg_rst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic reset_during_read(int kind, int offset);
+    logic [31:0] value;
+    logic [1:0] response;
+    longint accepted;
+    longint start;
+    bit dropped;
+    bit value_ok;
+    string what;
+    what = $sformatf("%s reset %0d edges into a FAULT_STATUS read", kind == RESET_CORE ? "core" :
+                     kind == RESET_CFG ? "register block" : "both", offset);
+    single_mismatch(2, 1'b1);
+    @(posedge cfg_clk);
+    start = core_cycle;
+    fork
+      u_axi.read_at(REG_FAULT_STATUS, value, response, accepted, dropped, 1'b1);
+      begin
+        wait_until(start + offset);
+        #0.1;
+        pulse_resets(kind);
+      end
+    join
+    value_ok = response === RESP_OKAY
+               && ((value & FAULT_BITS) === 32'h4 || ((value & FAULT_BITS) === 32'h0 && kind != RESET_CFG));
+    if (kind == RESET_CORE ? (dropped || !value_ok) : (!dropped && !value_ok)) begin
+      fail($sformatf("%s: dropped %b, answered %b with 0x%08h", what, dropped, response, value));
+    end
+    wait_cfg(6);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, kind == RESET_CFG ? 32'h4 : 32'h0, {what, ", afterwards"});
+    if (kind != RESET_CORE) begin
+      expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd256, {what, ", CHIRPS afterwards"});
+    end
+    clear_faults();
+    settle_lockstep(what);
+  endtask
+
+  task automatic test_minreset();
+    logic [31:0] value;
+    logic [1:0] response;
+    longint accepted;
+    bit dropped;
+    int column;
+
+    load_case("workload");
+    watchdog_limit = 60000;
+    expect_reset_values("both resets at minimum length from power-up");
+    single_mismatch(0, 1'b1);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h1, "mismatch after power-up");
+    clear_faults();
+    settle_lockstep("mismatch after power-up");
+
+    // Core reset alone, with configuration and a held fault
+    write_reg(REG_CHIRPS, 32'd20);
+    write_reg(REG_DEADLINE, 32'h100);
+    write_reg(REG_FAULT_MASK, 32'h10);
+    single_mismatch(1, 1'b1);
+    @(posedge core_clk);
+    pulse_resets(RESET_CORE);
+    wait_core(16);
+    settle_lockstep("core reset at minimum length");
+    expect_core_reset_values("core reset at minimum length");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd20, "CHIRPS through a core reset");
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h100, "DEADLINE through a core reset");
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, 32'h10, "FAULT_MASK through a core reset");
+    single_mismatch(2, 1'b1);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h4, "mismatch after a core reset");
+    clear_faults();
+    settle_lockstep("mismatch after a core reset");
+
+    // Register block reset alone
+    single_mismatch(3, 1'b1);
+    @(posedge cfg_clk);
+    pulse_resets(RESET_CFG);
+    wait_cfg(6);
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd256, "CHIRPS after a register block reset");
+    expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h00FF_FFFF, "DEADLINE after a register block reset");
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, 32'h0, "FAULT_MASK after a register block reset");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h8, "FAULT_STATUS through a register block reset");
+    clear_faults();
+    settle_lockstep("register block reset at minimum length");
+
+    // Both together, with Doppler traffic and a log read in flight
+    column = column_beats(0);
+    u_doppler.play(core_cycle + 10, 0, 300, column, 1'b1);
+    wait_core(100);
+    lockstep_allowed = 1'b1;
+    fork
+      u_axi.read_at(reg_log_lo(2), value, response, accepted, dropped, 1'b0);
+      begin
+        wait (u_axi.read_outstanding);
+        #0.1;
+        pulse_resets(RESET_BOTH);
+      end
+    join
+    if (!dropped) begin
+      fail("log read in flight answered through both resets");
+    end
+    @(posedge cfg_clk);
+    u_axi.read_at(REG_ID, value, response, accepted, dropped, 1'b1);
+    if (dropped || response !== RESP_OKAY || value !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after both resets: %b 0x%08h", response, value));
+    end
+    wait_core(16);
+    settle_lockstep("both resets at minimum length");
+    u_doppler.stop();
+    wait_core(60);
+    expect_reset_values("both resets at minimum length in traffic");
+
+    // Core reset alone under a log read in flight
+    u_doppler.play(core_cycle + 10, 0, 300, column, 1'b1);
+    wait_core(100);
+    fork
+      u_axi.read_at(reg_log_hi(1), value, response, accepted, dropped, 1'b0);
+      begin
+        wait (u_axi.read_outstanding);
+        #0.1;
+        pulse_resets(RESET_CORE);
+      end
+    join
+    if (dropped || response !== RESP_SLVERR || value !== 32'h0) begin
+      fail($sformatf("log read waiting at a core reset: dropped %b, answered %b with 0x%08h, expected SLVERR and 0",
+                     dropped, response, value));
+    end
+    wait_core(16);
+    u_axi.read(reg_log_hi(1), value, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("log read after a core reset answered %b", response));
+    end
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a core reset under a log read");
+    u_doppler.stop();
+    wait_core(60);
+    settle_lockstep("core reset under a log read");
+
+    // Each reset in each cycle of a register read's transfer
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      for (int offset = 0; offset <= 5; offset++) begin
+        reset_during_read(kind, offset);
+      end
+    end
+  endtask
+
+  // Run selection
+  bit started;
+
+  initial begin
+    errors = 0;
+    watchdog_limit = 200000;
+    judge_pins = 1'b0;
+    lockstep_allowed = 1'b0;
+    check_allowed = 1'b0;
+    lockstep_before = 1'b0;
+    check_before = 1'b0;
+    lockstep_rise = 0;
+    lockstep_fall = 0;
+    check_rises = 0;
+    pin_reports = 0;
+    mismatch_checks = 0;
+    bus_reserved = 1'b0;
+    started = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!(test_name inside {"workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_bench();
+    end
+    if (test_name == "minreset") begin
+      power_on(32, 32);
+    end else begin
+      power_on(80, 40);
+    end
+    started = 1'b1;
+  end
+
+  // Each run is a process of its own, which keeps the compiled bench small
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "frames") begin
+      test_frames();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "chirps") begin
+      test_chirps();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "parseval") begin
+      test_corruption("parseval");
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cube") begin
+      test_corruption("cube");
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "deadline") begin
+      test_deadline();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mismatch") begin
+      test_mismatch();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "inject") begin
+      test_inject();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "axi") begin
+      test_axi();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "passthru") begin
+      test_passthru();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      test_resets();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "minreset") begin
+      test_minreset();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  task automatic finish_bench();
+    int total;
+    total = errors + u_axi.errors + u_pt.errors + u_range0.errors + u_range1.errors + u_range2.errors
+            + u_range3.errors + u_doppler.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,115 @@
+`timescale 1ns/1ps
+// Register map, fault bits and engine timing used across the testbench
+package lsc_tb_pkg;
+
+  // Registers
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CHIRPS       = 12'h004;
+  localparam logic [11:0] REG_WINDOW       = 12'h008;
+  localparam logic [11:0] REG_DEADLINE     = 12'h00C;
+  localparam logic [11:0] REG_FAULT_STATUS = 12'h010;
+  localparam logic [11:0] REG_FAULT_MASK   = 12'h014;
+  localparam logic [11:0] REG_FAULT_INJECT = 12'h018;
+  localparam logic [11:0] REG_CHIRP_INDEX  = 12'h01C;
+  localparam logic [11:0] REG_STATUS       = 12'h020;
+  localparam logic [11:0] REG_D_CRC_A      = 12'h140;
+  localparam logic [11:0] REG_D_CRC_B      = 12'h144;
+  localparam logic [11:0] REG_D_CHECKED    = 12'h148;
+  localparam logic [11:0] REG_D_COLUMN     = 12'h14C;
+  localparam logic [11:0] LOG_BASE         = 12'h800;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4C53_4301;
+  localparam logic [31:0] CRC_RESET     = 32'hFFFF_FFFF;
+  localparam logic [31:0] CHIRPS_MASK   = 32'h0000_01FF;
+  localparam logic [31:0] WINDOW_MASK   = 32'h0000_1F1F;
+  localparam logic [31:0] DEADLINE_MASK = 32'h00FF_FFFF;
+  localparam logic [31:0] COUNT_MASK    = 32'h0000_FFFF;
+  localparam logic [31:0] INDEX_MASK    = 32'h0000_03FF;
+  localparam logic [31:0] STATUS_MASK   = 32'h0000_001F;
+  localparam logic [31:0] COLUMN_MASK   = 32'h0000_00FF;
+
+  // Fault bits, shared by status, mask and injection
+  localparam logic [31:0] FAULT_BITS     = 32'h0013_FF1F;
+  localparam logic [31:0] LOCKSTEP_BITS  = 32'h0000_001F;
+  localparam int          BIT_DOPPLER    = 4;
+  localparam int          BIT_PARSEVAL_A = 8;
+  localparam int          BIT_PARSEVAL_B = 12;
+  localparam int          BIT_ENERGY_A   = 16;
+  localparam int          BIT_ENERGY_B   = 17;
+  localparam int          BIT_DEADLINE   = 20;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Engine model
+  localparam int CHIRP_BEATS     = 512;
+  localparam int COLUMNS         = 4096;
+  localparam int RANGE_LATENCY   = 200;
+  localparam int DOPPLER_LATENCY = 40;
+  localparam int RANGE_DEPTH     = 65536;
+  localparam int DOPPLER_DEPTH   = 131072;
+  localparam int MAX_FRAMES      = 8;
+  localparam int MAX_CHIRPS      = 256;
+
+  // Data rules and check bounds, in core cycles
+  localparam int DOPPLER_AFTER_RANGE = 64;
+  localparam int VERDICT_MARGIN      = 48;
+  localparam int READ_SLACK          = 16;
+  localparam int SWAP_SETTLE         = 64;
+
+  localparam logic [63:0] SENTINEL = 64'h5A5A_C3C3_0F0F_9696;
+
+  function automatic logic [11:0] reg_crc_a(int slice);
+    return 12'h100 + 12'(16 * slice);
+  endfunction
+
+  function automatic logic [11:0] reg_crc_b(int slice);
+    return 12'h104 + 12'(16 * slice);
+  endfunction
+
+  function automatic logic [11:0] reg_checked(int slice);
+    return 12'h108 + 12'(16 * slice);
+  endfunction
+
+  function automatic logic [11:0] reg_frame_chirps(int slice);
+    return 12'h10C + 12'(16 * slice);
+  endfunction
+
+  function automatic logic [11:0] reg_log_lo(int word);
+    return LOG_BASE + 12'(8 * word);
+  endfunction
+
+  function automatic logic [11:0] reg_log_hi(int word);
+    return LOG_BASE + 12'(8 * word + 4);
+  endfunction
+
+  function automatic bit is_log_address(logic [11:0] address);
+    return address >= LOG_BASE && address < LOG_BASE + 12'h200;
+  endfunction
+
+  // Copy B corruptions: FLIP_VALID acts on the next cycle, the FLIP kinds
+  // on the next beat and the IDLE kinds on the next cycle without a beat.
+  // They are plain constants because the file list may name this package
+  // after the files that use it.
+  localparam int FLIP_DATA  = 0;
+  localparam int FLIP_VALID = 1;
+  localparam int FLIP_SOF   = 2;
+  localparam int FLIP_SOC   = 3;
+  localparam int IDLE_SOC   = 4;
+  localparam int IDLE_DATA  = 5;
+
+  function automatic string flip_name(int kind);
+    case (kind)
+      FLIP_DATA:  return "data";
+      FLIP_VALID: return "valid";
+      FLIP_SOF:   return "sof";
+      FLIP_SOC:   return "soc";
+      IDLE_SOC:   return "idle soc";
+      default:    return "idle data";
+    endcase
+  endfunction
+
+  localparam int SIDE_IN  = 0;
+  localparam int SIDE_OUT = 1;
+
+endpackage
