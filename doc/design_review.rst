@@ -8,14 +8,13 @@ concrete cases through it, recomputed its budgets and kept only faults with a
 failing case. The first review gave R1 to R11, and the plan was changed for
 them. A second review of the changed plan gave R12 onwards. R12 to R17 are
 handled in the specification and the Interface document as the table says.
-R18 to R31 are not in the specification yet, so their fix column gives the
-proposed change.
+R18 to R31 were then settled in the specification as their fix column says,
+except R26, which the clock tree plan answers.
 
 A finding is high when it loses a fault, gives a wrong verdict or hangs a port
 in ordinary operation, medium when it does so in a legal corner case or fails
 sign-off, and low when the documents are unclear or the case is narrow.
-Every run named below was still to be written or set up when this review was
-made, and is marked so.
+A run still to be set up is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +35,7 @@ made, and is marked so.
        all four slices have flagged its set since reset, and the fetch reads
        the set that DCK names.
      - ``test=frames`` with gaps and a new scene every frame, ``test=resets``
-       in mid-frame (to be written)
+       in mid-frame
    * - R2
      - The signature log was written at range chirp strobes, so a word held a
        slice of columns rather than a chirp, and the last word met the macro
@@ -47,7 +46,7 @@ made, and is marked so.
        column's tail to the next one, address bit 7 keeps the last completed
        frame, and AXI4-Lite reads use idle cycles.
      - The model's tests on every log word, ``test=cube`` at 16 chirps,
-       ``test=axi`` with a log read during traffic (to be written)
+       ``test=axi`` with a log read during traffic
    * - R3
      - DCK multiplied by the chirp-count register as it stood, which software
        may already have set for the next frame (128 against 256 doubles the
@@ -55,7 +54,7 @@ made, and is marked so.
      - medium
      - The count is latched with the bank set, and DCK uses the latched value
        (see also R13).
-     - ``test=chirps`` (to be written)
+     - ``test=chirps``
    * - R4
      - The fault bound was counted with a spare cycle. Copy B's sample at edge
        t reaches the safety island at t+6 through five registers, so a
@@ -63,7 +62,7 @@ made, and is marked so.
      - medium
      - Five registers use all six cycles. The compare fits in one cycle and
        no stage may be added on the path.
-     - ``test=mismatch``, an assertion on every mismatch (to be written)
+     - ``test=mismatch``, an assertion on every mismatch
    * - R5
      - The ``chirp_cycles`` figure could not be measured, because a passing
        chirp leaves no trace at the pins and the stimulus spacing alone would
@@ -71,7 +70,7 @@ made, and is marked so.
      - low
      - A 16-bit checked-chirp counter per slice, read at the slice's status
        port and as ``R<k>_CHECKED``.
-     - ``test=workload`` (to be written)
+     - ``test=workload``
    * - R6
      - A ``dsp_clk`` reset dropped pass-through words and credits that the
        neighbours had already counted, which leaves the credit loop short for
@@ -81,7 +80,7 @@ made, and is marked so.
        low for at least two ``dsp_clk`` cycles while in reset, which flushes
        both stages.
      - ``test=passthru``, ``test=resets`` with credits counted across every
-       reset (to be written)
+       reset
    * - R7
      - Scan ports were budgeted for shift only, although their limit binds in
        ``func`` and ``capture`` too, where ``scan_out`` is a real path at
@@ -89,20 +88,20 @@ made, and is marked so.
      - medium
      - In every mode each scan port is timed against its chain's clock at 40%
        of that clock's period (356 ps on ``core_clk``).
-     - ``signoff run --early`` on every level in CI (to be set up)
+     - ``signoff run --early`` on every level in CI
    * - R8
      - The top's own area was a 16.2 um band between RCK1 and DCK, over the
        12 um channel limit.
      - medium
      - The top's area is a full-width region along the north edge with DCK
        below it. Channels and strips stay within 12 um.
-     - ``scripts/check_floorplan.py`` (to be written)
+     - ``scripts/check_floorplan.py``
    * - R9
      - The locked setup uncertainty of 0.02667 ns was above 3% of
        888.889 ps.
      - low
      - Locked as 0.026666 ns, and 0.053333 ns on ``cfg_clk``.
-     - ``signoff run --early`` (to be set up)
+     - ``signoff run --early``
    * - R10
      - The locked cell ceilings are twice the planned counts, so the size
        check alone lets a level grow far past its plan.
@@ -111,12 +110,12 @@ made, and is marked so.
        by half. ``SQ_WIDTH`` brings each level nearest its planned count, and
        the floorplan check holds utilization at 46%.
      - Cell counts in the runs table at every synthesis,
-       ``scripts/check_floorplan.py`` (to be written)
+       ``scripts/check_floorplan.py``
    * - R11
      - The first stack added up to 280.8 um on a 280 um die.
      - low
      - Recomputed for the present floorplan as 281.8 um on a 283 um die.
-     - ``scripts/check_floorplan.py`` (to be written)
+     - ``scripts/check_floorplan.py``
    * - R12
      - With one frame-deadline timer, the ready of frame f+1 restarts it while
        frame f is still being checked, and frame f's completion then stops the
@@ -125,7 +124,7 @@ made, and is marked so.
      - high
      - One timer per bank set. Timer p starts when set p becomes ready and
        stops only at a completion that names set p (``dop_set``).
-     - ``test=deadline`` (to be written)
+     - ``test=deadline``
    * - R13
      - The slices read the chirp-count register while a frame runs, so
        programming the next frame's count (128 during a 256-chirp frame) ends
@@ -134,16 +133,16 @@ made, and is marked so.
      - Each slice latches ``cfg_chirps`` at the frame's first cube write and
        keeps it with the set (``frame_chirps``). DCK latches slice 0's count
        with the set.
-     - ``test=chirps`` (to be written)
+     - ``test=chirps``
    * - R14
      - Comparing tap data while valid is low raises lockstep faults in
        silicon, because engine data registers are not reset and hold
        unrelated values in the two copies between beats.
      - high
      - Data bits of a side are compared only when either copy's aligned valid
-       of that side is high. Valid and markers are compared in every cycle.
+       of that side is high. Valid is compared in every cycle (markers as in
+       R25).
      - ``test=mismatch`` with different data in the copies while valid is low
-       (to be written)
    * - R15
      - The asynchronous assertion of a reset reached synchronous logic
        directly, which is an untimed path into thousands of flops at any
@@ -152,8 +151,8 @@ made, and is marked so.
      - Two plain flops follow each synchronizer, so both edges of the reset
        are synchronous. They are counted in the minimum reset lengths (4
        cycles, 5 in a partition).
-     - ``test=resets`` (to be written), ``signoff run --early`` (to be set
-       up)
+     - ``test=minreset`` (each reset on each core edge of a register read);
+       the crossings check of ``signoff run`` on ``lsc`` (not run yet)
    * - R16
      - With 32-bit signatures the log macros were busy in every cycle of
        Doppler traffic, so at the full frame rate an AXI4-Lite log read could
@@ -162,8 +161,8 @@ made, and is marked so.
      - 16-bit signatures, four chirps a word. Each macro is busy at most every
        second cycle, and reads take the free cycles (one at least every 16
        core cycles).
-     - ``test=axi`` with log reads at 16 and 256 chirps during traffic (to be
-       written)
+     - ``test=axi``, log reads meeting Doppler traffic at 16 chirps (256
+       chirps is not run)
    * - R17
      - The hold check between ``core_clk`` and ``cfg_clk`` left out the skew
        between their pins. The register block drives core logic at the shared
@@ -173,18 +172,17 @@ made, and is marked so.
        Interface document and the integration notes. The constraints add it
        as inter-clock uncertainty for setup and hold, in both directions, at
        every corner.
-     - ``signoff run --early`` (to be set up)
+     - ``signoff run --early``
    * - R18
      - A write to ``FAULT_STATUS`` clears for one ``cfg_clk`` cycle, which is
        two core cycles. A one-cycle Parseval failure in the first core cycle
        wins over the clear, but the second cycle clears the bit again. The
        fault is lost and ``flt_check`` never rises.
      - high
-     - Proposed: the core side takes the clear in exactly one core cycle (it
-       detects a toggle that the register block flips at each write), so a
-       fault in any cycle survives.
-     - ``test=axi``, a clear against a one-cycle fault in each core cycle (to
-       be written)
+     - The core side takes a clear in exactly one core cycle, so a fault in
+       any cycle survives.
+     - ``test=axi``, a W1C meeting a new fault one core edge before, on and
+       after the edge that it acts in
    * - R19
      - ``log_valid`` lasts one core cycle. When DCK raises it in the core
        cycle that begins at a shared edge, the top's core register has dropped
@@ -193,9 +191,9 @@ made, and is marked so.
        ``log_req`` held for one ``cfg_clk`` cycle is seen twice by DCK, and
        the second answer can meet the next log read.
      - high
-     - Proposed: ``log_req`` lasts one core cycle, and the answer is held in
-       a core register with a flag until the register block takes it.
-     - ``test=axi`` with answers in both core phases (to be written)
+     - ``log_req`` lasts one core cycle, and the top holds the answer with a
+       flag until the register block takes it.
+     - ``test=axi``, log reads meeting Doppler traffic
    * - R20
      - Each slice latches ``CHIRPS`` at its own output-side ``sof``, and
        nothing makes the four engines start a frame in the same cycle. A write
@@ -205,10 +203,10 @@ made, and is marked so.
        check mixes two range frames and raises false energy faults until a
        core reset.
      - medium
-     - Proposed: the top latches ``CHIRPS`` once a frame, at slice 0's
-       ``frame_start``, and drives that copy to all four slices.
-     - ``test=chirps`` with offset engines and a write in each cycle around
-       their ``sof`` (to be written)
+     - The top loads ``CHIRPS`` once a frame, at slice 0's ``frame_start``,
+       and drives that count to all four slices.
+     - ``test=chirps``, engines 100 cycles apart with ``CHIRPS`` written
+       between their starts
    * - R21
      - The Parseval input queue is not tied to frames. If a core reset ends
        between a frame's input ``sof`` and its output ``sof``, the queue is
@@ -217,11 +215,11 @@ made, and is marked so.
        frame's last input chirps queued and every later verdict compares two
        different chirps. An abandoned frame leaves stale entries the same way.
      - medium
-     - Proposed: queue entries carry their input frame's parity, an output
-       ``sof`` drops entries of older frames, and a slice gives verdicts only
-       in a frame whose input ``sof`` it has seen since reset.
-     - ``test=resets`` released in each cycle around a frame start,
-       ``test=parseval`` with an abandoned frame (to be written)
+     - Queue entries carry a first-chirp flag, and an output ``sof`` drops
+       entries until a flagged one is at the head. A frame with no flagged
+       entry gets no verdicts.
+     - ``test=resets`` (a core reset in mid-chirp, then a frame checked in
+       full). An abandoned range frame is not driven by the testbench.
    * - R22
      - DCK pairs the n-th checked Doppler frame with the n-th range frame
        completed since reset. With frame periods of 2,560 cycles a chirp or
@@ -230,11 +228,10 @@ made, and is marked so.
        frame f+1 and is ready at Doppler frame f's ``sof``, so DCK checks f
        against f+1 and stays one frame off for as long as the schedule lags.
      - medium
-     - Proposed: add the engine rule that Doppler frame f starts before the
-       last cube write of range frame f+1, or reset the checker only together
-       with the engines. DCK alone cannot tell the two cases apart.
-     - ``test=frames`` with a lagging Doppler pass and a core reset (to be
-       written)
+     - Engine rule added: Doppler frame f starts before the last cube write
+       of range frame f+1.
+     - The engine rule in the Interface document; the testbench's schedules
+       keep it and do not drive a lagging Doppler pass
    * - R23
      - A log read that is waiting for DCK when ``core_rst_n`` asserts is
        dropped by DCK and never answered, and SLVERR is specified only for
@@ -243,11 +240,12 @@ made, and is marked so.
        cycles that the Interface document allows a log read, so a stale
        answer can meet a new log read after a short configuration reset.
      - medium
-     - Proposed: a log read still waiting when ``STATUS[4]`` rises ends with
-       SLVERR and data 0. State the log latency once, derived from the
-       pipeline, and derive ``cfg_rst_n``'s minimum from it, or raise that
-       minimum to 32 ``cfg_clk`` cycles.
-     - ``test=resets``, each reset during a log read (to be written)
+     - A log read still waiting when the core enters reset ends with SLVERR
+       and data 0, one that DCK never answers ends with SLVERR after 24
+       ``cfg_clk`` cycles, and ``cfg_rst_n``'s minimum is 32 ``cfg_clk``
+       cycles.
+     - ``test=minreset`` (a log read waiting at a core reset gets SLVERR),
+       ``test=resets`` (``cfg_rst_n`` with a read in flight)
    * - R24
      - The register block enters reset only after the two plain flops, so
        ``bvalid`` and ``rvalid`` can stay high until the third ``cfg_clk``
@@ -255,10 +253,10 @@ made, and is marked so.
        reset. A ``cfg_rst_n`` alone also drops a transfer in flight, which
        hangs a master that is not reset with it.
      - low
-     - Proposed: gate ``bvalid`` and ``rvalid`` with the synchronizer's
-       asynchronously cleared output. The integration notes require the
-       master side of the port to be reset with ``cfg_rst_n``.
-     - ``test=resets`` with AXI protocol assertions (to be written)
+     - ``bvalid``, ``rvalid`` and the readies are gated with the
+       synchronizer's asynchronously cleared stage. The integration notes
+       require the master side to be reset with ``cfg_rst_n``.
+     - ``test=resets`` with AXI protocol assertions
    * - R25
      - The compare checks ``sof`` and ``soc`` in every cycle, but the
        Interface document calls markers meaningful only with valid high. An
@@ -266,11 +264,9 @@ made, and is marked so.
        two copies after power-up and raises a lockstep fault at once, the
        case that R14 removed for data.
      - medium
-     - Proposed: compare the markers only when either copy's aligned valid is
-       high, like data. Until then the integration notes require identical
-       markers in every cycle.
-     - ``test=mismatch`` with different markers while valid is low (to be
-       written)
+     - Markers are compared only when either copy's aligned valid is high,
+       like data.
+     - ``test=mismatch`` with different markers while valid is low
    * - R26
      - ``core_clk`` port registers sit in the top (the ``flt_`` outputs) and
        in five hardened partitions (the tap registers, behind each
@@ -279,10 +275,10 @@ made, and is marked so.
        balances the top's registers against registers one partition tree
        deeper.
      - medium
-     - Proposed: build every partition's tree to one insertion-delay target,
-       and clock the top's port registers through a branch of the same delay
-       at both corners.
-     - ``signoff run`` on ``lsc`` in ``make signoff`` (to be set up)
+     - Open: every partition's tree is to be built to one insertion-delay
+       target, with the top's port registers on a branch of the same delay at
+       both corners.
+     - ``signoff run`` on ``lsc`` in ``make signoff``
    * - R27
      - The second change after the freeze adds a 10-bit first-failing-chirp
        register in the top. The top sees only engine 0's input-side chirp
@@ -290,39 +286,39 @@ made, and is marked so.
        after its input chirp, more with gaps. The top cannot tell which chirp
        failed, and RCK's pins are frozen by then.
      - medium
-     - Proposed: define the register now, and add a verdict strobe (or the
-       verdict's chirp index) to RCK's ports before the pin freeze.
-     - ``test=parseval``, extended with the second change (to be written)
+     - RCK gives ``verdict`` and ``verdict_chirp`` (the chirp's index in its
+       frame) at every Parseval verdict; the top wires them for the
+       register.
+     - The second change's own tests, when it is made
    * - R28
      - A Doppler frame counts as completed at its last beat, but column
        4095's last writes retire a few cycles later. A log read of the last
        word in those cycles returns a signature without columns 4094 and
        4095.
      - low
-     - Proposed: the frame completes when column 4095's last write has
-       retired, as a range frame does.
-     - ``test=axi``, a read of the last word at a frame end (to be written)
+     - The Doppler frame completes for the log when column 4095's last write
+       has retired.
+     - ``test=workload``, every log word read after each frame
    * - R29
      - DCK's status select 3 (the measured column length ``L``) has no
        register, so no one can read it.
      - low
-     - Proposed: map it as ``D_COLUMN_LENGTH`` at 0x14C, or drop it.
-     - ``test=axi`` register walk (to be written)
+     - Mapped as ``D_COLUMN`` at 0x14C.
+     - ``test=workload`` reads ``D_COLUMN``
    * - R30
      - The Interface document has a pass-through word "at edge t" leave
        "after edge t+2" without saying whose edge t is. Read as our capture
        edge, a testbench expects the next word.
      - low
-     - Proposed: say "launched at edge t", as the fault bound does.
-     - ``test=passthru`` (to be written)
+     - The Interface document now says "launched at edge t".
+     - ``test=passthru``
    * - R31
      - A Doppler ``sof`` before column 4096 has no stated outcome, although
        the range side defines an abandoned frame.
      - low
-     - Proposed: abandon it as on the range side, with no CRC latch, no log
-       completion and no ``dop_done``, and with ``p`` and the ready flags
-       unchanged.
-     - ``test=frames`` (to be written)
+     - Abandoned as on the range side: no CRC latch, no log completion and
+       no ``dop_done``, with ``p`` and the ready flags unchanged.
+     - ``test=frames``
 
 Recomputed and found sound
 --------------------------
