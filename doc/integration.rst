@@ -49,10 +49,11 @@ count in cycles, each reset's clock must run while the reset is low.
 Reset           Minimum length           Logic behind it
 =============== ======================== ===================================
 ``core_rst_n``  32 ``core_clk`` cycles   RCK, DCK and the top's core logic
-``cfg_rst_n``   16 ``cfg_clk`` cycles    the AXI4-Lite register block
+``cfg_rst_n``   32 ``cfg_clk`` cycles    the AXI4-Lite register block
 =============== ======================== ===================================
 
-Both minimums come to about 28.4 ns. Either reset may be asserted alone.
+The minimums come to about 28.4 ns and 56.9 ns. Either reset may be asserted
+alone.
 
 ``core_rst_n`` alone clears the checking state: sticky faults, deadline
 timers, ready flags, Parseval queues, CRCs and counters. The fault pins
@@ -63,7 +64,8 @@ for the next start of frame, and the Doppler check resumes once all four
 slices have completed a frame.
 
 ``cfg_rst_n`` alone returns every register to its reset value and drops an
-AXI4-Lite transfer in flight. The core keeps checking with the reset
+AXI4-Lite transfer in flight; ``bvalid``, ``rvalid`` and the readies fall as
+soon as the pin asserts. The core keeps checking with the reset
 configuration, and a range frame in progress keeps the chirp count it
 latched. Note that ``FAULT_MASK`` returns to 0, so a fault that software had
 masked reaches the fault pins again. A dropped transfer is never answered, so
@@ -96,17 +98,18 @@ The checker relies on the rules of the Interface document, section "Engine
 data rules". An engine pair that breaks one of them raises false faults.
 
 * Copy B runs exactly two ``core_clk`` cycles behind copy A.
-* Both copies present identical ``valid``, ``sof`` and ``soc`` in every
-  cycle, including cycles with ``valid`` low, because the checker compares
-  them in every cycle. Data must be identical in every beat, and is not
-  compared in a cycle where both copies have ``valid`` low.
+* Both copies present identical ``valid`` in every cycle, and identical
+  ``sof``, ``soc`` and data in every beat. Markers and data are not compared
+  in a cycle where both copies have ``valid`` low.
 * The range engines scale by 1/32 (``X = DFT256(x) / 32``) and the Doppler
   engine by 1/16 (``Y = DFTN(X) / 16``). The Parseval and Doppler energy
   checks assume exactly these scales.
 * A range frame is ``N`` chirps, where ``N`` is the ``CHIRPS`` register (a
   multiple of 4 from 16 to 256), written before the frame's first cube write.
 * The Doppler engine starts frame f no earlier than 64 ``core_clk`` cycles
-  after the last cube write of range frame f in every slice.
+  after the last cube write of range frame f in every slice, and before the
+  last cube write of range frame f+1.
+* The four range engines start each frame within one chirp of each other.
 * Range frame f+2 starts no earlier than the end of Doppler frame f, because
   it writes the bank set that DCK reads for frame f.
 
