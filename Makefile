@@ -76,8 +76,9 @@ function:
 	signoff run signoff/lsc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
 # Continuous integration: the README's test command
-test ci: model-test function place-rck place-checks floorplan-check eq-rck early
-	@echo "CI PASS"
+CI_STEPS := model-test function place-rck place-checks floorplan-check eq-rck early-rck early-dck early-lsc
+test ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Every level in full, outside CI
 signoff: place-lsc
