@@ -9,6 +9,7 @@ LEVELS := rck dck lsc
 
 include tools/synth.mk
 include tools/eqcheck.mk
+include tests/fourstate/fourstate.mk
 
 .PHONY: all test ci model-test cases lock function place-rck place-dck place-lsc \
   place-checks floorplan-check early early-rck early-dck early-lsc signoff
@@ -76,7 +77,7 @@ function:
 	signoff run signoff/lsc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
 # Continuous integration: the README's test command
-CI_STEPS := model-test function place-rck place-checks floorplan-check eq-rck early-rck early-dck early-lsc
+CI_STEPS := model-test fourstate function place-rck place-checks floorplan-check eq-rck early-rck early-dck early-lsc
 test ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

@@ -451,14 +451,29 @@ module lsc_tb;
   endtask
 
   // Engines by number: 0 to 3 range, 4 Doppler
-  task automatic engine_play(int engine, longint start, int index, int units, int unit_beats, bit sof);
+  task automatic engine_play(int engine, longint start, int index, int units, int unit_beats, bit sof,
+                             bit input_only = 1'b0);
     case (engine)
-      0: u_range0.play(start, index, units, unit_beats, sof);
-      1: u_range1.play(start, index, units, unit_beats, sof);
-      2: u_range2.play(start, index, units, unit_beats, sof);
-      3: u_range3.play(start, index, units, unit_beats, sof);
-      default: u_doppler.play(start, index, units, unit_beats, sof);
+      0: u_range0.play(start, index, units, unit_beats, sof, input_only);
+      1: u_range1.play(start, index, units, unit_beats, sof, input_only);
+      2: u_range2.play(start, index, units, unit_beats, sof, input_only);
+      3: u_range3.play(start, index, units, unit_beats, sof, input_only);
+      default: u_doppler.play(start, index, units, unit_beats, sof, input_only);
     endcase
+  endtask
+
+  task automatic range_put(int index, logic [63:0] in_word, logic [63:0] out_word);
+    u_range0.put(index, in_word, out_word);
+    u_range1.put(index, in_word, out_word);
+    u_range2.put(index, in_word, out_word);
+    u_range3.put(index, in_word, out_word);
+  endtask
+
+  task automatic range_latency(int cycles);
+    u_range0.set_latency(cycles);
+    u_range1.set_latency(cycles);
+    u_range2.set_latency(cycles);
+    u_range3.set_latency(cycles);
   endtask
 
   task automatic engine_corrupt_at(int engine, int side, int kind, int bit_index, longint when,
@@ -538,6 +553,7 @@ module lsc_tb;
   logic [7:0]  exp_parseval [4 * RANGE_DEPTH / CHIRP_BEATS];
   logic [7:0]  exp_energy [MAX_FRAMES * 1024];
   logic [31:0] exp_status [1];
+  logic [7:0]  bench_expect [BENCH_CHIRPS];
 
   function automatic string case_file(string name);
     return {"tests/cases/", case_name, "/", name};
@@ -829,7 +845,11 @@ module lsc_tb;
     for (int k = 0; k < 4; k++) begin
       while (engine_next_done(k, at, index)) begin
         logic [7:0] flags;
-        flags = exp_parseval[k * total_chirps + index / CHIRP_BEATS];
+        if (index >= BENCH_BASE) begin
+          flags = bench_expect[(index - BENCH_BASE) / CHIRP_BEATS];
+        end else begin
+          flags = exp_parseval[k * total_chirps + index / CHIRP_BEATS];
+        end
         if (flags[0]) begin
           add_event(BIT_PARSEVAL_A + k, at);
         end
@@ -1318,6 +1338,207 @@ module lsc_tb;
     end
   endtask
 
+  // Chirps made by the testbench, in slots above the case data. A plain chirp
+  // holds a constant input of amplitude 16 (c + 4) on every channel, whose
+  // only output bin is bin 0 at eight times that, so 4 E_out equals E_in
+  // exactly and each chirp's energy is at least 10% above the one before.
+  localparam int PLAIN_SLOT    = 0;
+  localparam int BOUNDARY_SLOT = 16;
+  localparam int OVERFLOW_SLOT = 32;
+  localparam int QUEUE_GAP     = 300;
+  localparam int QUEUE_FRAMES  = 8;
+
+  function automatic int bench_word(int slot, int beat);
+    return BENCH_BASE + slot * CHIRP_BEATS + beat;
+  endfunction
+
+  task automatic make_plain_chirp(int slot, int c, logic [7:0] flags);
+    logic [15:0] amplitude;
+    amplitude = 16'(16 * (c + 4));
+    for (int j = 0; j < CHIRP_BEATS; j++) begin
+      range_put(bench_word(slot, j), {16'h0, amplitude, 16'h0, amplitude},
+                j % 128 == 0 ? {48'h0, 16'(8 * amplitude)} : 64'h0);
+    end
+    bench_expect[slot] = flags;
+  endtask
+
+  // The overflow slot repeats chirp 0 for the one verdict that must fail
+  task automatic make_plain_chirps();
+    for (int c = 0; c < 16; c++) begin
+      make_plain_chirp(PLAIN_SLOT + c, c, 8'h0);
+    end
+    make_plain_chirp(OVERFLOW_SLOT, 0, 8'h3);
+  endtask
+
+  // Squarer inputs whose squares add up to the energy, largest first, one
+  // 16-bit lane each and aligned to the squarer's upper bits
+  task automatic spread_energy(longint energy, output logic [63:0] words [CHIRP_BEATS]);
+    longint largest;
+    int lane;
+    largest = (longint'(1) << (sq_width - 1)) - 1;
+    for (int j = 0; j < CHIRP_BEATS; j++) begin
+      words[j] = '0;
+    end
+    lane = 0;
+    while (energy > 0) begin
+      longint root;
+      root = longint'($sqrt(real'(energy)));
+      while (root * root > energy) begin
+        root--;
+      end
+      while ((root + 1) * (root + 1) <= energy) begin
+        root++;
+      end
+      if (root > largest) begin
+        root = largest;
+      end
+      words[lane / 4][16 * (lane % 4) +: 16] = 16'(root << (16 - sq_width));
+      energy -= root * root;
+      lane++;
+    end
+  endtask
+
+  // Chirps on the edges of the Parseval window. 4 E_out - E_in is set to the
+  // tolerance E_in >> window, with either sign, or one or eight beyond it.
+  // The eight-beyond cases differ from a pass only in bit 3 of the difference.
+  task automatic make_boundary_chirps(int first, int window);
+    longint base [8];
+    int     sign [8];
+    int     beyond [8];
+    base = '{64'd1 << 20, 64'd1 << 20, 64'd1 << 20, 64'd1 << 20, 64'd1 << 20, 64'd1 << 20, 64'd1 << 24,
+             64'd1 << 24};
+    sign = '{-1, -1, 1, 1, 0, -1, -1, 1};
+    beyond = '{0, 1, 0, 1, 0, 8, 0, 8};
+    for (int i = 0; i < 8; i++) begin
+      longint tolerance;
+      longint difference;
+      longint energy_in;
+      longint energy_out;
+      logic [63:0] in_words [CHIRP_BEATS];
+      logic [63:0] out_words [CHIRP_BEATS];
+      bit fails;
+      tolerance = base[i] >> window;
+      difference = sign[i] * (tolerance + beyond[i]);
+      energy_in = base[i] + (4 - (base[i] + difference) % 4) % 4;
+      energy_out = (energy_in + difference) / 4;
+      tolerance = energy_in >> window;
+      difference = 4 * energy_out - energy_in;
+      fails = (difference < 0 ? -difference : difference) > tolerance;
+      spread_energy(energy_in, in_words);
+      spread_energy(energy_out, out_words);
+      for (int j = 0; j < CHIRP_BEATS; j++) begin
+        range_put(bench_word(first + i, j), in_words[j], out_words[j]);
+      end
+      bench_expect[first + i] = fails ? 8'h3 : 8'h0;
+    end
+  endtask
+
+  task automatic play_bench_frame(longint start, int slot, int count, int with_output);
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < count; c++) begin
+        engine_play(k, start + SLICE_SKEW * k + c * CHIRP_BEATS, bench_word(slot + c, 0), 1, CHIRP_BEATS, c == 0,
+                    c >= with_output);
+      end
+    end
+  endtask
+
+  function automatic longint bench_frame_end(longint start, int chirps_out, int latency);
+    return start + 3 * SLICE_SKEW + longint'(chirps_out) * CHIRP_BEATS - 1 + latency;
+  endfunction
+
+  // Parseval queue frames
+  //   0  core reset between the input sof and the output sof, so no verdicts
+  //   1  plain frame
+  //   2  output side stops after 2 of 4 input chirps, leaving two stale entries
+  //   3  next frame right behind, which must drop them
+  //   4  latency 513, each take meeting the next chirp's push
+  //   5  latency 1, each take meeting its own chirp's push
+  //   6  boundary chirps, WINDOW changed after chirp 7
+  //   7  12 equal chirps, 2 to 6 input-only, so the fifth queued entry
+  //      overflows and only output chirp 7 fails
+  task automatic test_queue();
+    longint start [QUEUE_FRAMES];
+    longint last [QUEUE_FRAMES];
+    int     latency [QUEUE_FRAMES];
+    int     checked [QUEUE_FRAMES];
+    longint finish;
+    int     window;
+
+    if (total_chirps * CHIRP_BEATS > BENCH_BASE) begin
+      fail($sformatf("case %s reaches into the testbench's own chirps", case_name));
+    end
+    window = 13;
+    make_plain_chirps();
+    make_boundary_chirps(BOUNDARY_SLOT, sq_width - 10);
+    make_boundary_chirps(BOUNDARY_SLOT + 8, window);
+    latency = '{RANGE_LATENCY, RANGE_LATENCY, RANGE_LATENCY, RANGE_LATENCY, CHIRP_BEATS + 1, 1, RANGE_LATENCY,
+                RANGE_LATENCY};
+    checked = '{0, 16, 18, 34, 50, 66, 82, 89};
+
+    // Schedule
+    start[0] = core_cycle + 100;
+    for (int f = 0; f < QUEUE_FRAMES; f++) begin
+      if (f == 3) begin
+        start[f] = start[f - 1] + 4 * CHIRP_BEATS;
+      end else if (f > 0) begin
+        start[f] = last[f - 1] + QUEUE_GAP;
+      end
+      last[f] = bench_frame_end(start[f], f == 2 ? 2 : f == 7 ? 12 : 16, latency[f]);
+    end
+    finish = last[QUEUE_FRAMES - 1] + SWAP_SETTLE + 200;
+    watchdog_limit = finish + 20000;
+    $display("queue frames start at edges %0d %0d %0d %0d %0d %0d %0d %0d", start[0], start[1], start[2], start[3],
+             start[4], start[5], start[6], start[7]);
+
+    wait_core(20);
+    watch_reset();
+    check_allowed = 1'b0;
+    fork
+      watch_faults(finish);
+      for (int f = 0; f < QUEUE_FRAMES; f++) begin
+        wait_until(start[f] - 20);
+        if (f == 0 || latency[f] != latency[f - 1]) begin
+          range_latency(latency[f]);
+        end
+        if (f == 6) begin
+          check_allowed = 1'b1;
+          play_bench_frame(start[f], BOUNDARY_SLOT, 16, 16);
+        end else if (f == 7) begin
+          for (int k = 0; k < 4; k++) begin
+            for (int c = 0; c < 12; c++) begin
+              engine_play(k, start[f] + SLICE_SKEW * k + c * CHIRP_BEATS,
+                          bench_word(c == 7 ? OVERFLOW_SLOT : PLAIN_SLOT, 0), 1, CHIRP_BEATS, c == 0, c >= 2 && c <= 6);
+            end
+          end
+        end else begin
+          play_bench_frame(start[f], PLAIN_SLOT, f == 2 ? 4 : 16, f == 2 ? 2 : 16);
+        end
+        if (f == 0) begin
+          wait_until(start[f] + 20);
+          pulse_core_reset(32);
+        end
+        if (f == 6) begin
+          wait_until(bench_frame_end(start[f], 8, latency[f]) + 40);
+          write_reg(REG_WINDOW, 32'(window + 256 * (sq_width - 10)));
+        end
+        wait_until(last[f] + 60);
+        for (int k = 0; k < 4; k++) begin
+          expect_reg(reg_checked(k), COUNT_MASK, 32'(checked[f]),
+                     $sformatf("slice %0d checked chirps after queue frame %0d", k, f));
+        end
+        if (f == 6) begin
+          write_reg(REG_WINDOW, 32'((sq_width - 10) * 257));
+        end
+      end
+    join
+
+    if (observed_status !== expected_status) begin
+      fail($sformatf("queue frames: FAULT_STATUS bits seen 0x%08h, expected 0x%08h", observed_status,
+                     expected_status));
+    end
+    $display("queue frames: %0d verdicts per slice, faults 0x%08h", checked[QUEUE_FRAMES - 1], observed_status);
+  endtask
+
   // Range frames at the shortest period of 2048 N cycles, the Doppler
   // engine stopping in the second frame
   task automatic test_deadline();
@@ -1751,6 +1972,63 @@ module lsc_tb;
     $display("longest log read during Doppler traffic: %0d cfg cycles", u_axi.longest_log_read);
   endtask
 
+  // A Doppler frame of 132 chirps from the testbench's own cube data, which
+  // fills log words 32 and up. No range frame has completed since reset, so
+  // the frame is only compared, CRC'd and logged. Columns are 0 to 3 idle
+  // cycles apart: with no gap the last write of a column lands after the next
+  // column has read its first words, which would hide an aliased log address.
+  task automatic long_doppler_frame();
+    int          beats;
+    logic [15:0] signature [LONG_CHIRPS];
+    logic [31:0] crc;
+    longint      start;
+    longint      column_start;
+    longint      last;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    beats = LONG_CHIRPS / 2;
+    crc = 32'hFFFF_FFFF;
+    for (int c = 0; c < LONG_CHIRPS; c++) begin
+      signature[c] = '0;
+    end
+    for (int i = 0; i < COLUMNS * beats; i++) begin
+      logic [63:0] word;
+      int chirp;
+      word = scramble(i);
+      u_doppler.put(i, word, scramble(DOPPLER_DEPTH + i));
+      crc = crc_beat(crc, word);
+      chirp = 2 * (i % beats);
+      signature[chirp] = {signature[chirp][14:0], signature[chirp][15]} ^ word[15:0] ^ word[31:16];
+      signature[chirp + 1] = {signature[chirp + 1][14:0], signature[chirp + 1][15]} ^ word[47:32] ^ word[63:48];
+    end
+
+    start = core_cycle + 20;
+    column_start = start;
+    for (int c = 0; c < COLUMNS; c++) begin
+      u_doppler.play(column_start, c * beats, 1, beats, c == 0);
+      last = column_start + beats - 1 + DOPPLER_LATENCY;
+      column_start += beats + (c + 1) % 4;
+    end
+    watchdog_limit = last + 5000;
+    wait_until(start + 4 * beats + 20);
+    expect_reg(REG_D_COLUMN, COLUMN_MASK, 32'(beats), "column length of the long Doppler frame");
+    wait_until(last + SWAP_SETTLE);
+    expect_reg(REG_D_CRC_A, 32'hFFFF_FFFF, ~crc, "copy A CRC of the long Doppler frame");
+    expect_reg(REG_D_CRC_B, 32'hFFFF_FFFF, ~crc, "copy B CRC of the long Doppler frame");
+    expect_reg(REG_D_CHECKED, COUNT_MASK, 32'h0, "checked frames after the long Doppler frame");
+    for (int w = 0; w < LONG_CHIRPS / 4; w++) begin
+      logic [63:0] expected;
+      expected = {signature[4 * w + 3], signature[4 * w + 2], signature[4 * w + 1], signature[4 * w]};
+      read_reg(reg_log_lo(w), low);
+      read_reg(reg_log_hi(w), high);
+      if ({high, low} !== expected) begin
+        fail($sformatf("long Doppler frame log word %0d: read 0x%016h, expected 0x%016h", w, {high, low}, expected));
+      end
+    end
+    $display("long Doppler frame: %0d chirps, %0d log words checked", LONG_CHIRPS, LONG_CHIRPS / 4);
+  endtask
+
   task automatic test_axi();
     logic [31:0] value;
     logic [1:0] response;
@@ -1775,6 +2053,8 @@ module lsc_tb;
 
     clear_against_fault();
     log_during_traffic();
+    wait_core(100);
+    long_doppler_frame();
   endtask
 
   // Pass-through around resets of its neighbours and of the other domains
@@ -2003,6 +2283,28 @@ module lsc_tb;
     settle_lockstep(what);
   endtask
 
+  // A core reset at minimum length asserted on each edge around the verdict of
+  // a chirp that passes. Whatever the verdict reached before the reset, none
+  // may come out after it.
+  task automatic reset_at_verdict(int offset);
+    longint start;
+    longint out_last;
+    string what;
+    what = $sformatf("core reset %0d edges after a chirp's last output beat", offset);
+    start = core_cycle + 20;
+    for (int k = 0; k < 4; k++) begin
+      engine_play(k, start + SLICE_SKEW * k, 0, 1, CHIRP_BEATS, 1'b1);
+    end
+    out_last = start + CHIRP_BEATS - 1 + RANGE_LATENCY;
+    wait_until(out_last + offset);
+    pulse_resets(RESET_CORE);
+    wait_core(40);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, what);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(reg_checked(k), COUNT_MASK, 32'h0, $sformatf("%s, R%0d_CHECKED", what, k));
+    end
+  endtask
+
   task automatic test_minreset();
     logic [31:0] value;
     logic [1:0] response;
@@ -2106,6 +2408,11 @@ module lsc_tb;
         reset_during_read(kind, offset);
       end
     end
+
+    watchdog_limit = core_cycle + 16 * 1000;
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_at_verdict(offset);
+    end
   endtask
 
   // Run selection
@@ -2173,6 +2480,7 @@ module lsc_tb;
     wait (started);
     if (test_name == "parseval") begin
       test_corruption("parseval");
+      test_queue();
       wait_core(20);
       finish_bench();
     end

@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 // One FFT engine pair: copy A plays case beats, copy B follows two cycles behind
 module lsc_tb_engine #(
-  parameter int DEPTH   = 65536,
-  parameter int LATENCY = 200
+  parameter int DEPTH       = 65536,
+  parameter int LATENCY     = 200,
+  parameter int MAX_LATENCY = 1024
 ) (
   input  logic        clk,
   input  longint      cycle,
@@ -38,6 +39,7 @@ module lsc_tb_engine #(
     logic        sof;
     logic        soc;
     logic        last;
+    logic        input_only;
     logic [31:0] index;
   } beat_t;
 
@@ -47,6 +49,7 @@ module lsc_tb_engine #(
     int     units;
     int     unit_beats;
     bit     sof;
+    bit     input_only;
   } segment_t;
 
   typedef struct {
@@ -66,7 +69,8 @@ module lsc_tb_engine #(
   int       unit;
   int       beat;
 
-  beat_t    delay_line [LATENCY];
+  int       latency;
+  beat_t    delay_line [MAX_LATENCY];
   side_t    in_history [2];
   side_t    out_history [2];
 
@@ -83,9 +87,10 @@ module lsc_tb_engine #(
   initial begin
     errors = 0;
     active = 1'b0;
+    latency = LATENCY;
     flip_pending = 1'b0;
     flip_done = 1'b0;
-    for (int i = 0; i < LATENCY; i++) begin
+    for (int i = 0; i < MAX_LATENCY; i++) begin
       delay_line[i] = '0;
     end
     for (int i = 0; i < 2; i++) begin
@@ -110,15 +115,39 @@ module lsc_tb_engine #(
     end
   endtask
 
-  // Scheduling
-  task automatic play(longint start, int index, int units, int unit_beats, bit sof);
+  // Words made by the testbench itself
+  task automatic put(int index, logic [63:0] in_word, logic [63:0] out_word);
+    in_words[index] = in_word;
+    out_words[index] = out_word;
+  endtask
+
+  // Scheduling. An input-only segment never reaches the output side.
+  task automatic play(longint start, int index, int units, int unit_beats, bit sof, bit input_only = 1'b0);
     segment_t segment;
     segment.start = start;
     segment.index = index;
     segment.units = units;
     segment.unit_beats = unit_beats;
     segment.sof = sof;
+    segment.input_only = input_only;
     segments.push_back(segment);
+  endtask
+
+  // The latency may only change while nothing is in flight
+  task automatic set_latency(int cycles);
+    if (cycles < 1 || cycles > MAX_LATENCY) begin
+      errors++;
+      $error("engine latency of %0d cycles is out of range", cycles);
+      return;
+    end
+    for (int i = 0; i < MAX_LATENCY; i++) begin
+      if (delay_line[i].valid) begin
+        errors++;
+        $error("engine latency changed with beats in flight");
+        return;
+      end
+    end
+    latency = cycles;
   endtask
 
   task automatic stop();
@@ -164,6 +193,7 @@ module lsc_tb_engine #(
       result.sof = current.sof && unit == 0 && beat == 0;
       result.soc = beat == 0;
       result.last = beat == current.unit_beats - 1;
+      result.input_only = current.input_only;
       result.index = 32'(current.index + unit * current.unit_beats + beat);
       beat++;
       if (beat == current.unit_beats) begin
@@ -237,9 +267,9 @@ module lsc_tb_engine #(
     int    slot;
 
     in_beat = next_in_beat();
-    slot = int'(cycle % LATENCY);
+    slot = int'(cycle % latency);
     out_beat = delay_line[slot];
-    delay_line[slot] = in_beat;
+    delay_line[slot] = in_beat.input_only ? '0 : in_beat;
 
     a_in = side_of(in_beat, 1'b0);
     a_out = side_of(out_beat, 1'b1);

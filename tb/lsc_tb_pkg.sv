@@ -47,9 +47,14 @@ package lsc_tb_pkg;
   localparam int RANGE_LATENCY   = 200;
   localparam int DOPPLER_LATENCY = 40;
   localparam int RANGE_DEPTH     = 65536;
-  localparam int DOPPLER_DEPTH   = 131072;
+  localparam int LONG_CHIRPS     = 132;
+  localparam int DOPPLER_DEPTH   = COLUMNS * LONG_CHIRPS / 2;
   localparam int MAX_FRAMES      = 8;
   localparam int MAX_CHIRPS      = 256;
+
+  // Range chirps that the testbench makes itself sit above the case data
+  localparam int BENCH_BASE   = RANGE_DEPTH / 2;
+  localparam int BENCH_CHIRPS = (RANGE_DEPTH - BENCH_BASE) / CHIRP_BEATS;
 
   // Data rules and check bounds, in core cycles
   localparam int DOPPLER_AFTER_RANGE = 64;
@@ -81,6 +86,23 @@ package lsc_tb_pkg;
 
   function automatic logic [11:0] reg_log_hi(int word);
     return LOG_BASE + 12'(8 * word + 4);
+  endfunction
+
+  // Cube data of the testbench's own Doppler frames (splitmix64)
+  function automatic logic [63:0] scramble(longint value);
+    logic [63:0] x;
+    x = 64'(value) + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  // CRC-32 of one beat, data[7:0] first, without the final inversion
+  function automatic logic [31:0] crc_beat(logic [31:0] crc, logic [63:0] data);
+    for (int i = 0; i < 64; i++) begin
+      crc = (crc[0] ^ data[i]) ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return crc;
   endfunction
 
   function automatic bit is_log_address(logic [11:0] address);
