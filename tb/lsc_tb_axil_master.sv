@@ -348,6 +348,14 @@ module lsc_tb_axil_master (
     end
   endtask
 
+  // A reset held from power-up has no falling edge, so its asynchronous
+  // clear acts at the first clock edge, where the check below would race it.
+  bit fell_while_running;
+
+  always @(negedge rst_n) begin
+    fell_while_running = released_edges > 0;
+  end
+
   // Protocol checks. A reset reaches the slave's ready through two plain
   // stages after its asynchronous clear, so ready may stay high for three
   // edges after the pin falls, while rvalid and bvalid must fall at once.
@@ -370,7 +378,7 @@ module lsc_tb_axil_master (
                          rst_n ? released_edges : asserted_edges, rst_n ? "release" : "assertion"));
       end
     end
-    if (!rst_n && (rvalid || bvalid)) begin
+    if (!rst_n && (rvalid || bvalid) && (asserted_edges > 1 || fell_while_running)) begin
       report($sformatf("rvalid %b, bvalid %b while cfg_rst_n is low", rvalid, bvalid));
     end
     if (rst_n && released_edges > RESET_EDGES) begin
