@@ -1208,6 +1208,16 @@ module lsc_tb;
     judge_pins = 1'b1;
   endtask
 
+  task automatic restart_design();
+    wait_core(20);
+    judge_pins = 1'b0;
+    lockstep_allowed = 1'b0;
+    check_allowed = 1'b0;
+    check_rises = 0;
+    #0.1;
+    power_on(80, 40);
+  endtask
+
   // Asserted just after an edge and held across exactly `cycles` edges of its clock
   task automatic pulse_core_reset(int cycles);
     #0.1;
@@ -1345,29 +1355,37 @@ module lsc_tb;
   localparam int PLAIN_SLOT    = 0;
   localparam int BOUNDARY_SLOT = 16;
   localparam int OVERFLOW_SLOT = 32;
+  localparam int FAILING_SLOT  = 33;
   localparam int QUEUE_GAP     = 300;
-  localparam int QUEUE_FRAMES  = 8;
+  localparam int QUEUE_FRAMES  = 12;
+  localparam int CUT_BEATS     = 300;
+  localparam int FIRST_LATENCY = 700;
 
   function automatic int bench_word(int slot, int beat);
     return BENCH_BASE + slot * CHIRP_BEATS + beat;
   endfunction
 
-  task automatic make_plain_chirp(int slot, int c, logic [7:0] flags);
+  task automatic make_plain_chirp(int slot, int c, logic [7:0] flags, int c_out = -1);
     logic [15:0] amplitude;
+    logic [15:0] amplitude_out;
     amplitude = 16'(16 * (c + 4));
+    amplitude_out = c_out < 0 ? amplitude : 16'(16 * (c_out + 4));
     for (int j = 0; j < CHIRP_BEATS; j++) begin
       range_put(bench_word(slot, j), {16'h0, amplitude, 16'h0, amplitude},
-                j % 128 == 0 ? {48'h0, 16'(8 * amplitude)} : 64'h0);
+                j % 128 == 0 ? {48'h0, 16'(8 * amplitude_out)} : 64'h0);
     end
     bench_expect[slot] = flags;
   endtask
 
-  // The overflow slot repeats chirp 0 for the one verdict that must fail
+  // The overflow slot repeats chirp 0 for a verdict that must fail on its
+  // pairing alone. The failing slot has chirp 0's input and chirp 4's output,
+  // so 4 E_out is four times E_in.
   task automatic make_plain_chirps();
     for (int c = 0; c < 16; c++) begin
       make_plain_chirp(PLAIN_SLOT + c, c, 8'h0);
     end
     make_plain_chirp(OVERFLOW_SLOT, 0, 8'h3);
+    make_plain_chirp(FAILING_SLOT, 0, 8'h3, 4);
   endtask
 
   // Squarer inputs whose squares add up to the energy, largest first, one
@@ -1447,7 +1465,8 @@ module lsc_tb;
   endfunction
 
   // Parseval queue frames
-  //   0  core reset between the input sof and the output sof, so no verdicts
+  //   0  core reset between the input sof and the output sof, after input
+  //      chirp 0 has ended, so no verdicts
   //   1  plain frame
   //   2  output side stops after 2 of 4 input chirps, leaving two stale entries
   //   3  next frame right behind, which must drop them
@@ -1456,6 +1475,12 @@ module lsc_tb;
   //   6  boundary chirps, WINDOW changed after chirp 7
   //   7  12 equal chirps, 2 to 6 input-only, so the fifth queued entry
   //      overflows and only output chirp 7 fails
+  //   8  4 input-only chirps behind frame 7's three stale entries, so the
+  //      last overflow leaves the flagged chirp 0 at the head
+  //   9  aligns to frame 8's entries, so chirps 0 to 2 fail and the rest,
+  //      paired with their own inputs from chirp 3 on, pass
+  //  10  one chirp, then a second cut short after 300 beats
+  //  11  starts right behind the cut chirp, chirp 0 fails on its own energy
   task automatic test_queue();
     longint start [QUEUE_FRAMES];
     longint last [QUEUE_FRAMES];
@@ -1471,24 +1496,32 @@ module lsc_tb;
     make_plain_chirps();
     make_boundary_chirps(BOUNDARY_SLOT, sq_width - 10);
     make_boundary_chirps(BOUNDARY_SLOT + 8, window);
-    latency = '{RANGE_LATENCY, RANGE_LATENCY, RANGE_LATENCY, RANGE_LATENCY, CHIRP_BEATS + 1, 1, RANGE_LATENCY,
-                RANGE_LATENCY};
-    checked = '{0, 16, 18, 34, 50, 66, 82, 89};
+    latency = '{FIRST_LATENCY, RANGE_LATENCY, RANGE_LATENCY, RANGE_LATENCY, CHIRP_BEATS + 1, 1, RANGE_LATENCY,
+                RANGE_LATENCY, RANGE_LATENCY, RANGE_LATENCY, RANGE_LATENCY, RANGE_LATENCY};
+    checked = '{0, 16, 18, 34, 50, 66, 82, 89, 89, 105, 106, 122};
 
     // Schedule
     start[0] = core_cycle + 100;
     for (int f = 0; f < QUEUE_FRAMES; f++) begin
       if (f == 3) begin
         start[f] = start[f - 1] + 4 * CHIRP_BEATS;
+      end else if (f == 11) begin
+        start[f] = start[f - 1] + CHIRP_BEATS + CUT_BEATS;
       end else if (f > 0) begin
         start[f] = last[f - 1] + QUEUE_GAP;
       end
-      last[f] = bench_frame_end(start[f], f == 2 ? 2 : f == 7 ? 12 : 16, latency[f]);
+      if (f == 8) begin
+        last[f] = start[f] + 3 * SLICE_SKEW + 4 * CHIRP_BEATS - 1;
+      end else if (f == 10) begin
+        last[f] = bench_frame_end(start[f], 1, latency[f]) + CUT_BEATS;
+      end else begin
+        last[f] = bench_frame_end(start[f], f == 2 ? 2 : f == 7 ? 12 : 16, latency[f]);
+      end
     end
     finish = last[QUEUE_FRAMES - 1] + SWAP_SETTLE + 200;
     watchdog_limit = finish + 20000;
-    $display("queue frames start at edges %0d %0d %0d %0d %0d %0d %0d %0d", start[0], start[1], start[2], start[3],
-             start[4], start[5], start[6], start[7]);
+    $display("queue frames start at edges %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", start[0], start[1],
+             start[2], start[3], start[4], start[5], start[6], start[7], start[8], start[9], start[10], start[11]);
 
     wait_core(20);
     watch_reset();
@@ -1510,11 +1543,35 @@ module lsc_tb;
                           bench_word(c == 7 ? OVERFLOW_SLOT : PLAIN_SLOT, 0), 1, CHIRP_BEATS, c == 0, c >= 2 && c <= 6);
             end
           end
-        end else begin
+        end else if (f == 8) begin
+          play_bench_frame(start[f], PLAIN_SLOT + 8, 4, 0);
+        end else if (f == 9) begin
+          for (int k = 0; k < 4; k++) begin
+            for (int c = 0; c < 16; c++) begin
+              engine_play(k, start[f] + SLICE_SKEW * k + c * CHIRP_BEATS,
+                          bench_word(c < 3 ? OVERFLOW_SLOT : PLAIN_SLOT, 0), 1, CHIRP_BEATS, c == 0);
+            end
+          end
+        end else if (f == 10) begin
+          // Frame 11 is queued here too, because it starts before frame 10's counts are read
+          for (int k = 0; k < 4; k++) begin
+            engine_play(k, start[f] + SLICE_SKEW * k, bench_word(PLAIN_SLOT, 0), 1, CHIRP_BEATS, 1'b1);
+            engine_play(k, start[f] + SLICE_SKEW * k + CHIRP_BEATS, bench_word(PLAIN_SLOT + 1, 0), 1, CUT_BEATS,
+                        1'b0);
+            engine_play(k, start[f + 1] + SLICE_SKEW * k, bench_word(FAILING_SLOT, 0), 1, CHIRP_BEATS, 1'b1);
+            for (int c = 1; c < 16; c++) begin
+              engine_play(k, start[f + 1] + SLICE_SKEW * k + c * CHIRP_BEATS, bench_word(PLAIN_SLOT + c, 0), 1,
+                          CHIRP_BEATS, 1'b0);
+            end
+          end
+        end else if (f != 11) begin
           play_bench_frame(start[f], PLAIN_SLOT, f == 2 ? 4 : 16, f == 2 ? 2 : 16);
         end
+
+        // The reset comes after every slice has queued input chirp 0, so
+        // that the input sums keep that chirp's index and energy through it
         if (f == 0) begin
-          wait_until(start[f] + 20);
+          wait_until(start[f] + 3 * SLICE_SKEW + CHIRP_BEATS + 20);
           pulse_core_reset(32);
         end
         if (f == 6) begin
@@ -1977,7 +2034,7 @@ module lsc_tb;
   // the frame is only compared, CRC'd and logged. Columns are 0 to 3 idle
   // cycles apart: with no gap the last write of a column lands after the next
   // column has read its first words, which would hide an aliased log address.
-  task automatic long_doppler_frame();
+  task automatic long_doppler_frame(int columns = COLUMNS);
     int          beats;
     logic [15:0] signature [LONG_CHIRPS];
     logic [31:0] crc;
@@ -1992,7 +2049,7 @@ module lsc_tb;
     for (int c = 0; c < LONG_CHIRPS; c++) begin
       signature[c] = '0;
     end
-    for (int i = 0; i < COLUMNS * beats; i++) begin
+    for (int i = 0; i < columns * beats; i++) begin
       logic [63:0] word;
       int chirp;
       word = scramble(i);
@@ -2005,7 +2062,7 @@ module lsc_tb;
 
     start = core_cycle + 20;
     column_start = start;
-    for (int c = 0; c < COLUMNS; c++) begin
+    for (int c = 0; c < columns; c++) begin
       u_doppler.play(column_start, c * beats, 1, beats, c == 0);
       last = column_start + beats - 1 + DOPPLER_LATENCY;
       column_start += beats + (c + 1) % 4;
@@ -2014,6 +2071,11 @@ module lsc_tb;
     wait_until(start + 4 * beats + 20);
     expect_reg(REG_D_COLUMN, COLUMN_MASK, 32'(beats), "column length of the long Doppler frame");
     wait_until(last + SWAP_SETTLE);
+
+    // A frame cut short is left open, for the next reset to clear
+    if (columns < COLUMNS) begin
+      return;
+    end
     expect_reg(REG_D_CRC_A, 32'hFFFF_FFFF, ~crc, "copy A CRC of the long Doppler frame");
     expect_reg(REG_D_CRC_B, 32'hFFFF_FFFF, ~crc, "copy B CRC of the long Doppler frame");
     expect_reg(REG_D_CHECKED, COUNT_MASK, 32'h0, "checked frames after the long Doppler frame");
@@ -2434,9 +2496,9 @@ module lsc_tb;
     bus_reserved = 1'b0;
     started = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+      test_name = "partition";
     end
-    if (!(test_name inside {"workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset"})) begin
+    if (!(test_name inside {"partition", "workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_bench();
     end
@@ -2448,7 +2510,30 @@ module lsc_tb;
     started = 1'b1;
   end
 
-  // Each run is a process of its own, which keeps the compiled bench small
+  // Each run is a process of its own, which keeps the compiled bench small.
+  // Without +test the bench plays the runs that reach the slices' own logic
+  // back to back, with both resets between them, because a partition signed
+  // off in place is simulated with that one run.
+  initial begin
+    wait (started);
+    if (test_name == "partition") begin
+      test_workload();
+      restart_design();
+      test_corruption("parseval");
+      test_queue();
+      restart_design();
+      test_frames();
+      restart_design();
+      test_corruption("cube");
+      restart_design();
+      test_deadline();
+      restart_design();
+      long_doppler_frame(8);
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
   initial begin
     wait (started);
     if (test_name == "workload") begin
