@@ -1,5 +1,6 @@
-# Floorplan and placement with laypnr through OpenROAD-flow-scripts, from the
-# project root: make -f tools/pnr.mk pnr-place pnr-timing pnr-check LEVEL=rck
+# The layout with laypnr through OpenROAD-flow-scripts, from the project root:
+#   make -f tools/pnr.mk pnr-place pnr-timing pnr-check LEVEL=rck
+#   make -f tools/pnr.mk pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-abstract LEVEL=rck
 
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -10,28 +11,36 @@ LEVEL ?= rck
 
 NETLIST ?= $(PROJECT)/build/syn/$(LEVEL)/synth.v
 SDC ?= $(PROJECT)/constraints/$(LEVEL)_func.sdc
+COMMON_SDC := $(PROJECT)/constraints/$(LEVEL)_common.sdc
 WORK := $(PROJECT)/build/flow/$(LEVEL)
 RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
 LOGS := $(WORK)/logs/asap7/$(LEVEL)/base
 REPORTS := $(WORK)/reports/asap7/$(LEVEL)/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLACED := $(RESULTS)/3_6_place_repair_timing.odb
+FINAL := $(RESULTS)/6_final.odb
 BLOCK_LEFS_lsc := $(PROJECT)/build/flow/rck/results/asap7/rck/base/rck.lef \
   $(PROJECT)/build/flow/dck/results/asap7/dck/base/dck.lef
 
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing \
+  4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_final
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/stages.mk \
   DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) $(LEVEL_SETTINGS_$(LEVEL)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-floorplan pnr-place pnr-timing pnr-congestion pnr-def pnr-image pnr-check pnr-abstract pnr-restart
+# At the top, every stage loads the wire values through a script that also
+# holds the pass-through outputs to M6 and M7.
+LEVEL_SETTINGS_lsc = LAYER_PARASITICS_FILE=$(PROJECT)/tools/pass_through.tcl
+
+.PHONY: pnr-floorplan pnr-place pnr-timing pnr-congestion pnr-def pnr-image pnr-check pnr-abstract pnr-restart \
+  pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-layout pnr-routed-timing pnr-routed-image pnr-abstract-placed
 
 # A new netlist or constraint file starts the flow again from its first stage.
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC) $(COMMON_SDC)
 	mkdir -p $(RESULTS)
 	cp -p $(NETLIST) $@
 	cp -p $(SDC) $(RESULTS)/1_2_yosys.sdc
@@ -87,13 +96,69 @@ $(RESULTS)/floorplan.def: $(RESULTS)/2_1_floorplan.odb
 	$(LAYPNR) -threads $(THREADS) -exit $(WORK)/write_floorplan_def.tcl
 pnr-check: $(RESULTS)/floorplan.def
 
-# Views of a placed partition for the top: one LEF, and one Liberty file per
-# corner, each corner in a session of its own.
-pnr-abstract: $(PLACED)
-	for corner in WC BC; do \
-	  cd $(PROJECT) && CORNER=$$corner PORT_DRIVERS=0 PLACED=$(PLACED) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    RESULTS_DIR=$(RESULTS) DESIGN_NAME=$(LEVEL) \
+# Clock tree to GDS
+# Each target runs its stage from the database that the one before saved, so
+# a change is taken up by running again from the stage it touches. CTS_ARGS
+# passes the level's CLOCK_MAX_SKEW and CLOCK_MAX_SLEW to laypnr's tree
+# builder, whose -max_skew and -max_sink_slew OpenROAD lacks.
+CTS_OPTIONS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
+  -max_skew $$(CLOCK_MAX_SKEW) -max_sink_slew $$(CLOCK_MAX_SLEW)'
+
+pnr-cts:
+	cp -p $(PLACED) $(RESULTS)/3_place.odb
+	$(ORFS) $(CTS_OPTIONS) do-cts
+
+pnr-grt:
+	$(ORFS) do-5_1_grt
+
+pnr-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The last misses of the route, mended on extracted parasitics by laypnr's
+# routed repair; its database takes the place of the filled route
+pnr-eco:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+pnr-final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+pnr-layout:
+	$(MAKE) -f $(PROJECT)/tools/pnr.mk LEVEL=$(LEVEL) pnr-cts pnr-grt pnr-route pnr-eco pnr-final
+
+# Routed timing by mode and corner, from the final SPEF
+pnr-routed-timing: $(FINAL)
+	for mode in func capture shift; do for corner in WC BC; do \
+	  cd $(PROJECT) && CORNER=$$corner PLACED=$(FINAL) SPEF=$(RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SDC_FILE=$(PROJECT)/constraints/$(LEVEL)_$$mode.sdc \
+	    LIB_FILES="$$($(ORFS) CORNER=$$corner print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/scripts/placed_timing.tcl \
+	    > $(REPORTS)/routed_timing_$${mode}_$$corner.rpt 2>&1 || exit 1; \
+	  echo "== $$mode $$corner"; sed -n '/^clock /,/^cells /p' $(REPORTS)/routed_timing_$${mode}_$$corner.rpt; \
+	done; done
+
+pnr-routed-image: $(FINAL)
+	cd $(PROJECT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(PROJECT)/doc/img/$(LEVEL)_routed.png ROUTED=1 \
+	  LEF_FILES="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')" \
+	  $(OPENROAD) -no_init -exit $(PROJECT)/flow/draw.tcl
+
+# Views of a partition for the top: one LEF, and one Liberty file per corner,
+# each corner in a session of its own and from constraints without port
+# driving cells. pnr-abstract reads the routed design and its SPEF;
+# pnr-abstract-placed serves a top that starts before the partitions are routed.
+define write_views
+	for corner in WC TC BC; do \
+	  cd $(PROJECT) && CORNER=$$corner PORT_DRIVERS=0 LAYOUT=$(1) $(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SDC_FILE=$(SDC) RESULTS_DIR=$(RESULTS) DESIGN_NAME=$(LEVEL) \
 	    LIB_FILES="$$($(ORFS) CORNER=$$corner print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
 	    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/abstract.tcl \
 	    2>&1 | tee $(LOGS)/abstract_$$corner.log || exit 1; \
 	done
+endef
+
+pnr-abstract: $(FINAL)
+	$(call write_views,$(FINAL),SPEF=$(RESULTS)/6_final.spef)
+
+pnr-abstract-placed: $(PLACED)
+	$(call write_views,$(PLACED),)

@@ -1,6 +1,6 @@
 # Equivalence of the placed netlist with the RTL, with eqcheck
-#   make -f tools/eqcheck.mk eq-rck            proof of 3_3_place_gp against the RTL
-#   make -f tools/eqcheck.mk eq-rck-fault      the same check on planted faults, which must fail
+#   make -f tools/equiv.mk eq-rck            proof of 3_3_place_gp against the RTL
+#   make -f tools/equiv.mk eq-rck-fault      the same check on planted faults, which must fail
 
 EQ_DIR ?= build/eq
 EQ_THREADS ?= 4
@@ -70,7 +70,7 @@ $$(EQ_IN_$(1))/checked.v: $$(EQ_ODB_$(1)) $$(EQ_IN_$(1))/stage tools/eq_netlist.
 	mv $$@.part $$@
 
 # Reference
-$$(EQ_IN_$(1))/ref.v: $$(EQ_DESIGN_$(1)) $(call eq_files,$(EQ_DESIGN_$(1))) tools/eqcheck.mk
+$$(EQ_IN_$(1))/ref.v: $$(EQ_DESIGN_$(1)) $(call eq_files,$(EQ_DESIGN_$(1))) tools/equiv.mk
 	mkdir -p $$(EQ_IN_$(1))
 	$(GATESYN) ref --top $(1) --threads $(EQ_THREADS) $(addprefix --lib ,$(call eq_libs,$(EQ_DESIGN_$(1)))) \
 	  --remove-port scan_out --findings $$@.findings -o $$@ $(call eq_files,$(EQ_DESIGN_$(1))) \

@@ -1,0 +1,30 @@
+# Routed ECO with laypnr: setup, hold and slew on extracted parasitics
+# Run by pnr-eco through the stock flow's environment, on the filled route.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The fillers go for the repair and come back after it
+remove_fillers
+
+# Clock pins first, then the data paths against the tree as it then stands
+repair_clock_tree -max_slew $::env(CLOCK_MAX_SLEW) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
