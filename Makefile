@@ -8,7 +8,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := rck dck lsc
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tests/fourstate/fourstate.mk
 
 .PHONY: all test ci model-test cases lock function place-rck place-dck place-lsc \

@@ -61,7 +61,13 @@ if {$mode eq "shift"} {
     set top_input 300
     set top_output 280
 }
-set scan_delay [expr {0.4 * $core_period}]
+set scan_input [expr {0.4 * $core_period}]
+# Each scan_out feeds a scan_out of the top, which keeps 40% of the period
+# outside the die, so the partition allows that plus the top's route up the
+# edge strip. From RCK3, the farthest copy, that route took 192 ps (250 um and
+# seven repeaters) at the top's first placement; 220 ps is allowed, which
+# makes 576 ps outside in func and capture mode.
+set scan_output [expr {0.4 * $core_period + 220}]
 
 # Engine taps
 set_input_delay {*}$core_edge -max $tap_input [get_ports tap_*]
@@ -80,7 +86,7 @@ set_output_delay {*}$core_edge -min 0 $top_outputs
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -max $scan_delay $scan_inputs
+set_input_delay {*}$core_edge -max $scan_input $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max $scan_delay [get_ports scan_out*]
+set_output_delay {*}$core_edge -max $scan_output [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

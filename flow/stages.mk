@@ -2,7 +2,7 @@
 # the stage that reads them, so that a change reruns that stage onwards.
 
 $(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(FLOW_DIR)/common.mk $(FLOW_DIR)/floorplan.mk \
-  $(POST_FLOORPLAN_TCL)
+  $(POST_FLOORPLAN_TCL) $(FASTROUTE_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/hooks/macros.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/hooks/pdn.tcl $(POST_PDN_TCL)
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_DIR)/hooks/scan_stitch.tcl \

@@ -1,4 +1,4 @@
-# Placed timing at SS by clock, with the functional constraints' derates and uncertainty
+# Timing by clock at one corner, of a placed design or, with SPEF, a routed one
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -11,9 +11,19 @@ if {[file extension $::env(PLACED)] eq ".def"} {
 } else {
   read_db $::env(PLACED)
 }
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  # Behind the tree the port budgets count from its mean arrival, which the
+  # constraints measure once the parasitics are in
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Summary by clock
 puts [format "%-10s %10s %10s %10s %8s %12s %9s %10s" clock "period ps" "slack ps" "WNS ps" "WNS %" \
@@ -42,7 +52,8 @@ set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} { continue }
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master] ||
+      [string match DECAP* $master]} { continue }
   incr cells
   if {[string match *_SL $master]} { incr slvt }
 }
@@ -55,3 +66,9 @@ foreach clock [get_clocks *] {
 }
 
 report_design_area
+
+if {[info exists ::env(SPEF)]} {
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_clock_latency -digits 1
+}

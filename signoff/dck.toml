@@ -2,7 +2,7 @@ include = "signoff/dck.limits.toml"
 design = "designs/dck.json"
 
 [files]
-synth = "build/syn/dck/synth.v"
+synth = "build/flow/dck/results/asap7/dck/base/1_2_yosys.v"
 def = "build/flow/dck/results/asap7/dck/base/6_final.def"
 gds = "build/flow/dck/results/asap7/dck/base/6_final.gds"
 
@@ -54,6 +54,11 @@ name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["rtl/macros/fakeram_256x64.sv"]
+
+# The range checkers' bank register file, which the top's testbench instantiates
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]

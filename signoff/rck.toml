@@ -2,7 +2,7 @@ include = "signoff/rck.limits.toml"
 design = "designs/rck.json"
 
 [files]
-synth = "build/syn/rck/synth.v"
+synth = "build/flow/rck/results/asap7/rck/base/1_2_yosys.v"
 def = "build/flow/rck/results/asap7/rck/base/6_final.def"
 gds = "build/flow/rck/results/asap7/rck/base/6_final.gds"
 
@@ -54,6 +54,11 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# The Doppler checker's log memory, which the top's testbench instantiates
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
 
 # Scan
 [[inserted]]

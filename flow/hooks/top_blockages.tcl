@@ -40,15 +40,15 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 9701 "$removed M7 grid shapes taken out of the pass-through corridor"
 
-# Partitions: M6 and M7 blocked for signals, but for M7 in the corridor
-set m6 [$tech findLayer M6]
-set m7 [$tech findLayer M7]
+# Partitions: M6 and M7 blocked for signals, but in the corridor
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set box [$inst getBBox]
-  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] $left [$box yMax]
-  odb::dbObstruction_create $block $m7 $right [$box yMin] [$box xMax] [$box yMax]
+  foreach layer {M6 M7} {
+    set shape [$tech findLayer $layer]
+    odb::dbObstruction_create $block $shape [$box xMin] [$box yMin] $left [$box yMax]
+    odb::dbObstruction_create $block $shape $right [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 
 # Strips and channels
@@ -60,3 +60,22 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 create_blockage -region [list $region_left $core_bottom $region_right $region_bottom] \
   -max_density $::env(STRIP_DENSITY)
 
+
+# Pass-through registers over the corridor
+# The two register stages of the pass-through stay in the part of the top's
+# region that lies over the corridor. Left free, the placer spread them over
+# the whole region, and the outputs of the western ones went down the west
+# strip and along the channels to the corridor, which crowded every channel.
+# The region is inclusive, so other cells may still use the room it leaves.
+set corridor [odb::dbRegion_create $block pass_through]
+$corridor setRegionType INCLUSIVE
+odb::dbBox_create $corridor $left [expr {round($region_bottom * $dbu)}] $right [expr {round($region_top * $dbu)}]
+set group [odb::dbGroup_create $corridor pass_through]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match "$::env(LSC_PASS_THROUGH).*" [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 9702 "$members pass-through cells kept over the corridor"

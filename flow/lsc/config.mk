@@ -9,12 +9,14 @@ export DIE_AREA = $(LSC_DIE_AREA)
 export CORE_AREA = $(LSC_CORE_AREA)
 export LSC_BLOCKS LSC_REGION LSC_CORRIDOR
 
-# Partition views from their placed databases
+# Partition views from their routed databases, each corner's own Liberty
 PARTITIONS = $(PROJECT_DIR)/build/flow
 export ADDITIONAL_LEFS = $(PARTITIONS)/rck/results/asap7/rck/base/rck.lef \
   $(PARTITIONS)/dck/results/asap7/dck/base/dck.lef
 export ADDITIONAL_LIBS = $(PARTITIONS)/rck/results/asap7/rck/base/rck_wc.lib \
   $(PARTITIONS)/dck/results/asap7/dck/base/dck_wc.lib
+export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/base/6_final.gds \
+  $(PARTITIONS)/dck/results/asap7/dck/base/6_final.gds
 
 # Pins
 # Range taps line up with the partitions' own tap pins. The Doppler taps enter
@@ -33,6 +35,7 @@ export PIN_LAYERS = {M4 M6} M5
 export PDN_M6_PITCH = 10.8
 export PDN_M7_PITCH = 10.8
 export POST_PDN_TCL = $(FLOW_DIR)/hooks/top_blockages.tcl
+export LSC_PASS_THROUGH = u_passthru
 export STRIP_DENSITY = 20
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.27
@@ -44,11 +47,24 @@ export MACRO_ROWS_HALO_Y = 0.27
 LEVEL_DONT_USE = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL HB*_ASAP7_75t_SL \
   INV*_ASAP7_75t_SL
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/top_after_place.tcl
+
+# Clock tree
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/top_after_cts.tcl
+export CFG_CLK_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export MAX_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(FLOW_DIR)/hooks/top_layers.tcl
+# The channel above DCK, where its north taps meet the corridor's east edge,
+# stays over capacity, and the detailed router is left to clear it.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The repair after global routing took the top from 900 gcell edges short of
+# tracks to 7,444, through its incremental reroute, so it is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Scan: the top's own chains
 export SCAN_CHAINS = core_clk {30 31 32} cfg_clk 33 dsp_clk {34 35}

@@ -1,0 +1,50 @@
+# Top level after the tree: cfg_clk delayed to core_clk's insertion, then the shared steps
+
+# cfg_clk and core_clk come from one source, and the paths between them are
+# timed. The core tree sits deep, because its registers wait for the
+# partitions' own insertion delay, while cfg_clk only feeds the top's
+# registers. Buffers are chained at cfg_clk's root until its mean arrival at
+# the slow corner is within half a buffer of core_clk's.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $::env(CFG_CLK_DELAY_CELL)]
+set port [$block findBTerm cfg_clk]
+set port_box [$port getBBox]
+set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set y [expr {[[$block getCoreArea] yMax] - round(2.0 * $dbu)}]
+
+source /opt/signoff/sdc.tcl
+proc arrival_gap {} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set corner [lindex $::env(CORNERS) 0]
+  return [expr {[mean_clock_arrival core_clk $corner] - [mean_clock_arrival cfg_clk $corner]}]
+}
+
+set gap [arrival_gap]
+set step 0.0
+set count 0
+utl::info FLW 9810 [format "cfg_clk arrives %.1f ps before core_clk" $gap]
+while {$gap > $step / 2 && $count < 200} {
+  set root [$port getNet]
+  set net [odb::dbNet_create $block "cfg_clk_delay_$count"]
+  $net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block $master "cfg_clk_delay_buf_$count"]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr count
+  set previous $gap
+  set gap [arrival_gap]
+  set step [expr {$previous - $gap}]
+}
+detailed_placement
+set gap [arrival_gap]
+utl::info FLW 9811 [format "%d buffers at cfg_clk's root, which now arrives %.1f ps before core_clk" $count $gap]
+
+source [file join [file dirname [info script]] after_cts.tcl]
