@@ -16,6 +16,10 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-25-rck-pin-access M5 off pin edges,rck,GDS,0.0,0.0,7.9,0 gcell edges short,0,4136,7f15435+
 2026-12-25-rck-clock-slew cluster span and ECO,rck,GDS,0.0,0.0,9.9,0 gcell edges short,0,,7f15435+
 2026-12-25-dck-route first,dck,GDS,0.0,0.0,11.5,0 gcell edges short,0,3792,7f15435+
+2026-12-25-rck-clock-slew scan_en out of repair,rck,GDS,0.0,0.0,9.4,0 gcell edges short,0,4125,377dc16+
+2026-12-25-dck-route scan_en out of repair,dck,GDS,0.0,0.0,12.0,0 gcell edges short,0,3790,377dc16+
+2026-12-25-partitions-memory-clock rck one level up,rck,GDS,0.0,0.0,9.5,0 gcell edges short,0,4119,377dc16+
+2026-12-25-partitions-memory-clock dck one level up,dck,GDS,0.0,0.0,11.8,0 gcell edges short,0,3777,377dc16+
 2026-12-25-lsc-route first tree,lsc,cts,-151.2,-2165.8,3.4,,not routed,,377dc16+
 2026-12-25-lsc-route cfg_clk balanced,lsc,grt,-14.4,-21.4,10.2,8978 gcell edges short,not routed,,377dc16+
 2026-12-25-lsc-route pass-through over corridor,lsc,GDS,0.0,0.0,2.3,900 gcell edges short,6921,44092,377dc16+
