@@ -1,27 +1,27 @@
 name,figure,value
 dck,bench_chirp_cycles,512
-dck,cell_area_um2,2344.74
+dck,cell_area_um2,2331.71
 dck,core_area_um2,7744.9
 dck,die_area_um2,8030.66
 dck,excepted_endpoints,0
 dck,exceptions,1
-dck,hold_slack_ns,0.011962
+dck,hold_slack_ns,0.011761
 dck,period_ns,0.888889
-dck,power_mw,22.2495
-dck,setup_slack_ns,0.038236
+dck,power_mw,22.1784
+dck,setup_slack_ns,0.028612
 dck,synth_cells,12984
 dck,timed_endpoints,16590
-dck,wire_length_um,88156.2
+dck,wire_length_um,88295.6
 rck,bench_chirp_cycles,512
-rck,cell_area_um2,2949.36
+rck,cell_area_um2,2944.12
 rck,core_area_um2,8211.46
 rck,die_area_um2,8503.06
 rck,excepted_endpoints,0
 rck,exceptions,1
-rck,hold_slack_ns,0.00937
+rck,hold_slack_ns,0.009466
 rck,period_ns,0.888889
-rck,power_mw,46.0063
-rck,setup_slack_ns,0.020892
+rck,power_mw,44.9248
+rck,setup_slack_ns,0.036527
 rck,synth_cells,15898
 rck,timed_endpoints,21426
-rck,wire_length_um,194414
+rck,wire_length_um,194628
