@@ -31,8 +31,8 @@ place-dck: syn-dck
 	$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=dck THREADS=$(THREADS)
 
 place-lsc: place-rck place-dck syn-lsc
-	$(MAKE) -f tools/pnr.mk pnr-abstract LEVEL=rck THREADS=$(THREADS)
-	$(MAKE) -f tools/pnr.mk pnr-abstract LEVEL=dck THREADS=$(THREADS)
+	$(MAKE) -f tools/pnr.mk pnr-abstract-placed LEVEL=rck THREADS=$(THREADS)
+	$(MAKE) -f tools/pnr.mk pnr-abstract-placed LEVEL=dck THREADS=$(THREADS)
 	$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=lsc THREADS=$(THREADS)
 
 # Placed design: legal macros, connected supplies, constrained endpoints

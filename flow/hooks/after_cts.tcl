@@ -135,6 +135,7 @@ source $::env(CLOCK_TREE_SDC)
 # repair would pad its whole tree.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
