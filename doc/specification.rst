@@ -259,6 +259,37 @@ read-modify-write stages, fetch and CRC latches (16 gates), and the top gates
 each pass-through data stage with the valid of the word it loads. DCK's
 registers load in almost every cycle of Doppler traffic, so it has no gates.
 
+Clock trees
+-----------
+
+Each level builds its own trees after placement. The tree builder aims at
+25 ps of skew over a clock's registers and 50 ps of slew at their clock pins
+at SS, which keeps the slew under the kit's 60 ps at TT. Leaf clusters span
+at most 20 um, so that no cluster reaches across a memory. The memories'
+clock pins are taken off the net while the tree is built and hung one level
+above the nearest leaf afterwards, so that they are clocked with the
+registers round them. The constraints are read again after the tree, so that
+the port budgets count from the tree's mean arrival, and timing is then
+repaired.
+
+At the top, ``core_clk`` drives the top's registers and the five partitions'
+clock pins, and the tree builder balances the top's leaves against the
+insertion delay that the partitions' timing views give (about 200 to 250 ps
+at SS). ``cfg_clk`` reaches only the register block's 143 flops, so a chain of
+buffers at its root brings its mean arrival level with ``core_clk``'s, since
+every register access crosses between the two. ``dsp_clk`` clocks only the
+pass-through and is left to the tree builder. Top clock nets route on M4 and
+M5.
+
+The project's own checks hold the trees to two limits at SS and FF:
+
+* within each level, the skew of each clock over its registers and memory
+  clock pins is at most 5% of the clock's period (44 ps for ``core_clk``);
+* across the hierarchy, each partition's mean ``core_clk`` arrival at its
+  registers is within 30 ps of the mean arrival at the top's own
+  ``core_clk`` registers, the same window that the sign-off command allows
+  for registers on port paths.
+
 Pipelines and latencies
 -----------------------
 
@@ -371,14 +402,33 @@ Region         Cells and macros       Outline (um)        Starting utilization
 ============== ====================== =================== ===================
 RCK (4 times)  15,898 cells, 4 banks  174.96 x 48.60      45.9%
 DCK            12,984 cells, 2 logs   174.96 x 45.90      45.8%
-Top region     5,416 cells            188.78 x 11.34      45.1%
-Die                                   193.10 x 270.43     1:1.40
+Top region     5,416 cells            193.68 x 18.09      46.0% over the corridor
+Die                                   198.00 x 277.20     1:1.40
 ============== ====================== =================== ===================
 
-The strips are 9.07 um wide: a slice brings about 55 nets to each strip, so
-at DCK's level a strip holds 220 nets, which take 6.9 um on M3, M5 and M7 at
-half use, and the die pins and core inset add 2.16 um. Channels are 3.0 to
-3.13 um and the south margin 2.16 um, all under the 12 um limit.
+The partitions' widths come from a stack in which the top's region holds
+the top's own cells at 46% (11.34 um tall). The pass-through, however, must
+stay over the corridor, whose width the M7 tracks fix at 65.8 um. Its 1,028
+registers, 513 ``BUFx12f`` output buffers and 515 input buffers take
+547 um2, which at 46% need a region 18.09 um tall. The region is therefore
+made that tall, the partitions keep their outlines, and the strips widen to
+11.52 um so that the die stays at 1:1.4. The rest of the region starts at
+about 20%, which leaves room for the Doppler taps that run from the die
+edges to DCK's north pins. At 11.34 um, with the strips at 9.07 um, the
+region started at 85% over the corridor once the port buffers were in, and
+global routing was 900 gcell edges short of tracks there.
+
+Strips carry about 55 nets of each slice, so at DCK's level a strip holds
+220 nets, which take 6.9 um on M3, M5 and M7 at half use, and the die pins
+and core inset add 2.16 um. The other 2.45 um of the 11.52 um strips are
+spare. Channels are 3.0 to 3.1 um and the south margin 2.16 um, all under
+the 12 um limit.
+
+Inside the region the pass-through is laid out bit by bit. Each bit gets
+one row of its own cells (input buffer, first register, second register,
+output buffer) under its two pins, and the corridor is cut into ten tiles of
+52 bits whose rows are spread over the region's height. The two ``dsp_clk``
+chains are stitched again after that placement.
 
 The memories are 33.6 um (RCK) and 42 um (DCK) tall and block M1 to M4, so no
 wire can cross them from west to east. They stand at the ends of the bands:

@@ -37,6 +37,10 @@ VERTICAL_PITCHES = {"M3": 0.036, "M5": 0.048, "M7": 0.064}
 PASS_THROUGH_BITS = 514  # data, valid and credit
 M7_PITCH = 0.064
 CORRIDOR_TRACKS = 2      # M7 tracks a bit
+PASS_THROUGH = "u_passthru"
+# Port buffers that the flow puts on the pass-through ports: the outputs drive
+# 270 um of M6 and M7 to the south edge from over the corridor.
+PASS_THROUGH_BUFFERS = {"BUFx12f_ASAP7_75t_SL": 513, "BUFx2_ASAP7_75t_R": 515}
 
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -134,6 +138,22 @@ def level_area(netlist, top, sizes, blocks=()):
     return {"cells": count, "cell_area": cell_area, "macro_area": macro_area}
 
 
+def group_area(netlist, prefix, sizes):
+    """Cell area, with flops as their scan twins, of the instances named prefix.*"""
+    text = Path(netlist).read_text()
+    area = 0.0
+    for match in re.finditer(r"^\s*(\w+)\s+\\" + re.escape(prefix) + r"\.\S*\s*\(", text, re.M):
+        name = match.group(1)
+        for plain, scan in SCAN_TWIN.items():
+            if name.startswith(plain + "_"):
+                name = scan + name[len(plain):]
+        if name not in sizes:
+            sys.exit(f"floorplan.py: {netlist}: no LEF for {name}")
+        width, height = sizes[name]
+        area += width * height
+    return area
+
+
 def partition_height(area, width):
     core_width = width - 2 * PARTITION_INSET_X
     core_height = snap_up(area / UTILIZATION / core_width, ROW_HEIGHT)
@@ -201,12 +221,45 @@ def main():
     dck_total = dck["cell_area"] + dck["macro_area"]
     width, (die_width, stack_height, top_height, heights) = solve(rck_total, dck_total, top["cell_area"], strip)
 
-    # Snapping can eat into the south margin; widen the band a step at a time until it holds.
+    # Pass-through group over the corridor
+    # Its registers and port buffers stay over the corridor, whose width the
+    # M7 tracks set, so the top's region must be tall enough to hold them
+    # there at the starting utilization. That is taller than the top's whole
+    # area asks for, and the strips widen to keep the outline at 1:1.4 with
+    # the partitions as they are.
+    corridor = snap_up(PASS_THROUGH_BITS * CORRIDOR_TRACKS * M7_PITCH, TRACK_GRID)
+    pass_through = group_area(netlists["lsc"], PASS_THROUGH, sizes)
+    if pass_through == 0:
+        sys.exit(f"floorplan.py: {netlists['lsc']} has no {PASS_THROUGH} cells")
+    pass_through += sum(sizes[name][0] * sizes[name][1] * count for name, count in PASS_THROUGH_BUFFERS.items())
+    group_height = snap_up(pass_through / UTILIZATION / corridor, ROW_HEIGHT)
+
+    # Partition widths: the stack at the top's own cell area, with the strips
+    # the interface nets need. Snapping can eat into the south margin, so the
+    # band widens a step at a time until it holds.
+    general_height = 0.0
     while True:
         die_width = snap_up(width + 2 * strip, TRACK_GRID)
         die_height = snap_up(ASPECT * die_width, TRACK_GRID)
         heights = [partition_height(dck_total, width)] + [partition_height(rck_total, width)] * 4
-        top_height = snap_up(top["cell_area"] / UTILIZATION / (die_width - 2 * STRIP_EDGE), ROW_HEIGHT)
+        general_height = snap_up(top["cell_area"] / UTILIZATION / (die_width - 2 * STRIP_EDGE), ROW_HEIGHT)
+        region_top = TOP_INSET + snap_down(die_height - 2 * TOP_INSET, ROW_HEIGHT)
+        y = region_top - general_height
+        for height in heights:
+            y = snap_down(y - CHANNEL - height, TRACK_GRID)
+        if y >= SOUTH_MARGIN:
+            break
+        width += WIDTH_GRID
+
+    # Die: the region as tall as the pass-through group needs, and the strips
+    # as wide as the 1:1.4 outline then asks, a step at a time until the south
+    # margin holds
+    top_height = max(general_height, group_height)
+    stack_height = TOP_INSET + top_height + sum(heights) + len(heights) * CHANNEL + SOUTH_MARGIN
+    strip_used = max(strip, snap_up((stack_height / ASPECT - width) / 2, TRACK_GRID))
+    while True:
+        die_width = width + 2 * strip_used
+        die_height = snap_up(ASPECT * die_width, TRACK_GRID)
 
         # Stack from the north edge down: the top's region, DCK, RCK0 to RCK3
         region_top = TOP_INSET + snap_down(die_height - 2 * TOP_INSET, ROW_HEIGHT)
@@ -215,11 +268,14 @@ def main():
         y = region_bottom
         for name, height in zip(("u_dck", "u_rck0", "u_rck1", "u_rck2", "u_rck3"), heights):
             y = snap_down(y - CHANNEL - height, TRACK_GRID)
-            blocks.append((name, strip, y, height))
+            blocks.append((name, strip_used, y, height))
         south_margin = blocks[-1][2]
         if south_margin >= SOUTH_MARGIN:
             break
-        width += WIDTH_GRID
+        strip_used += TRACK_GRID
+    strip = strip_used
+    if strip > STRIP_LIMIT:
+        sys.exit(f"floorplan.py: strips of {strip:.2f} um are over {STRIP_LIMIT} um")
 
     channels = []
     upper = region_bottom
@@ -227,7 +283,6 @@ def main():
         channels.append(upper - (y + height))
         upper = y
 
-    corridor = snap_up(PASS_THROUGH_BITS * CORRIDOR_TRACKS * M7_PITCH, TRACK_GRID)
     corridor_left = snap_down((die_width - corridor) / 2, TRACK_GRID)
 
     rck_height, dck_height = heights[1], heights[0]
@@ -236,6 +291,8 @@ def main():
         f"# rck: {rck['cells']} cells, {rck['cell_area']:.1f} um2 with scan flops, {rck['macro_area']:.1f} um2 of macros",
         f"# dck: {dck['cells']} cells, {dck['cell_area']:.1f} um2 with scan flops, {dck['macro_area']:.1f} um2 of macros",
         f"# lsc: {top['cells']} cells of its own, {top['cell_area']:.1f} um2 with scan flops",
+        f"# pass-through group: {pass_through:.1f} um2 with its port buffers, region {top_height:.2f} um "
+        f"(the top's cells alone ask for {general_height:.2f} um)",
         f"FLOORPLAN_UTILIZATION = {UTILIZATION}",
         f"RCK_CELL_AREA = {rck['cell_area']:.1f}",
         f"RCK_MACRO_AREA = {rck['macro_area']:.1f}",

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import importlib.util
 import os
 import re
 import sys
@@ -160,29 +161,52 @@ def is_macro(component, masters):
     return masters[component["master"]]["class"] == "BLOCK"
 
 
+def load_floorplan_script():
+    spec = importlib.util.spec_from_file_location("floorplan", ROOT / "flow" / "floorplan.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def check_utilization(report, level, settings, floorplan, masters):
-    cells = macros = 0.0
-    for component in floorplan["components"].values():
+    cells = macros = group = 0.0
+    plan = load_floorplan_script()
+    for name, component in floorplan["components"].items():
         width, height = masters[component["master"]]["size"]
         if is_macro(component, masters):
             if level != "lsc":
                 macros += width * height
         else:
             cells += width * height
+            if name.startswith(plan.PASS_THROUGH + "."):
+                group += width * height
     if level == "lsc":
         x0, y0, x1, y1 = (float(v) for v in settings["LSC_REGION"].split())
         area = (x1 - x0) * (y1 - y0)
         where = "of the top's region"
-    else:
-        x0 = min(row[0] for row in floorplan["rows"])
-        y0 = min(row[1] for row in floorplan["rows"])
-        x1 = max(row[2] for row in floorplan["rows"])
-        y1 = max(row[1] for row in floorplan["rows"]) + 0.270
-        area = (x1 - x0) * (y1 - y0)
-        where = "of the core"
+
+        # The pass-through group over the corridor, with the port buffers the
+        # flow adds later, sets the region's height.
+        left, right = (float(v) for v in settings["LSC_CORRIDOR"].split())
+        buffers = sum(masters[name]["size"][0] * masters[name]["size"][1] * count
+                      for name, count in plan.PASS_THROUGH_BUFFERS.items())
+        group_share = 100.0 * (group + buffers) / ((right - left) * (y1 - y0))
+        report.rule("start utilization", UTILIZATION[0] <= group_share <= UTILIZATION[1],
+                    f"{group_share:.1f}% over the corridor's part of the top's region ({group:.0f} um2 of "
+                    f"pass-through cells, {buffers:.0f} um2 of port buffers, "
+                    f"{UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}% allowed)")
+        share = 100.0 * cells / area
+        report.rule("region utilization", share <= UTILIZATION[1],
+                    f"{share:.1f}% {where} ({cells:.0f} um2 of cells, at most {UTILIZATION[1]:.0f}%)")
+        return
+    x0 = min(row[0] for row in floorplan["rows"])
+    y0 = min(row[1] for row in floorplan["rows"])
+    x1 = max(row[2] for row in floorplan["rows"])
+    y1 = max(row[1] for row in floorplan["rows"]) + 0.270
+    area = (x1 - x0) * (y1 - y0)
     share = 100.0 * (cells + macros) / area
     report.rule("start utilization", UTILIZATION[0] <= share <= UTILIZATION[1],
-                f"{share:.1f}% {where} ({cells:.0f} um2 of cells, {macros:.0f} um2 of macros, "
+                f"{share:.1f}% of the core ({cells:.0f} um2 of cells, {macros:.0f} um2 of macros, "
                 f"{UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}% allowed)")
 
 

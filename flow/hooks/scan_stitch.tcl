@@ -86,6 +86,7 @@ foreach inst [$block getInsts] {
   dict lappend flops_of $clock $inst
 }
 foreach clock [dict keys $flops_of] {
+  if {[info exists ::scan_report_keep] && $::scan_report_keep} { continue }
   if {$clock ni [dict keys $::env(SCAN_CHAINS)]} {
     utl::error FLW 9401 "[llength [dict get $flops_of $clock]] scan flops on '$clock', which has no chain"
   }
@@ -94,8 +95,26 @@ foreach clock [dict keys $flops_of] {
 # Column width of the walk, in database units
 set column_width [expr {5 * [$block getDbUnitsPerMicron]}]
 
+# Stitched again for some clocks only, the report keeps the other chains.
+set kept {}
+if {[info exists ::scan_report_keep] && $::scan_report_keep} {
+  set restitched {}
+  foreach {clock chains} $::env(SCAN_CHAINS) {
+    lappend restitched {*}$chains
+  }
+  set file [open $::env(REPORTS_DIR)/scan_chains.rpt r]
+  foreach line [lrange [split [read $file] "\n"] 1 end] {
+    if {$line ne "" && [lindex $line 0] ni $restitched} {
+      lappend kept $line
+    }
+  }
+  close $file
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %6s  %s" chain clock flops "first ... last"]
+foreach line $kept {
+  puts $report $line
+}
 
 foreach {clock chains} $::env(SCAN_CHAINS) {
   if {![dict exists $flops_of $clock]} {

@@ -17,8 +17,9 @@ proc driver_of {net} {
 # the repeaters between register and port buffer come out, the port buffer
 # and any inverter on the way join the register in the pass-through group,
 # and the net from the port buffer to the port is kept as it is. The port
-# buffer may still be sized.
+# buffer is a BUFx12f, which the floorplan counts on, and is not resized.
 set block [ord::get_db_block]
+set port_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set group [$block findGroup pass_through]
 set removed 0
 set kept 0
@@ -56,7 +57,113 @@ foreach bterm [$block getBTerms] {
     $cell setLocation $x $y
     if {[$cell getGroup] eq "NULL"} { $group addInst $cell }
   }
+  $port_buffer swapMaster $port_master
+  set_dont_touch [get_cells [$port_buffer getName]]
   set_dont_touch [get_nets [$port_net getName]]
   incr kept
 }
 utl::info FLW 9703 "$kept pass-through outputs driven from over the corridor, $removed repeaters taken out"
+
+# Pass-through bits in rows under their pins
+# The placer kept the group over the corridor but scrambled it: a bit's input
+# buffer could stand 40 um from its pin and its output buffer 50 um from the
+# M7 track to its south pin, and the jogs overflowed the corridor's edges.
+# Each bit now gets a row of its own cells in order (input buffers, first
+# register, the cells between, second register, output buffers) under its
+# pins. The corridor is cut into tiles of BITS_PER_TILE bits, whose bits are
+# spread over the region's rows, so every tile is filled alike.
+proc follow_buffers {net} {
+  set cells {}
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set next $inst
+        break
+      }
+    }
+    if {$next eq ""} { break }
+    lappend cells $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $cells
+}
+
+proc pin_x {bterm} {
+  set box [$bterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(LSC_CORRIDOR) corridor_left corridor_right
+set left [expr {round($corridor_left * $dbu)}]
+set right [expr {round($corridor_right * $dbu)}]
+set stage_of [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_passthru\.(first|out)_data\\?\[(\d+)\\?\]} $name -> stage bit]} {
+    dict set stage_of "data$bit" $stage $inst
+  } elseif {[regexp {^u_passthru\.(first|out)_valid} $name -> stage]} {
+    dict set stage_of valid $stage $inst
+  }
+}
+
+set bits {}
+foreach key [dict keys $stage_of] {
+  if {$key eq "valid"} {
+    set pin pt_in_valid
+  } else {
+    set pin "pt_in_data\[[string range $key 4 end]\]"
+  }
+  set bterm [$block findBTerm $pin]
+  if {$bterm eq "NULL" || ![dict exists $stage_of $key first] || ![dict exists $stage_of $key out]} {
+    utl::error FLW 9704 "pass-through bit $key has no pin or register"
+  }
+  set first [dict get $stage_of $key first]
+  set second [dict get $stage_of $key out]
+  set row [concat [follow_buffers [$bterm getNet]] [list $first] \
+    [follow_buffers [[$first findITerm QN] getNet]] [list $second] \
+    [follow_buffers [[$second findITerm QN] getNet]]]
+  lappend bits [list [pin_x $bterm] $row]
+}
+set bits [lsort -integer -index 0 $bits]
+
+lassign $::env(LSC_REGION) region_left region_bottom region_right region_top
+set row_height [expr {round(0.27 * $dbu)}]
+set rows [expr {int(round(($region_top - $region_bottom) / 0.27))}]
+set bits_per_tile $::env(BITS_PER_TILE)
+set tiles [expr {int(ceil([llength $bits] / double($bits_per_tile)))}]
+set tile_width [expr {($right - $left) / double($tiles)}]
+set bottom [expr {round($region_bottom * $dbu)}]
+set placed 0
+for {set tile 0} {$tile < $tiles} {incr tile} {
+  set members [lrange $bits [expr {$tile * $bits_per_tile}] [expr {($tile + 1) * $bits_per_tile - 1}]]
+  set count [llength $members]
+  set tile_left [expr {$left + $tile * $tile_width}]
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set cells [lindex $members $slot 1]
+    set width 0
+    foreach cell $cells {
+      incr width [[$cell getMaster] getWidth]
+    }
+    set x [expr {round($tile_left + ($tile_width - $width) / 2.0)}]
+    set y [expr {$bottom + int(($slot + 0.5) * $rows / $count) * $row_height}]
+    foreach cell $cells {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      if {[$cell getGroup] eq "NULL"} { $group addInst $cell }
+      incr x [[$cell getMaster] getWidth]
+      incr placed
+    }
+  }
+}
+utl::info FLW 9705 "[llength $bits] pass-through bits in $tiles tiles of rows, $placed cells placed"
+
+# The pass-through chains again, by the new locations
+set chains_all $::env(SCAN_CHAINS)
+set ::env(SCAN_CHAINS) [list dsp_clk [dict get $chains_all dsp_clk]]
+set ::scan_report_keep 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
+set ::env(SCAN_CHAINS) $chains_all

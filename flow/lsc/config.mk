@@ -68,6 +68,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Scan: the top's own chains
 export SCAN_CHAINS = core_clk {30 31 32} cfg_clk 33 dsp_clk {34 35}
+# Pass-through bits in each tile of rows (hooks/top_after_place.tcl)
+export BITS_PER_TILE = 52
 
 # Later change: a register on the AXI4-Lite block
 export SCREEN_INSTANCES = u_regs
