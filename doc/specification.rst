@@ -250,7 +250,7 @@ synchronizer's output follow its reset pin. Chains stay in one clock domain:
 six in each partition, three in the top on ``core_clk``, one on ``cfg_clk`` and
 two on ``dsp_clk``. They are stitched by location after a first global
 placement, so each chain walks out along one part of its region and back to
-its pins. The longest chains hold 571 flops (RCK), 441 (DCK) and 514 (the
+its pins. The longest chains hold 572 flops (RCK), 441 (DCK) and 514 (the
 top's ``dsp_clk`` chains), well under the limit of about 1,000.
 
 Clock gates are the kit's ICG cells behind the ``lsc_icg`` wrapper, with their

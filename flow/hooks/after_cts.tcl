@@ -141,7 +141,13 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # Setup and hold at both corners
-repair_timing_helper
+# At the top every pass-through input needs a few hold cells behind its port
+# buffer, which is more than the repair's stock limit on new buffers allows.
+set buffer_limit {}
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  set buffer_limit [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+}
+repair_timing_helper {*}$buffer_limit
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

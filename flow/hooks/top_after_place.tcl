@@ -91,6 +91,27 @@ proc follow_buffers {net} {
   return $cells
 }
 
+# A port buffer for a port that drives or is driven by logic directly. The
+# placer's timing repair took some of the pass-through's input buffers out,
+# and the chains' old ends lost theirs with their nets.
+proc buffer_port {block bterm name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc pin_x {bterm} {
   set box [$bterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -123,7 +144,12 @@ foreach key [dict keys $stage_of] {
   }
   set first [dict get $stage_of $key first]
   set second [dict get $stage_of $key out]
-  set row [concat [follow_buffers [$bterm getNet]] [list $first] \
+  set inputs [follow_buffers [$bterm getNet]]
+  if {[llength $inputs] == 0} {
+    set inputs [list [buffer_port $block $bterm "[string map {[ _ ] {}} [$bterm getName]]_buffer"]]
+  }
+  set_dont_touch [get_cells [[lindex $inputs 0] getName]]
+  set row [concat $inputs [list $first] \
     [follow_buffers [[$first findITerm QN] getNet]] [list $second] \
     [follow_buffers [[$second findITerm QN] getNet]]]
   lappend bits [list [pin_x $bterm] $row]
@@ -161,9 +187,38 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
 }
 utl::info FLW 9705 "[llength $bits] pass-through bits in $tiles tiles of rows, $placed cells placed"
 
+# Each clock gate at the middle of the registers it drives, so that its
+# branch of the tree spreads evenly across the corridor
+foreach inst [$block getInsts] {
+  if {![string match u_passthru.* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} { continue }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} { continue }
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # The pass-through chains again, by the new locations
 set chains_all $::env(SCAN_CHAINS)
 set ::env(SCAN_CHAINS) [list dsp_clk [dict get $chains_all dsp_clk]]
 set ::scan_report_keep 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 set ::env(SCAN_CHAINS) $chains_all
+
+# Port buffers of the new chain ends
+foreach index [dict get $chains_all dsp_clk] {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set driver [driver_of [$bterm getNet]]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
+  set buffer [buffer_port $block $bterm "scan_out${index}_buffer"]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+}
+global_connect

@@ -37,6 +37,8 @@ export PDN_M7_PITCH = 10.8
 export POST_PDN_TCL = $(FLOW_DIR)/hooks/top_blockages.tcl
 export LSC_PASS_THROUGH = u_passthru
 export STRIP_DENSITY = 20
+export CLOCK_OPENING = 6
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/top_before_cts.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.27
 
@@ -52,6 +54,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/top_after_place.tcl
 # Clock tree
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/top_after_cts.tcl
 export CFG_CLK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export HOLD_BUFFER_PERCENT = 40
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -59,6 +62,8 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(FLOW_DIR)/hooks/top_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/top_before_grt.tcl
+export CORRIDOR_M7_ADJUSTMENT = 0.15
 # The channel above DCK, where its north taps meet the corridor's east edge,
 # stays over capacity, and the detailed router is left to clear it.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
