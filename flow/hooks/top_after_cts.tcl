@@ -47,4 +47,27 @@ detailed_placement
 set gap [arrival_gap]
 utl::info FLW 9811 [format "%d buffers at cfg_clk's root, which now arrives %.1f ps before core_clk" $count $gap]
 
+# Openings closed again
+# The tree's buffers now stand in the channel openings at the partitions'
+# clock pins. Their free sites are filled again before the repairs, which
+# had put repeaters there, reached on M7 over DCK and RCK0.
+source [file join [file dirname [info script]] fill_sites.tcl]
+set half_opening [expr {round($::env(CLOCK_OPENING) / 2.0 * $dbu)}]
+set filled 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set band_top [[$inst getBBox] yMax]
+  set clock_box [[$inst findITerm core_clk] getBBox]
+  set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_top && [$box yMin] < $band_top + round($::env(CLOCK_OPENING_HEIGHT) * $dbu)} {
+      incr filled [fill_free_sites $block $row [expr {$clock_x - $half_opening}] \
+        [expr {$clock_x + $half_opening}] opening_refill]
+    }
+  }
+}
+global_connect
+utl::info FLW 9812 "$filled decap and filler cells close the channel openings again"
+
 source [file join [file dirname [info script]] after_cts.tcl]

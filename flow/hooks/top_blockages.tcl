@@ -63,59 +63,6 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 create_blockage -region [list $region_left $core_bottom $region_right $region_bottom] \
   -max_density $::env(STRIP_DENSITY)
 
-# Channels between the strips take no cells but the clock buffers at the
-# partitions' clock pins. Repeaters and even register logic that the repairs
-# put there were reached on M7 over DCK and RCK0. The clock pins sit in the
-# middle of each band's north edge, so an opening of CLOCK_OPENING um round
-# each of them is blocked apart, and the tree step clears it for the clock
-# buffers alone. The tap cells in the channels go, since no other cell is
-# left there to need them.
-proc block_channel {block dbu x0 y0 x1 y1 openings} {
-  set edges [list $x0]
-  foreach opening [lsort -integer -index 0 $openings] {
-    lappend edges {*}$opening
-  }
-  lappend edges $x1
-  foreach inst [$block getInsts] {
-    if {![string match TAP* [$inst getName]]} { continue }
-    set box [$inst getBBox]
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-    if {$right > $left} {
-      create_blockage -region [list [expr {$left / double($dbu)}] [expr {$y0 / double($dbu)}] \
-        [expr {$right / double($dbu)}] [expr {$y1 / double($dbu)}]]
-    }
-  }
-}
-
-set half_opening [expr {round($::env(CLOCK_OPENING) / 2.0 * $dbu)}]
-set bands {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set clock_box [[$inst findITerm core_clk] getBBox]
-    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-    lappend bands [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] \
-      [list [expr {$clock_x - $half_opening}] [expr {$clock_x + $half_opening}]]]
-  }
-}
-set bands [lsort -integer -index 0 $bands]
-set upper [expr {round($region_bottom * $dbu)}]
-foreach band [lreverse $bands] {
-  lassign $band low high band_left band_right opening
-  if {$upper > $high} {
-    block_channel $block $dbu $band_left $high $band_right $upper [list $opening]
-  }
-  set upper $low
-}
-if {$upper > [$core yMin]} {
-  block_channel $block $dbu $band_left [$core yMin] $band_right $upper {}
-}
-
-
 # Pass-through registers over the corridor
 # The two register stages of the pass-through stay in the part of the top's
 # region that lies over the corridor. Left free, the placer spread them over
