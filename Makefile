@@ -10,9 +10,12 @@ LEVELS := rck dck lsc
 include tools/synth.mk
 include tools/equiv.mk
 include tests/fourstate/fourstate.mk
+include tools/scan.mk
+include tools/flat.mk
 
 .PHONY: all test ci model-test cases lock function place-rck place-dck place-lsc \
-  place-checks floorplan-check early early-rck early-dck early-lsc signoff
+  place-checks floorplan-check early early-rck early-dck early-lsc signoff \
+  layout-rck layout-dck layout-lsc signoff-runs
 
 all: place-lsc
 
@@ -81,8 +84,85 @@ CI_STEPS := model-test fourstate function place-rck place-checks floorplan-check
 test ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Every level in full, outside CI
-signoff: place-lsc
-	signoff run signoff/rck.toml --out build/signoff/rck -j 4
-	signoff run signoff/dck.toml --out build/signoff/dck -j 4
-	signoff run signoff/lsc.toml --out build/signoff/lsc -j 4
+# Every level to GDS, from a clean checkout: the partitions with their views
+# for the top, then the top on those views
+layout-rck layout-dck: layout-%: syn-%
+	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-abstract pnr-routed-image LEVEL=$* THREADS=$(THREADS)
+
+layout-lsc: layout-rck layout-dck syn-lsc
+	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-routed-image LEVEL=lsc THREADS=$(THREADS)
+
+# Layout checks of the final layouts that the sign-off command does not make
+FINAL_rck ?= build/flow/rck/results/asap7/rck/base
+FINAL_dck ?= build/flow/dck/results/asap7/dck/base
+FINAL_lsc ?= build/flow/lsc/results/asap7/lsc/base
+SIGNOFF_rck ?= build/signoff/rck
+SIGNOFF_dck ?= build/signoff/dck
+SIGNOFF_lsc ?= build/signoff/lsc
+BLOCK_NETLISTS = --block rck=$(FINAL_rck)/6_final.v --block dck=$(FINAL_dck)/6_final.v
+BLOCK_DEFS = --block rck=$(FINAL_rck)/6_final.def --block dck=$(FINAL_dck)/6_final.def
+BLOCK_RUNS = --block rck=$(SIGNOFF_rck) --block dck=$(SIGNOFF_dck)
+
+.PHONY: layout-checks layout-checks-rck layout-checks-dck layout-checks-lsc \
+  layout-slvt-lsc layout-ir-lsc layout-floorplan-lsc layout-checks-bad
+
+layout-checks: layout-checks-rck layout-checks-dck layout-checks-lsc
+
+layout-checks-rck layout-checks-dck: layout-checks-%:
+	python3 scripts/slvt_share.py $(FINAL_$*)/6_final.v
+
+layout-checks-lsc: layout-slvt-lsc layout-ir-lsc layout-floorplan-lsc
+
+layout-slvt-lsc:
+	python3 scripts/slvt_share.py $(FINAL_lsc)/6_final.v $(BLOCK_NETLISTS)
+
+layout-ir-lsc:
+	python3 scripts/ir_hierarchy.py --top $(SIGNOFF_lsc) $(BLOCK_RUNS)
+
+layout-floorplan-lsc:
+	python3 scripts/check_layout.py --def $(FINAL_lsc)/6_final.def $(BLOCK_DEFS)
+
+# Each layout check must fail on a spoilt copy of its input
+BAD = build/checks/bad
+BAD_NET ?= _00002_
+layout-checks-bad:
+	mkdir -p $(BAD)/top/ir
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_rck)/6_final.v > $(BAD)/rck.v
+	python3 scripts/slvt_share.py $(FINAL_lsc)/6_final.v --block rck=$(BAD)/rck.v \
+	  --block dck=$(FINAL_dck)/6_final.v > $(BAD)/slvt.txt && exit 1 || grep 'rck.v (rck.*FAIL' $(BAD)/slvt.txt
+	cp $(SIGNOFF_lsc)/ir/VDD.log $(BAD)/top/ir/
+	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", 0.7 - 10 * (0.7 - $$6)) } 1' $(SIGNOFF_lsc)/ir/VDD.voltage.csv > $(BAD)/top/ir/VDD.voltage.csv
+	cp $(SIGNOFF_lsc)/ir/VSS.voltage.csv $(BAD)/top/ir/
+	python3 scripts/ir_hierarchy.py --top $(BAD)/top --netlist $(FINAL_lsc)/6_final.v $(BLOCK_RUNS) \
+	  > $(BAD)/ir.txt && exit 1 || grep -E 'VDD .*FAIL' $(BAD)/ir.txt
+	awk -v net=$(BAD_NET) 'moved && /^ *NEW / { print "      NEW M6 ( 20000 130000 ) ( 180000 * )"; moved = 0; next } \
+	  $$1 == "-" && $$2 == net { moved = 1 } 1' $(FINAL_lsc)/6_final.def > $(BAD)/wire.def
+	python3 scripts/check_layout.py --def $(BAD)/wire.def $(BLOCK_DEFS) > $(BAD)/wire.txt && exit 1 || \
+	  grep -E '^ +$(BAD_NET): .*over u_rck1' $(BAD)/wire.txt
+	awk '$$1 == "DIEAREA" { $$8 = int($$8 * 1.05) } 1' $(FINAL_lsc)/6_final.def > $(BAD)/outline.def
+	python3 scripts/check_layout.py --def $(BAD)/outline.def $(BLOCK_DEFS) > $(BAD)/outline.txt && exit 1 || \
+	  grep '^FAIL  outline' $(BAD)/outline.txt
+	awk '$$2 == "u_rck0" && $$5 == "FIXED" { $$7 += 5000 } 1' $(FINAL_lsc)/6_final.def > $(BAD)/strip.def
+	python3 scripts/check_layout.py --def $(BAD)/strip.def $(BLOCK_DEFS) > $(BAD)/strip.txt && exit 1 || \
+	  grep '^FAIL  channels and strips' $(BAD)/strip.txt
+
+# Every level in full, outside CI: the layouts from a clean checkout, the
+# sign-off command at every level, then the project's own checks. Every step
+# runs even when one before it fails, and the target fails if any did.
+signoff-runs: layout-lsc
+	mkdir -p build/signoff
+	status=0; \
+	for level in rck dck lsc; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j 4 | tee build/signoff/$$level.log || status=1; \
+	done; \
+	exit $$status
+
+SIGNOFF_SCRIPTS := fourstate scan-shift flat-timing clock-tree-report layout-checks
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-runs THREADS=$(THREADS) || status=1; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$step THREADS=$(THREADS) || { status=1; echo "signoff: $$step failed"; }; \
+	done; \
+	exit $$status

@@ -283,8 +283,9 @@ M5.
 
 The project's own checks hold the trees to two limits at SS and FF:
 
-* within each level, the skew of each clock over its registers and memory
-  clock pins is at most 5% of the clock's period (44 ps for ``core_clk``);
+* within each level, the skew of each clock over its registers is at most
+  5% of the clock's period (44 ps for ``core_clk``); the memories, which hang
+  one level up on purpose, are reported but not counted;
 * across the hierarchy, each partition's mean ``core_clk`` arrival at its
   registers is within 30 ps of the mean arrival at the top's own
   ``core_clk`` registers, the same window that the sign-off command allows

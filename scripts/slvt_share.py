@@ -12,13 +12,17 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endm
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 
 
-def count_cells(path):
-    """Return (kit cells, SLVT cells) of every module in the netlist."""
+def count_cells(path, blocks=()):
+    """Return (kit cells, SLVT cells, instances of each block) of every module in the netlist."""
     cells = 0
     slvt = 0
+    copies = {name: 0 for name in blocks}
     for line in Path(path).read_text().splitlines():
         match = INSTANCE.match(line)
         if not match or match.group(1) in KEYWORDS:
+            continue
+        if match.group(1) in copies:
+            copies[match.group(1)] += 1
             continue
         flavour = KIT_CELL.search(match.group(1))
         if not flavour:
@@ -26,7 +30,42 @@ def count_cells(path):
         cells += 1
         if flavour.group(1) == "SL":
             slvt += 1
-    return cells, slvt
+    return cells, slvt, copies
+
+
+def share_line(name, slvt, cells, limit):
+    share = 100.0 * slvt / cells
+    verdict = "ok" if share <= limit else "FAIL"
+    return share, f"{name}: {slvt} of {cells} cells SLVT, {share:.1f}% (limit {limit:g}%) {verdict}"
+
+
+def check_hierarchy(top, blocks, limit):
+    """Each level on its own, then the whole design with every copy of a block counted."""
+    cells, slvt, copies = count_cells(top, blocks)
+    levels = [(top, cells, slvt)]
+    total_cells, total_slvt = cells, slvt
+    failed = 0
+    for name, netlist in blocks.items():
+        if copies[name] == 0:
+            print(f"{top}: no instance of {name}", file=sys.stderr)
+            failed += 1
+        block_cells, block_slvt, _ = count_cells(netlist)
+        levels.append((f"{netlist} ({name}, {copies[name]} in the top)", block_cells, block_slvt))
+        total_cells += copies[name] * block_cells
+        total_slvt += copies[name] * block_slvt
+
+    for name, level_cells, level_slvt in levels:
+        if level_cells == 0:
+            print(f"{name}: no kit cells found", file=sys.stderr)
+            failed += 1
+            continue
+        share, line = share_line(name, level_slvt, level_cells, limit)
+        print(line)
+        failed += share > limit
+    if total_cells:
+        print(f"whole design: {total_slvt} of {total_cells} cells SLVT, "
+              f"{100.0 * total_slvt / total_cells:.1f}%")
+    return 1 if failed else 0
 
 
 def main():
@@ -34,18 +73,31 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--limit", type=float, default=25.0,
                         help="largest SLVT share in percent (default 25)")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="netlist of a hardened block that the top instantiates")
     args = parser.parse_args()
 
     if not 0 <= args.limit <= 100:
         parser.error(f"limit must lie in [0, 100], got {args.limit}")
-    cells, slvt = count_cells(args.netlist)
+    blocks = {}
+    for item in args.block:
+        name, _, netlist = item.partition("=")
+        if not name or not netlist:
+            parser.error(f"--block wants MODULE=NETLIST, got {item}")
+        blocks[name] = netlist
+    try:
+        if blocks:
+            return check_hierarchy(args.netlist, blocks, args.limit)
+        cells, slvt, _ = count_cells(args.netlist)
+    except OSError as error:
+        print(error, file=sys.stderr)
+        return 1
     if cells == 0:
         print(f"{args.netlist}: no kit cells found", file=sys.stderr)
         return 1
 
-    share = 100.0 * slvt / cells
-    verdict = "ok" if share <= args.limit else "FAIL"
-    print(f"{args.netlist}: {slvt} of {cells} cells SLVT, {share:.1f}% (limit {args.limit:g}%) {verdict}")
+    share, line = share_line(args.netlist, slvt, cells, args.limit)
+    print(line)
     return 0 if share <= args.limit else 1
 
 
