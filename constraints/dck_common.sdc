@@ -50,23 +50,31 @@ set core_edge [at_mean_arrival core_clk]
 
 # Outside share of each budget in ps, from the top's budgets and floorplan
 #   taps     320 at the die edge + 40 top port buffer and edge strip
-#   inputs    80 top register + 150 strip route (300 um) + 30 clock pin skew + 40 spare
-#   outputs  150 strip route + 60 top logic + 55 scan flop setup + 15 spare
+#   inputs    80 top register + 150 route across the top's region + 30 clock
+#             pin skew + 40 spare
+#   outputs  150 route across the top's region + 60 top logic + 55 scan flop
+#            setup + 15 spare
 if {$mode eq "shift"} {
     set tap_input [expr {0.4 * $core_period}]
     set top_input [expr {0.4 * $core_period}]
     set top_output [expr {0.4 * $core_period}]
+    set frame_input [expr {0.4 * $core_period}]
 } else {
     set tap_input 360
     set top_input 300
     set top_output 280
+    # The slices' frame flags come from RCK's registers with no register of
+    # the top between. Of the period less its uncertainty (862 ps), the route
+    # from RCK3 up the strip and across to DCK's north pins takes about
+    # 300 ps, and RCK and DCK each keep 280 ps, so 610 ps lie outside.
+    set frame_input 610
 }
-set scan_input [expr {0.4 * $core_period}]
-# Each scan_out feeds a scan_out of the top, which keeps 40% of the period
+# Each scan port meets a scan port of the top, which keeps 40% of the period
 # outside the die, so the partition allows that plus the top's port buffer and
 # its short route across the top's region. That took 46 to 51 ps at the top's
 # first placement; 60 ps is allowed, which makes 416 ps outside in func and
-# capture mode.
+# capture mode, for scan_in as for scan_out.
+set scan_input [expr {0.4 * $core_period + 60}]
 set scan_output [expr {0.4 * $core_period + 60}]
 
 # Engine taps
@@ -75,9 +83,12 @@ set_input_delay {*}$core_edge -min 0 [get_ports tap_*]
 
 # Reset, configuration, injection, fetch answers and log requests from the
 # top's registers, and the slices' frame flags from their output registers
-set top_inputs [get_ports -filter {direction == input && name != core_clk && name !~ tap_* && name !~ scan_*}]
+set frame_inputs [get_ports {rng_done* rng_set* rng_chirps*}]
+set top_inputs [get_ports -filter {direction == input && name != core_clk && name !~ tap_* && name !~ scan_* && name !~ rng_*}]
 set_input_delay {*}$core_edge -max $top_input $top_inputs
 set_input_delay {*}$core_edge -min 0 $top_inputs
+set_input_delay {*}$core_edge -max $frame_input $frame_inputs
+set_input_delay {*}$core_edge -min 0 $frame_inputs
 
 # Every other output is registered and meets a register of the top
 set top_outputs [get_ports -filter {direction == output && name !~ scan_*}]

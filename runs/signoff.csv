@@ -1,17 +1,17 @@
 name,figure,value
 dck,bench_chirp_cycles,512
-dck,cell_area_um2,2331.71
+dck,cell_area_um2,2333.27
 dck,core_area_um2,7744.9
 dck,die_area_um2,8030.66
 dck,excepted_endpoints,0
 dck,exceptions,1
-dck,hold_slack_ns,0.011761
+dck,hold_slack_ns,0.011504
 dck,period_ns,0.888889
-dck,power_mw,22.1784
-dck,setup_slack_ns,0.028612
-dck,synth_cells,12984
+dck,power_mw,22.1082
+dck,setup_slack_ns,0.032194
+dck,synth_cells,12975
 dck,timed_endpoints,16590
-dck,wire_length_um,88295.6
+dck,wire_length_um,86118.7
 rck,bench_chirp_cycles,512
 rck,cell_area_um2,2944.12
 rck,core_area_um2,8211.46

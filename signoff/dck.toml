@@ -19,6 +19,11 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
+name = ["rng_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.61]           # RCK's registers, with the route up the strip between
+
+[[timing.port]]
 name = ["*"]
 modes = ["func", "capture"]
 input_ns = [0.0, 0.30]           # a top register and the route from the top's region
