@@ -26,3 +26,12 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-25-lsc-route port buffers BUFx4f,lsc,grt,-65.0,-729.6,10.0,1589 gcell edges short,not routed,,377dc16+
 2026-12-25-lsc-route same settings again,lsc,grt,-66.9,-781.0,10.1,913 gcell edges short,not routed,,377dc16+
 2026-12-25-lsc-route group 12 um wider,lsc,grt,-86.5,-1111.9,10.0,4504 gcell edges short,not routed,,377dc16+
+2026-12-26-lsc-floorplan taller region,lsc,grt,-53.2,,10.0,5511 gcell edges short,not routed,,a4a04ec+
+2026-12-26-lsc-floorplan bit rows,lsc,GDS,-26.1,-119.8,9.9,10 gcell edges short,0,,4c0fdc7
+2026-12-26-lsc-floorplan no channel cells,lsc,cts,-49.5,-123.3,10.0,2134 gcell edges short,not routed,,372b4d8+
+2026-12-26-lsc-floorplan M7 slivers,lsc,grt,-52.5,-88.1,10.0,53547 gcell edges short,not routed,,372b4d8+
+2026-12-26-lsc-floorplan clock entry buffers,lsc,cts,-269.3,-10155.3,-295.2,not run,not routed,,372b4d8+
+2026-12-26-lsc-floorplan interface M4-M6,lsc,GDS,-61.1,,10.0,1635 gcell edges short,0,,372b4d8
+2026-12-26-lsc-floorplan channels filled,lsc,GDS,-43.1,-193.6,2.6,1230 gcell edges short,0,,25e07b1
+2026-12-26-partition-budgets dck scan_in and rng_*,dck,GDS,0.0,0.0,11.5,0 gcell edges short,0,2333,25e07b1+
+2026-12-26-partition-budgets rck strip 250 ps,rck,eco,-59.1,,10.2,2004 gcell edges short,7,,25e07b1+

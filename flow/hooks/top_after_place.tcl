@@ -132,6 +132,7 @@ foreach inst [$block getInsts] {
 }
 
 set bits {}
+set output_cells {}
 foreach key [dict keys $stage_of] {
   if {$key eq "valid"} {
     set pin pt_in_valid
@@ -149,9 +150,11 @@ foreach key [dict keys $stage_of] {
     set inputs [list [buffer_port $block $bterm "[string map {[ _ ] {}} [$bterm getName]]_buffer"]]
   }
   set_dont_touch [get_cells [[lindex $inputs 0] getName]]
+  set outputs [follow_buffers [[$second findITerm QN] getNet]]
   set row [concat $inputs [list $first] \
-    [follow_buffers [[$first findITerm QN] getNet]] [list $second] \
-    [follow_buffers [[$second findITerm QN] getNet]]]
+    [follow_buffers [[$first findITerm QN] getNet]] [list $second] $outputs]
+
+  lappend output_cells [list $second {*}[lrange $outputs 0 end-1]]
   lappend bits [list [pin_x $bterm] $row]
 }
 set bits [lsort -integer -index 0 $bits]
@@ -221,4 +224,16 @@ foreach index [dict get $chains_all dsp_clk] {
   set buffer [buffer_port $block $bterm "scan_out${index}_buffer"]
   $buffer setLocation {*}[[$driver getInst] getLocation]
 }
+
+# The wire from each bit's output inverter to its port buffer stays as it is
+# laid here, a few microns long. The repairs had strung buffers on it out of
+# the row, which cost up to 100 ps on the 450 ps output budget. The
+# register's own output, which also feeds the next scan flop, stays free for
+# hold repair. Held last, after the chains and their port buffers.
+foreach cells $output_cells {
+  foreach cell [lrange $cells 1 end] {
+    set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
+  }
+}
+
 global_connect
