@@ -77,7 +77,7 @@ early-lsc: syn-lsc
 early: early-rck early-dck early-lsc
 
 function:
-	signoff run signoff/lsc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/lsc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
 # Continuous integration: the README's test command
 CI_STEPS := model-test fourstate function place-rck place-checks floorplan-check eq-rck early-rck early-dck early-lsc

@@ -375,18 +375,37 @@ other inputs         80 ps top register clock-to-output, 150 ps strip route    3
 other outputs        150 ps strip route, 60 ps top logic (set over clear,      280 ps
                      fetch gather, status copies), 55 ps scan-flop setup,
                      15 ps spare
-``scan_*``           40% of ``core_clk`` at the partition, plus the strip      see below
-                     route for ``scan_out``
+DCK ``rng_*``        of the 862 ps that the period leaves after uncertainty,   610 ps
+                     300 ps for the route from RCK3 up the strip to DCK's
+                     north pins, and 280 ps inside each partition
+``scan_in``          40% of ``core_clk`` at the top, plus the top's route      356 ps
+                     across the region to DCK (60 ps); RCK's count none        (RCK),
+                                                                               416 ps
+                                                                               (DCK)
+``scan_out``         40% of ``core_clk`` at the top, plus the top's route:     576 ps
+                     220 ps up the strip from RCK, 60 ps across the region     (RCK),
+                     from DCK                                                  416 ps
+                                                                               (DCK)
 every port, shift    40% of 10 ns                                              4,000 ps
 ==================== ========================================================= ==========
 
 The 150 ps strip route is an estimate from a chain of LVT buffers at SS
-(35 ps a stage into 150 um) and the platform's wire values. The partitions'
-``scan_out`` budget counts the strip route too, because 40% outside at the
-partition and 40% outside at the top cannot both hold on one chain. Between
-``core_clk`` and ``cfg_clk`` the SDC adds 30 ps of pin skew to each clock's own
-uncertainty, for setup and hold in both directions. Each reset input is bounded
-by one period of its own clock, with no hold check.
+(35 ps a stage into 150 um) and the platform's wire values. The scan budgets
+count the top's route, because 40% outside at the partition and 40% outside
+at the top cannot both hold on one chain. The frame flags go from RCK's
+registers straight to DCK's, so the two partitions share what the route
+leaves. Between ``core_clk`` and ``cfg_clk`` the SDC adds 30 ps of pin skew
+to each clock's own uncertainty, for setup and hold in both directions. Each
+reset input is bounded by one period of its own clock, with no hold check.
+
+The routed top shows two faults in RCK's budgets, which stand open. The
+strip to RCK3 takes up to 250 ps, not 150, so RCK3's outputs miss at the top's
+registers and at DCK; and RCK's ``scan_in`` budget counts no share of the
+strip, unlike its ``scan_out``. The corrected budgets (outputs 380 ps,
+inputs 400 ps, ``frame_*`` 610 ps, ``scan_in`` 576 ps) were tried on RCK:
+its synthesis and layout then changed, global routing had 2,004 gcell edges
+over capacity near the east banks' pin channel, and the router's repair did
+not get below seven markers, so RCK keeps its signed-off layout for now.
 
 Floorplan
 ---------
@@ -448,13 +467,6 @@ and M2 rails and M5 straps at a 5.4 um pitch, which are their supply pins; the
 top adds M6 and M7 straps at 10.8 um and leaves the M7 straps out over the
 corridor.
 
-Spare cells for the two later changes stand under 30% density screens: 40
-gates and a tie cell beside each of RCK's end-of-chirp compares
-(``u_parseval_cmp_a`` and ``u_parseval_cmp_b``) and beside the top's register
-block (``u_regs``). They are simple gates and buffers, because a spare flop
-would stop the clock tree builder; new flops of a change join the existing
-clock leaves.
-
 Sizes and margins
 -----------------
 
@@ -480,6 +492,66 @@ adds less than that. With the testbench's scenes (amplitudes of 2^10 to 2^12
 on the range input), a clean frame uses at most about 60% of its window at
 ``SQ_WIDTH`` 12 (window 1/4, on the Doppler check) and much less at 16, while
 every corruption of the test cases lies far outside.
+
+RTL freeze and die outline
+--------------------------
+
+The RTL is frozen from this revision on. The base revision's netlists are
+those synthesized from it with ``SQ_WIDTH`` 16, and every later RTL change
+needs a reason from a report, a review or a failing test. Line and branch
+coverage (100% and 99.1% at the freeze) is part of the continuous checks
+from here on.
+
+At 46% starting utilization in each partition and in the top's own region,
+the frozen netlists give this outline:
+
+============== ================== ============ =====================================
+Part           Outline (um)       Area (um2)   From
+============== ================== ============ =====================================
+RCK            174.96 x 48.60     8,503        2,644 um2 of cells, 1,124 of banks
+DCK            174.96 x 45.90     8,031        2,141 um2 of cells, 1,405 of logs
+Top region     193.68 x 18.09     3,504        547 um2 of pass-through over the
+                                               65.8 um corridor
+Die            198.00 x 277.20    54,886       1:1.40, strips 11.52 um, channels
+                                               3.0 to 3.1 um
+============== ================== ============ =====================================
+
+The top region's height is set by the pass-through over the corridor, as
+the floorplan section explains. Sized by the top's cells alone, as in the
+first floorplan, the die would be 193.10 x 270.43 um (52,221 um2), on which
+the top could not be routed.
+
+Later changes
+-------------
+
+Two functional changes follow the freeze: a fixed 24-bit floor in RCK's
+end-of-chirp Parseval compare (``u_parseval_cmp_a`` and ``u_parseval_cmp_b``,
+in all four placements) and a sticky 10-bit first-failing-chirp register on
+AXI4-Lite in the top's register block (``u_regs``). Each must fit in at most
+200 added and 400 moved cells per partition, with outlines, pins, memory
+placement and the clock tree unchanged, and new flops on existing clock
+leaves and scan chains.
+
+The layouts keep room for them. After the first global placement a density
+screen of 30% covers the placed cells of each of those modules, and a tie
+cell and 40 spare gates (8 NAND2, 8 NOR2, 8 INV, 4 AOI22, 4 OAI22, 4 XOR2 and
+4 BUF, all ``x1`` or ``x2`` RVT, inputs tied low) are spread over it. Spare
+flops are left out, because a fixed flop stops the clock tree builder; new
+flops of a change take the free sites under the screen and join the nearest
+leaf.
+
+============================ ======================== ============ =========================
+Module                       Screen (um, in the       Spares       Routed cell density in
+                             level's coordinates)                  the screen (level)
+============================ ======================== ============ =========================
+RCK ``u_parseval_cmp_a``     41.6 6.5 to 64.9 29.8    40 and a tie 15.7% (35.9% of the core)
+RCK ``u_parseval_cmp_b``     115.4 23.0 to 138.6 46.2 40 and a tie 18.8% (35.9% of the core)
+Top ``u_regs``               158.4 257.9 to 195.8     40 and a tie 23.9% (43.3% of the region)
+                             275.9
+============================ ======================== ============ =========================
+
+The densities were read from the routed layouts of this revision (fill,
+decap and tap cells left out). DCK is not touched by either change.
 
 Partition ports
 ---------------
