@@ -108,7 +108,9 @@ usual channels: ``s_axil_awaddr[11:0]``, ``s_axil_awprot[2:0]``,
 ``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``,
 ``s_axil_rvalid`` and ``s_axil_rready``. Protection bits are ignored. Address
 bits 1:0 are ignored. A write applies only the byte lanes whose ``wstrb`` bit
-is set. Each channel handles one transfer at a time: a write is accepted when
+is set. No register has a writable bit in byte lane 3, so ``wdata[31:24]`` and
+``wstrb[3]`` are not read. Responses are OKAY or SLVERR, so bit 0 of
+``bresp`` and ``rresp`` is always 0. Each channel handles one transfer at a time: a write is accepted when
 both address and data are present (``awready`` and ``wready`` rise together),
 and its response follows one cycle later. A read is accepted when the slave is
 idle, and its data follows after one cycle for registers and after at most 24

@@ -93,20 +93,26 @@ proc follow_buffers {net} {
 
 # A port buffer for a port that drives or is driven by logic directly. The
 # placer's timing repair took some of the pass-through's input buffers out,
-# and the chains' old ends lost theirs with their nets.
+# and the chains' old ends lost theirs with their nets. An input keeps its
+# own net, whose name is the port's, and its loads move to a new net behind
+# the buffer; an output moves to a new net in front of it.
 proc buffer_port {block bterm name} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set net [$bterm getNet]
   set buffer [odb::dbInst_create $block $master $name]
-  set port_net [odb::dbNet_create $block "${name}_port"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set new_net [odb::dbNet_create $block "${name}_net"]
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $new_net
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
   }
   $buffer setPlacementStatus PLACED
   return $buffer
