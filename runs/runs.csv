@@ -35,3 +35,4 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-26-lsc-floorplan channels filled,lsc,GDS,-43.1,-193.6,2.6,1230 gcell edges short,0,,25e07b1
 2026-12-26-partition-budgets dck scan_in and rng_*,dck,GDS,0.0,0.0,11.5,0 gcell edges short,0,2333,25e07b1+
 2026-12-26-partition-budgets rck strip 250 ps,rck,eco,-59.1,,10.2,2004 gcell edges short,7,,25e07b1+
+2026-12-26-signoff top,lsc,GDS,-122.1,-2111.0,5.0,1384 gcell edges over (free tracks),0,1928,f1f227b

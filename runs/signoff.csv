@@ -12,6 +12,19 @@ dck,setup_slack_ns,0.032194
 dck,synth_cells,12975
 dck,timed_endpoints,16590
 dck,wire_length_um,86118.7
+lsc,bench_chirp_cycles,512
+lsc,cell_area_um2,1928.32
+lsc,core_area_um2,53225
+lsc,die_area_um2,54885.6
+lsc,excepted_endpoints,4378
+lsc,exceptions,6
+lsc,hold_slack_ns,0.004951
+lsc,period_ns,0.888889
+lsc,power_mw,26.9403
+lsc,setup_slack_ns,-0.122135
+lsc,synth_cells,5416
+lsc,timed_endpoints,17820
+lsc,wire_length_um,327137
 rck,bench_chirp_cycles,512
 rck,cell_area_um2,2944.12
 rck,core_area_um2,8211.46
