@@ -450,6 +450,14 @@ output buffer) under its two pins, and the corridor is cut into ten tiles of
 52 bits whose rows are spread over the region's height. The two ``dsp_clk``
 chains are stitched again after that placement.
 
+Apart from the pass-through and the power grid, the top's nets stay in its
+region, the channels and the strips. The channels take no cells but the
+clock buffers at each partition's clock pin, in the middle of the band's
+north edge: their rows are filled with decap cells, and a 6 um opening at
+each clock pin is left to the clock tree. The partitions' interface nets
+route on M4 to M6, M6 is blocked over every partition, and M7 over a
+partition is open only in the corridor.
+
 The memories are 33.6 um (RCK) and 42 um (DCK) tall and block M1 to M4, so no
 wire can cross them from west to east. They stand at the ends of the bands:
 RCK's even banks at the west end and its odd banks at the east end, each pair
