@@ -2,23 +2,28 @@ Full sign-off runs of every level, and the project's own checks
 ===============================================================
 
 These runs closed the first full pass. Each level had a full run of the
-sign-off command in its own folder, all at commit f1f227b: RCK on the layout
-of commit c9e94a3, DCK on the layout laid out again with its new budgets
-(c3e1af9), and the top on its layout of f1f227b. Excerpts are in
+sign-off command in its own folder: RCK on the layout of commit c9e94a3 and
+the top on its layout of f1f227b, both run at f1f227b, and DCK on the layout
+laid out again with its new budgets (c3e1af9), run at 075bb3a. Excerpts are in
 ``runs/signoff/``, the main figures in ``runs/signoff.csv``.
 
 ====== =============== ======================= ============================================
 Level  Verdict         Setup / hold            Failing checks
 ====== =============== ======================= ============================================
 RCK    SIGNOFF PASS    +36.5 ps / +9.5 ps      none
-DCK    SIGNOFF PASS    +32.2 ps / +11.5 ps     none once ``runs/signoff.csv`` holds its
-                                               figures (the record check compares them)
+DCK    SIGNOFF PASS    +32.2 ps / +11.5 ps     none (a first run failed only the record
+                                               check, before ``runs/signoff.csv`` held
+                                               the new layout's figures)
 top    not signed off  -122.1 ps / see below   crossings, electrical, slack, ir
 ====== =============== ======================= ============================================
 
-The top's run passes placement, grid, routing (0 markers), LVS, equivalence,
-the bench (17 runs), coverage, mutants, gate-level simulation, clocks,
-constraints and power. What fails:
+The top's run passes placement, grid, routing (0 markers), DRC, LVS,
+equivalence, the bench (17 runs), coverage, mutants, gate-level simulation,
+clocks, constraints and power; its hold slack is +5.0 ps. Its structure,
+levels and record checks failed for causes mended since: unused AXI4-Lite
+bits not yet listed, the partitions' own runs still going when it began,
+and no row of its figures yet. A run of structure and levels alone then
+passed. What else fails:
 
 .. code-block:: text
 
