@@ -421,7 +421,7 @@ from the synthesized areas, counting each flop at its scan flop's area.
 Region         Cells and macros       Outline (um)        Starting utilization
 ============== ====================== =================== ===================
 RCK (4 times)  15,898 cells, 4 banks  174.96 x 48.60      45.9%
-DCK            12,984 cells, 2 logs   174.96 x 45.90      45.8%
+DCK            12,975 cells, 2 logs   174.96 x 45.90      45.8%
 Top region     5,416 cells            193.68 x 18.09      46.0% over the corridor
 Die                                   198.00 x 277.20     1:1.40
 ============== ====================== =================== ===================
@@ -517,7 +517,7 @@ the frozen netlists give this outline:
 Part           Outline (um)       Area (um2)   From
 ============== ================== ============ =====================================
 RCK            174.96 x 48.60     8,503        2,644 um2 of cells, 1,124 of banks
-DCK            174.96 x 45.90     8,031        2,141 um2 of cells, 1,405 of logs
+DCK            174.96 x 45.90     8,031        2,142 um2 of cells, 1,405 of logs
 Top region     193.68 x 18.09     3,504        547 um2 of pass-through over the
                                                65.8 um corridor
 Die            198.00 x 277.20    54,886       1:1.40, strips 11.52 um, channels
