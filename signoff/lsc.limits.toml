@@ -81,3 +81,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_chirp_cycles"
 max = 512
+
+# Die outline from 46% starting utilization in each partition and in the
+# top's own region, at 1:1.4: 198.00 um x 277.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 54886
