@@ -48,26 +48,30 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
-# Outside share of each budget in ps, from the top's budgets and floorplan
+# Outside share of each budget in ps, from the top's budgets and floorplan.
+# The strip figure is the route from RCK3, the farthest copy, up the strip
+# to the top's region: 250 ps at the first routed top.
 #   taps     320 at the die edge + 40 top port buffer and edge strip
-#   inputs    80 top register + 150 strip route (300 um) + 30 clock pin skew + 40 spare
-#   outputs  150 strip route + 60 top logic + 55 scan flop setup + 15 spare
+#   inputs    80 top register + 250 strip + 30 clock pin skew + 40 spare
+#   outputs  250 strip + 60 top logic + 55 scan flop setup + 30 clock pin
+#            skew + 15 spare
+#   frame    the frame flags meet DCK's registers with no register of the
+#            top between, and both partitions keep 279 ps of the period, as
+#            DCK's own budget for them does
+#   scan     40% of the period outside the die + 250 strip
 if {$mode eq "shift"} {
     set tap_input [expr {0.4 * $core_period}]
     set top_input [expr {0.4 * $core_period}]
     set top_output [expr {0.4 * $core_period}]
+    set frame_output [expr {0.4 * $core_period}]
 } else {
     set tap_input 360
-    set top_input 300
-    set top_output 280
+    set top_input 400
+    set top_output 410
+    set frame_output 610
 }
-set scan_input [expr {0.4 * $core_period}]
-# Each scan_out feeds a scan_out of the top, which keeps 40% of the period
-# outside the die, so the partition allows that plus the top's route up the
-# edge strip. From RCK3, the farthest copy, that route took 192 ps (250 um and
-# seven repeaters) at the top's first placement; 220 ps is allowed, which
-# makes 576 ps outside in func and capture mode.
-set scan_output [expr {0.4 * $core_period + 220}]
+set scan_input [expr {0.4 * $core_period + 250}]
+set scan_output [expr {0.4 * $core_period + 250}]
 
 # Engine taps
 set_input_delay {*}$core_edge -max $tap_input [get_ports tap_*]
@@ -80,9 +84,12 @@ set_input_delay {*}$core_edge -max $top_input $top_inputs
 set_input_delay {*}$core_edge -min 0 $top_inputs
 
 # Every other output is registered and meets a register of the top
-set top_outputs [get_ports -filter {direction == output && name !~ scan_*}]
+set frame_outputs [get_ports {frame_done frame_set frame_chirps*}]
+set top_outputs [get_ports -filter {direction == output && name !~ scan_* && name !~ frame_done && name !~ frame_set && name !~ frame_chirps*}]
 set_output_delay {*}$core_edge -max $top_output $top_outputs
 set_output_delay {*}$core_edge -min 0 $top_outputs
+set_output_delay {*}$core_edge -max $frame_output $frame_outputs
+set_output_delay {*}$core_edge -min 0 $frame_outputs
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in*}]

@@ -370,42 +370,45 @@ Partition ports      Spent outside the partition                               B
 ==================== ========================================================= ==========
 ``tap_*`` inputs     320 ps at the die edge, 40 ps for the top's port buffer   360 ps
                      and the strip of at most 12 um
-other inputs         80 ps top register clock-to-output, 150 ps strip route    300 ps
-                     (about 300 um, buffered), 30 ps pin skew, 40 ps spare
-other outputs        150 ps strip route, 60 ps top logic (set over clear,      280 ps
+RCK other inputs     80 ps top register clock-to-output, 250 ps strip route,   400 ps
+                     30 ps pin skew, 40 ps spare
+RCK other outputs    250 ps strip route, 60 ps top logic (set over clear,      410 ps
                      fetch gather, status copies), 55 ps scan-flop setup,
-                     15 ps spare
-DCK ``rng_*``        of the 862 ps that the period leaves after uncertainty,   610 ps
-                     300 ps for the route from RCK3 up the strip to DCK's
-                     north pins, and 280 ps inside each partition
-``scan_in``          40% of ``core_clk`` at the top, plus the top's route      356 ps
-                     across the region to DCK (60 ps); RCK's count none        (RCK),
-                                                                               416 ps
-                                                                               (DCK)
-``scan_out``         40% of ``core_clk`` at the top, plus the top's route:     576 ps
-                     220 ps up the strip from RCK, 60 ps across the region     (RCK),
-                     from DCK                                                  416 ps
+                     30 ps pin skew, 15 ps spare
+RCK ``frame_*``,     of the 862 ps that the period leaves after uncertainty,   610 ps
+DCK ``rng_*``        about 300 ps for the route from RCK3 up the strip to
+                     DCK's north pins, and 279 ps inside each partition
+DCK other inputs     80 ps top register, 150 ps route across the top's         300 ps
+                     region, 30 ps pin skew, 40 ps spare
+DCK other outputs    150 ps route across the top's region, 60 ps top logic,    280 ps
+                     55 ps setup, 15 ps spare
+``scan_in``,         40% of ``core_clk`` at the top, plus the top's route:     606 ps
+``scan_out``         250 ps up the strip to RCK, 60 ps across the region to    (RCK),
+                     DCK                                                       416 ps
                                                                                (DCK)
 every port, shift    40% of 10 ns                                              4,000 ps
 ==================== ========================================================= ==========
 
-The 150 ps strip route is an estimate from a chain of LVT buffers at SS
-(35 ps a stage into 150 um) and the platform's wire values. The scan budgets
-count the top's route, because 40% outside at the partition and 40% outside
-at the top cannot both hold on one chain. The frame flags go from RCK's
-registers straight to DCK's, so the two partitions share what the route
-leaves. Between ``core_clk`` and ``cfg_clk`` the SDC adds 30 ps of pin skew
-to each clock's own uncertainty, for setup and hold in both directions. Each
-reset input is bounded by one period of its own clock, with no hold check.
+Every RCK budget counts the same strip figure, the route from RCK3, the
+farthest copy, up the strip to the top's region (250 ps at the first routed
+top), for the scan ports too. The pin skew term is the window in which a
+partition's registers may arrive after the top's (30 ps, see Clock trees).
+The scan budgets count the top's route, because 40% outside at the partition
+and 40% outside at the top cannot both hold on one chain. The frame flags go
+from RCK's registers straight to DCK's, so the two partitions share what the
+route leaves. Between ``core_clk`` and ``cfg_clk`` the SDC adds 30 ps of pin
+skew to each clock's own uncertainty, for setup and hold in both directions.
+Each reset input is bounded by one period of its own clock, with no hold
+check.
 
-The routed top shows two faults in RCK's budgets, which stand open. The
-strip to RCK3 takes up to 250 ps, not 150, so RCK3's outputs miss at the top's
-registers and at DCK; and RCK's ``scan_in`` budget counts no share of the
-strip, unlike its ``scan_out``. The corrected budgets (outputs 380 ps,
-inputs 400 ps, ``frame_*`` 610 ps, ``scan_in`` 576 ps) were tried on RCK:
-its synthesis and layout then changed, global routing had 2,004 gcell edges
-over capacity near the east banks' pin channel, and the router's repair did
-not get below seven markers, so RCK keeps its signed-off layout for now.
+The top meets these routes with repeaters of its own. Every interface net of
+a slice runs up its strip to the bottom of the top's region and then along
+it, with a BUFx16f beside the partition's pin and one every 70 um after. Left
+to the timing repair, the route from RCK3 to DCK had a BUFx12f every 22 um,
+19 stages of 20 ps, and took 405 ps; with the repeaters the placement
+estimate gives it 195 ps. The first RCK layout had budgets that counted
+150 ps for the strip and none for ``scan_in``, and the top then missed setup
+by 122 ps on RCK3's outputs. The record of the closure runs has the figures.
 
 Floorplan
 ---------

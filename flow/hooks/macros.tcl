@@ -66,7 +66,7 @@ foreach group $::env(MACRO_GROUPS) {
     set origin [expr {floor(($core_right - $distance - $group_width) / 0.432) * 0.432}]
   }
 
-  lappend groups [list $origin [expr {$origin + $group_width}]]
+  lappend groups [list $origin [expr {$origin + $group_width}] $end]
 
   # Macro pins sit 0.060 um above a multiple of 0.144 in the macro, so an
   # origin on the 0.048 grid puts them on M4 tracks.
@@ -102,8 +102,12 @@ foreach item $placed {
 # the group, so cells there are kept sparse to leave the tracks to them.
 set core_top [expr {[$core yMax] / double($dbu)}]
 set macro_top [expr {[lindex $placed 0 3] + [lindex $placed 0 5] + $::env(MACRO_ROWS_HALO_Y)}]
+# The passage reaches MACRO_PASSAGE_ENTRANCE um past the group towards the
+# middle of the band, where its wires turn in.
+set entrance [expr {[info exists ::env(MACRO_PASSAGE_ENTRANCE)] ? $::env(MACRO_PASSAGE_ENTRANCE) : 0}]
 foreach span $groups {
-  lassign $span x0 x1
-  create_blockage -region [list [expr {$x0 - $::env(MACRO_ROWS_HALO_X)}] $macro_top \
-    [expr {$x1 + $::env(MACRO_ROWS_HALO_X)}] $core_top] -max_density $::env(MACRO_PASSAGE_DENSITY)
+  lassign $span x0 x1 end
+  set x0 [expr {$x0 - $::env(MACRO_ROWS_HALO_X) - ($end eq "east" ? $entrance : 0)}]
+  set x1 [expr {$x1 + $::env(MACRO_ROWS_HALO_X) + ($end eq "west" ? $entrance : 0)}]
+  create_blockage -region [list $x0 $macro_top $x1 $core_top] -max_density $::env(MACRO_PASSAGE_DENSITY)
 }

@@ -80,5 +80,21 @@ proc screen_box {block cells} {
   set width [expr {$needed / $height}]
   set x0 [expr {max($left, min($centre_x - $width / 2, $right - $width))}]
   set y0 [expr {max($bottom, min($centre_y - $height / 2, $top - $height))}]
+
+  # Clear of the passages over the memories
+  # Every wire between an end's pins and the rest of the band turns into the
+  # passage at the memories' inner corner, the most crowded place of the band.
+  # A screen beside a memory ends at the memory's top, so that the cells a
+  # later change adds under it stay out of that corner.
+  foreach inst [$block getInsts] {
+    if {![string match fake* [[$inst getMaster] getName]]} { continue }
+    set box [$inst getBBox]
+    set macro_left [expr {[$box xMin] / double($dbu) - $::env(MACRO_PIN_CHANNEL)}]
+    set macro_right [expr {[$box xMax] / double($dbu) + $::env(MACRO_PIN_CHANNEL)}]
+    set macro_top [expr {[$box yMax] / double($dbu)}]
+    if {$x0 + $width > $macro_left && $x0 < $macro_right && $y0 + $height > $macro_top} {
+      set y0 [expr {max($bottom, $macro_top - $height)}]
+    }
+  }
   return [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}] $area]
 }

@@ -12,10 +12,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Pins: copy A west, copy B east, the slice's interface split over both ends
 # The scan ports of chains 0 to 2 are at the west end and of 3 to 5 at the
-# east end, so that no chain has to cross the band to reach its pins.
-export PIN_WEST = tap_a_* fetch_* cfg_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] \
+# east end, so that no chain has to cross the band to reach its pins. The
+# status port is at the west end: at the east end, with the outputs' budgets
+# of the full strip, its 34 nets crowded the passage over the odd banks.
+export PIN_WEST = tap_a_* fetch_* cfg_* stat_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] \
   scan_out[0] scan_out[1] scan_out[2]
-export PIN_EAST = tap_b_* stat_* flt_* inj_* frame_* chirp_start verdict* scan_in[3] scan_in[4] \
+export PIN_EAST = tap_b_* flt_* inj_* frame_* chirp_start verdict* scan_in[3] scan_in[4] \
   scan_in[5] scan_out[3] scan_out[4] scan_out[5]
 export PIN_CLOCK = core_clk
 
@@ -28,11 +30,17 @@ export MACRO_BACK_GAP = 2.16
 export MACRO_PIN_BAND = 6
 export MACRO_PIN_DENSITY = 60
 export MACRO_PASSAGE_DENSITY = 30
+export MACRO_PASSAGE_ENTRANCE = 12
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Hold
+# Flat timing took 7.8 ps of hold from a path inside RCK3 at FF, so RCK keeps
+# 15 ps where the shared setting keeps 10.
+export HOLD_SLACK_MARGIN = 15
 
 # Scan: six chains on core_clk
 export SCAN_CHAINS = core_clk {0 1 2 3 4 5}
