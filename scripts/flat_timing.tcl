@@ -5,6 +5,11 @@
 set skew_limit_share 0.05
 set insertion_limit 30.0
 
+# Hold the mean arrivals of cfg_clk and core_clk at the top's registers within
+# 30 ps of each other. That is the pin skew that the SDC allows between the
+# two clocks at their crossings, on top of each clock's own uncertainty.
+set crossing_limit 30.0
+
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set top $::env(TOP)
@@ -382,6 +387,24 @@ if {"clocks" in $reports} {
       if {abs($offset) > $insertion_limit} {
         lappend failures [format "%s in %s %+.1f ps from the top" $name $instance $offset]
       }
+    }
+  }
+
+  # cfg_clk against core_clk
+  if {[llength [get_ports -quiet cfg_clk]]} {
+    set means {}
+    foreach name {cfg_clk core_clk} {
+      if {![dict exists $arrivals [list $name $top registers]]} {
+        error "$name reaches none of the top's registers"
+      }
+      lappend means [lindex [spread [dict get $arrivals [list $name $top registers]]] 2]
+    }
+    lassign $means cfg_mean core_mean
+    set crossing [expr {$cfg_mean - $core_mean}]
+    lappend summary [format "mean arrival at the top's registers: cfg_clk %.1f ps, core_clk %.1f ps,\
+      cfg_clk %+.1f ps from core_clk, limit %.1f" $cfg_mean $core_mean $crossing $crossing_limit]
+    if {abs($crossing) > $crossing_limit} {
+      lappend failures [format "cfg_clk %+.1f ps from core_clk" $crossing]
     }
   }
 }
