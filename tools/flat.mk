@@ -1,6 +1,7 @@
 # Flat timing of the top with its partitions, and clock arrivals by level, with laypnr:
 #   make -f tools/flat.mk flat-timing          every mode and corner, flat
-#   make -f tools/flat.mk clock-tree-report    skew within each level, insertion across them
+#   make -f tools/flat.mk clock-tree-report    skew within each level, insertion across them,
+#                                              cfg_clk against core_clk at the top
 #   make -f tools/flat.mk flat-bad-inputs      the same checks on broken inputs, which must fail
 # CORNER, MODE and VIEW in a path stand for the corner (SS, FF, TT), the mode
 # and the partition view's suffix (wc, bc, tc).
@@ -124,6 +125,13 @@ $(FLAT_BAD_DIR)/rck_leaf_%.spef: $(subst CORNER,%,$(FLAT_RCK_SPEF)) scripts/scal
 	@mkdir -p $(@D)
 	awk -v scale=3 -v nets='^clknet_leaf_0_core_clk$$' -f scripts/scale_spef.awk $< > $@
 
+# A long core_clk wire from the pin to its root buffer delays every core_clk
+# sink alike. Skew and the partitions' offsets hold, and only the check of
+# cfg_clk against core_clk fails, with cfg_clk early.
+$(FLAT_BAD_DIR)/lsc_core_pin_%.spef: $(subst CORNER,%,$(FLAT_TOP_SPEF)) scripts/scale_spef.awk
+	@mkdir -p $(@D)
+	awk -v scale=3 -v nets='^core_clk$$' -f scripts/scale_spef.awk $< > $@
+
 $(FLAT_BAD_DIR)/sdc/lsc_shift.sdc: constraints/lsc_shift.sdc constraints/lsc_common.sdc
 	@mkdir -p $(@D)
 	cp constraints/lsc_shift.sdc $@
@@ -142,7 +150,7 @@ flat_must_fail = \
   fi;
 
 flat-bad-inputs: $(FLAT_BAD_DIR)/rck_scaled_SS.spef $(FLAT_BAD_DIR)/rck_scaled_FF.spef \
-    $(FLAT_BAD_DIR)/rck_leaf_FF.spef $(FLAT_BAD_DIR)/sdc/lsc_shift.sdc
+    $(FLAT_BAD_DIR)/rck_leaf_FF.spef $(FLAT_BAD_DIR)/lsc_core_pin_FF.spef $(FLAT_BAD_DIR)/sdc/lsc_shift.sdc
 	@failed=0; \
 	$(call flat_must_fail,scaled_spef,flat-timing FLAT_MODES=shift FLAT_CORNERS=SS \
 	  FLAT_SPEF_u_rck1=$(FLAT_BAD_DIR)/rck_scaled_CORNER.spef,hold slack) \
@@ -156,4 +164,6 @@ flat-bad-inputs: $(FLAT_BAD_DIR)/rck_scaled_SS.spef $(FLAT_BAD_DIR)/rck_scaled_F
 	  FLAT_SPEF_u_rck1=$(FLAT_BAD_DIR)/rck_scaled_CORNER.spef,u_rck1 .* from the top) \
 	$(call flat_must_fail,slow_leaf,clock-tree-report FLAT_CORNERS=FF \
 	  FLAT_RCK_SPEF=$(FLAT_BAD_DIR)/rck_leaf_CORNER.spef,skew) \
+	$(call flat_must_fail,late_core_clk,clock-tree-report FLAT_CORNERS=FF \
+	  FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/lsc_core_pin_CORNER.spef,cfg_clk -[0-9.]* ps from core_clk) \
 	exit $$failed
