@@ -126,15 +126,27 @@ layout-floorplan-lsc:
 BAD = build/checks/bad
 BAD_NET ?= _00002_
 layout-checks-bad:
-	mkdir -p $(BAD)/top/ir
+	mkdir -p $(BAD)/top/ir $(BAD)/ir_zero/ir $(BAD)/ir_gap/ir
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_rck)/6_final.v > $(BAD)/rck.v
 	python3 scripts/slvt_share.py $(FINAL_lsc)/6_final.v --block rck=$(BAD)/rck.v \
 	  --block dck=$(FINAL_dck)/6_final.v > $(BAD)/slvt.txt && exit 1 || grep 'rck.v (rck.*FAIL' $(BAD)/slvt.txt
 	cp $(SIGNOFF_lsc)/ir/VDD.log $(BAD)/top/ir/
 	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", 0.7 - 10 * (0.7 - $$6)) } 1' $(SIGNOFF_lsc)/ir/VDD.voltage.csv > $(BAD)/top/ir/VDD.voltage.csv
 	cp $(SIGNOFF_lsc)/ir/VSS.voltage.csv $(BAD)/top/ir/
-	python3 scripts/ir_hierarchy.py --top $(BAD)/top --netlist $(FINAL_lsc)/6_final.v $(BLOCK_RUNS) \
-	  > $(BAD)/ir.txt && exit 1 || grep -E 'VDD .*FAIL' $(BAD)/ir.txt
+	python3 scripts/ir_hierarchy.py --top $(BAD)/top --netlist $(FINAL_lsc)/6_final.v --def $(FINAL_lsc)/6_final.def \
+	  $(BLOCK_RUNS) > $(BAD)/ir.txt && exit 1 || grep -E '^u_dck +VDD .*FAIL  over' $(BAD)/ir.txt
+	# u_rck2 read at nominal VDD, u_rck1 with no VSS point; the boxes are their outlines in the top's DEF
+	cp $(SIGNOFF_lsc)/ir/VDD.log $(BAD)/ir_zero/ir/
+	awk -F, -v OFS=, 'NR > 1 && $$4 >= 11.52 && $$4 <= 186.48 && $$5 >= 53.856 && $$5 <= 102.456 { $$6 = "0.700000" } 1' \
+	  $(SIGNOFF_lsc)/ir/VDD.voltage.csv > $(BAD)/ir_zero/ir/VDD.voltage.csv
+	cp $(SIGNOFF_lsc)/ir/VSS.voltage.csv $(BAD)/ir_zero/ir/
+	python3 scripts/ir_hierarchy.py --top $(BAD)/ir_zero --netlist $(FINAL_lsc)/6_final.v --def $(FINAL_lsc)/6_final.def \
+	  $(BLOCK_RUNS) > $(BAD)/ir_zero.txt && exit 1 || grep -E '^u_rck2 +VDD .*FAIL  zero reading: 0\.000 mV' $(BAD)/ir_zero.txt
+	cp $(SIGNOFF_lsc)/ir/VDD.log $(SIGNOFF_lsc)/ir/VDD.voltage.csv $(BAD)/ir_gap/ir/
+	awk -F, '!(NR > 1 && $$4 >= 11.52 && $$4 <= 186.48 && $$5 >= 105.552 && $$5 <= 154.152)' \
+	  $(SIGNOFF_lsc)/ir/VSS.voltage.csv > $(BAD)/ir_gap/ir/VSS.voltage.csv
+	python3 scripts/ir_hierarchy.py --top $(BAD)/ir_gap --netlist $(FINAL_lsc)/6_final.v --def $(FINAL_lsc)/6_final.def \
+	  $(BLOCK_RUNS) > $(BAD)/ir_gap.txt && exit 1 || grep -E '^u_rck1 +VSS .*FAIL  no reading' $(BAD)/ir_gap.txt
 	awk -v net=$(BAD_NET) 'moved && /^ *NEW / { print "      NEW M6 ( 20000 130000 ) ( 180000 * )"; moved = 0; next } \
 	  $$1 == "-" && $$2 == net { moved = 1 } 1' $(FINAL_lsc)/6_final.def > $(BAD)/wire.def
 	python3 scripts/check_layout.py --def $(BAD)/wire.def $(BLOCK_DEFS) > $(BAD)/wire.txt && exit 1 || \
