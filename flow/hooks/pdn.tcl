@@ -49,5 +49,12 @@ if {[llength $memories] > 0} {
 if {[llength $partitions] > 0} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions] \
     -halo {0 0 0 0} -grid_over_boundary
+  # Over the partitions M6 carries no signal, and over the corridor it alone
+  # feeds the partitions, whose middles lie 33 um from the nearest M7 strap.
+  if {[info exists ::env(PDN_PARTITION_M6_PITCH)]} {
+    add_pdn_stripe -grid partitions -layer M6 -width $::env(PDN_PARTITION_M6_WIDTH) -spacing 0.096 \
+      -pitch $::env(PDN_PARTITION_M6_PITCH) -offset $::env(PDN_PARTITION_M6_OFFSET)
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+  }
   add_pdn_connect -grid partitions -layers {M5 M6}
 }

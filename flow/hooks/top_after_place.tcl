@@ -45,7 +45,9 @@ foreach bterm [$block getBTerms] {
       odb::dbNet_destroy $net
       set net $input
       incr removed
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(CK)?INV} $master]} {
+      # Synthesis gave six bits a CKINVDC, which a match on INV alone left
+      # in the east strip, 200 um from its row
       lappend moved $inst
       set net [[$inst findITerm A] getNet]
     } else {
@@ -79,7 +81,7 @@ proc follow_buffers {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set next $inst
         break
       }
@@ -241,5 +243,7 @@ foreach cells $output_cells {
     set_dont_touch [get_nets [[[$cell findITerm Y] getNet] getName]]
   }
 }
+
+source [file join [file dirname [info script]] strip_repeaters.tcl]
 
 global_connect

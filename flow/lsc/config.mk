@@ -34,6 +34,9 @@ export PIN_LAYERS = {M4 M6} M5
 # Floorplan: the partitions are placed with the pins; the grid adds M6 and M7
 export PDN_M6_PITCH = 10.8
 export PDN_M7_PITCH = 10.8
+export PDN_PARTITION_M6_PITCH = 2.7
+export PDN_PARTITION_M6_WIDTH = 0.576
+export PDN_PARTITION_M6_OFFSET = 0.5
 export POST_PDN_TCL = $(FLOW_DIR)/hooks/top_blockages.tcl
 export LSC_PASS_THROUGH = u_passthru
 export STRIP_DENSITY = 20
@@ -52,6 +55,10 @@ LEVEL_DONT_USE = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL HB*_AS
   INV*_ASAP7_75t_SL
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/top_after_place.tcl
+# Repeaters on the partitions' interface nets, up the strips
+export STRIP_REPEATER = BUFx16f_ASAP7_75t_SL
+export STRIP_REPEATER_PITCH = 70
+export STRIP_SPARES = 22
 
 # Clock tree
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/top_after_cts.tcl
