@@ -27,6 +27,12 @@ set scan_nets [get_nets -quiet -of_objects [get_ports {scan_in* scan_out*}]]
 if {[llength $interface_nets] > 0} {
   set_net_routing -layers M4-M6 $interface_nets
 }
+# The nets between the strips' repeaters also get M7, on which they run up
+# the strips clear of the pass-through.
+set repeater_nets [get_nets -quiet -of_objects [get_pins -quiet strip_repeater*/Y]]
+if {[llength $repeater_nets] > 0} {
+  set_net_routing -layers M4-M7 $repeater_nets
+}
 if {[llength $scan_nets] > 0} {
   set_net_routing -layers M4-M7 $scan_nets
 }
