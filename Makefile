@@ -2,7 +2,9 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
-THREADS ?= 8
+# A layout repeats exactly only at a fixed thread count, so every stage runs
+# at this one.
+override THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := rck dck lsc
