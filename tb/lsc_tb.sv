@@ -2477,6 +2477,199 @@ module lsc_tb;
     end
   endtask
 
+  // Register block reset in each cycle of a transfer
+  localparam int CFG_RESET_CYCLES  = 32;
+  localparam int READY_FALL_EDGES  = 3;
+  localparam int CFG_RELEASE_EDGES = 4;
+  localparam int RW_REGISTERS      = 5;
+  localparam int RESPONSE_HOLD     = 2;
+
+  string       rw_name [RW_REGISTERS];
+  logic [11:0] rw_address [RW_REGISTERS];
+  logic [31:0] rw_mask [RW_REGISTERS];
+  logic [31:0] rw_reset [RW_REGISTERS];
+  logic [31:0] rw_held [RW_REGISTERS];
+  logic [31:0] rw_cut [RW_REGISTERS];
+  logic [31:0] rw_first [RW_REGISTERS];
+
+  // FAULT_INJECT only takes verdict bits, which an idle design never reaches
+  function automatic void fill_rw_table();
+    rw_name = '{"CHIRPS", "WINDOW", "DEADLINE", "FAULT_MASK", "FAULT_INJECT"};
+    rw_address = '{REG_CHIRPS, REG_WINDOW, REG_DEADLINE, REG_FAULT_MASK, REG_FAULT_INJECT};
+    rw_mask = '{CHIRPS_MASK, WINDOW_MASK, DEADLINE_MASK, FAULT_BITS, FAULT_BITS};
+    rw_reset = '{32'd256, 32'((sq_width - 10) * 257), 32'h00FF_FFFF, 32'h0, 32'h0};
+    rw_held = '{32'd16, 32'h0000_0D03, 32'h0012_3456, FAULT_BITS, 32'h0003_FF00};
+    rw_cut = '{32'd200, 32'h0000_1F1F, 32'h00A5_5A5A, 32'h0010_0F01, 32'h0001_0500};
+    rw_first = '{32'd64, 32'h0000_0B0C, 32'h0000_0100, 32'h0002_A00A, 32'h0002_0A00};
+  endfunction
+
+  task automatic check_handshakes_low(string what, int edges);
+    if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+      fail($sformatf("%s: bvalid %b, rvalid %b at %0d edges into the reset", what, s_axil_bvalid, s_axil_rvalid,
+                     edges));
+    end
+    if (edges >= READY_FALL_EDGES
+        && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)) begin
+      fail($sformatf("%s: awready %b, wready %b, arready %b at %0d edges into the reset", what, s_axil_awready,
+                     s_axil_wready, s_axil_arready, edges));
+    end
+  endtask
+
+  // Called 0.1 ns after an edge. The outputs are sampled 10 ps after the
+  // pin and after each edge, so that a combinational path from the pin has
+  // settled and no register has moved since the edge.
+  task automatic hold_cfg_reset(string what, output longint last_edge);
+    cfg_rst_n = 1'b0;
+    #0.01;
+    check_handshakes_low(what, 0);
+    for (int edges = 1; edges <= CFG_RESET_CYCLES; edges++) begin
+      @(posedge cfg_clk);
+      last_edge = core_cycle;
+      #0.01;
+      check_handshakes_low(what, edges);
+    end
+    #0.09;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Edges from the one after which the request is driven to its handshake
+  task automatic idle_accept_edges(bit is_read, output int edges);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint start;
+    longint accepted;
+    bit dropped;
+    @(posedge cfg_clk);
+    start = core_cycle;
+    if (is_read) begin
+      u_axi.read_at(REG_DEADLINE, data, response, accepted, dropped, 1'b1);
+    end else begin
+      u_axi.write_at(REG_DEADLINE, 32'h0012_3456, 4'hF, response, accepted, dropped, 1'b1);
+    end
+    if (dropped || response !== RESP_OKAY) begin
+      fail($sformatf("idle transfer of DEADLINE (read %b) answered %b (dropped %b)", is_read, response, dropped));
+    end
+    edges = int'(accepted - start) / 2;
+  endtask
+
+  // Offset k asserts cfg_rst_n 0.1 ns after edge k, where the request is
+  // driven after edge 0. The response comes one edge after the address
+  // handshake. With a hold the master raises its ready only after the hold's
+  // edges, so the response handshake comes hold + 1 edges later.
+  task automatic cfg_reset_in_transfer(bit is_read, int hold, int offset, int slot, int accept_edges);
+    string what;
+    string kind;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    longint last_edge;
+    bit dropped;
+    int target;
+    int first;
+    int response_edge;
+
+    kind = "write";
+    if (is_read) begin
+      kind = "read";
+    end
+    target = slot % RW_REGISTERS;
+    first = (slot + 2) % RW_REGISTERS;
+    response_edge = accept_edges + 1 + (hold > 0 ? hold + 1 : 0);
+    what = $sformatf("cfg_rst_n %0d edges into a %s of %s with the response held %0d cycles", offset, kind,
+                     rw_name[target], hold);
+
+    // Every register away from its reset value
+    for (int i = 0; i < RW_REGISTERS; i++) begin
+      write_reg(rw_address[i], rw_held[i]);
+    end
+    for (int i = 0; i < RW_REGISTERS; i++) begin
+      expect_reg(rw_address[i], rw_mask[i], rw_held[i], {what, ", before it: ", rw_name[i]});
+    end
+
+    @(posedge cfg_clk);
+    fork
+      begin
+        if (offset < 0) begin
+          @(posedge cfg_clk);
+        end
+        if (is_read) begin
+          u_axi.read_at(rw_address[target], data, response, accepted, dropped, 1'b1, hold);
+        end else begin
+          u_axi.write_at(rw_address[target], rw_cut[target], 4'hF, response, accepted, dropped, 1'b1, hold);
+        end
+      end
+      begin
+        repeat (offset > 0 ? offset : 0) @(posedge cfg_clk);
+        #0.1;
+        hold_cfg_reset(what, last_edge);
+      end
+    join
+
+    if (offset >= response_edge) begin
+      if (dropped || response !== RESP_OKAY
+          || (is_read && (data & rw_mask[target]) !== (rw_held[target] & rw_mask[target]))) begin
+        fail($sformatf("%s: transfer before the reset answered %b with 0x%08h (dropped %b)", what, response, data,
+                       dropped));
+      end
+    end else if (!dropped) begin
+      fail($sformatf("%s: transfer in flight answered %b through the reset", what, response));
+    end
+
+    // Write in the cycle of the release. No response may appear while the
+    // internal reset lasts, whatever was in flight at the assertion.
+    fork
+      u_axi.write_at(rw_address[first], rw_first[first], 4'hF, response, accepted, dropped, 1'b1);
+      for (int edges = 1; edges <= CFG_RELEASE_EDGES; edges++) begin
+        @(posedge cfg_clk);
+        #0.01;
+        if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+          fail($sformatf("%s: bvalid %b, rvalid %b at %0d edges after the release", what, s_axil_bvalid,
+                         s_axil_rvalid, edges));
+        end
+      end
+    join
+    if (dropped || response !== RESP_OKAY) begin
+      fail($sformatf("%s: %s write in the first cycle after the release answered %b (dropped %b)", what,
+                     rw_name[first], response, dropped));
+    end else if ((accepted - last_edge) / 2 > CFG_RELEASE_EDGES + accept_edges) begin
+      fail($sformatf("%s: write in the first cycle after the release accepted %0d edges later, expected %0d",
+                     what, (accepted - last_edge) / 2, CFG_RELEASE_EDGES + accept_edges));
+    end
+
+    for (int i = 0; i < RW_REGISTERS; i++) begin
+      expect_reg(rw_address[i], rw_mask[i], i == first ? rw_first[i] : rw_reset[i], {what, ", after it: ", rw_name[i]});
+    end
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ", after it: ID"});
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, {what, ", after it: FAULT_STATUS"});
+    expect_reg(REG_STATUS, STATUS_MASK, 32'h0, {what, ", after it: STATUS"});
+  endtask
+
+  task automatic test_cfgreset();
+    int accept_edges [2];
+    int slot;
+
+    load_case("workload");
+    fill_rw_table();
+    watchdog_limit = core_cycle + 20000;
+    expect_reset_values("after power-up");
+
+    idle_accept_edges(1'b0, accept_edges[0]);
+    idle_accept_edges(1'b1, accept_edges[1]);
+    slot = 0;
+    for (int is_read = 0; is_read < 2; is_read++) begin
+      for (int offset = -1; offset <= accept_edges[is_read] + 1; offset++) begin
+        cfg_reset_in_transfer(is_read[0], 0, offset, slot, accept_edges[is_read]);
+        slot++;
+      end
+      for (int offset = accept_edges[is_read]; offset <= accept_edges[is_read] + RESPONSE_HOLD + 2; offset++) begin
+        cfg_reset_in_transfer(is_read[0], RESPONSE_HOLD, offset, slot, accept_edges[is_read]);
+        slot++;
+      end
+    end
+    $display("cfgreset: %0d resets, write accepted %0d and read %0d edges after the request", slot, accept_edges[0],
+             accept_edges[1]);
+  endtask
+
   // Run selection
   bit started;
 
@@ -2498,7 +2691,7 @@ module lsc_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "partition";
     end
-    if (!(test_name inside {"partition", "workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset"})) begin
+    if (!(test_name inside {"partition", "workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset", "cfgreset"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_bench();
     end
@@ -2638,6 +2831,15 @@ module lsc_tb;
     wait (started);
     if (test_name == "minreset") begin
       test_minreset();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cfgreset") begin
+      test_cfgreset();
       wait_core(20);
       finish_bench();
     end

@@ -153,6 +153,10 @@ module lsc_tb_axil_master (
             rready = 1'b1;
           end
           @(posedge clk);
+          if (!rst_n) begin
+            dropped = 1'b1;
+            break;
+          end
           if (rvalid !== 1'b1 || rdata !== data || rresp !== response) begin
             report($sformatf("read of 0x%03h: rvalid, rdata or rresp changed before rready", address));
           end
@@ -237,6 +241,10 @@ module lsc_tb_axil_master (
             bready = 1'b1;
           end
           @(posedge clk);
+          if (!rst_n) begin
+            dropped = 1'b1;
+            break;
+          end
           if (bvalid !== 1'b1 || bresp !== response) begin
             report($sformatf("write of 0x%03h: bvalid or bresp changed before bready", address));
           end
