@@ -37,6 +37,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Routed tree
+# The routed tree spread to 45.8 ps of skew at SS, where the builder had
+# estimated 25, with the fetch registers behind their clock gate last. The
+# top balances a partition's clock pin by the view's latest register, so that
+# spread also put RCK's mean arrival 46 ps before the top's registers.
+export ROUTED_CLOCK_MAX_SKEW = 25
+
 # Hold
 # Flat timing took 7.8 ps of hold from a path inside RCK3 at FF, so RCK keeps
 # 15 ps where the shared setting keeps 10.
