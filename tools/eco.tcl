@@ -10,7 +10,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
 # Clock pins first, then the data paths against the tree as it then stands
-repair_clock_tree -max_slew $::env(CLOCK_MAX_SLEW) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# A level whose routed tree spreads further than its tree builder's estimate
+# sets ROUTED_CLOCK_MAX_SKEW, and the routed rounds are then judged by skew too
+set skew_args {}
+if {[info exists ::env(ROUTED_CLOCK_MAX_SKEW)]} {
+  set skew_args [list -max_skew $::env(ROUTED_CLOCK_MAX_SKEW)]
+}
+repair_clock_tree -max_slew $::env(CLOCK_MAX_SLEW) {*}$skew_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
