@@ -29,10 +29,30 @@ module lsc_rst_sync (
     stage4_n <= stage3_n;
   end
 
-  assign rst_n = test_mode ? rst_pin_n : stage4_n;
+  // The test bypass is a kit cell, so that the raw pin reaches the logic
+  // behind test_mode alone. Synthesis built the choice as an OA222 with a
+  // redundant third term of the pin and the synchronized reset, a path from
+  // the pin past the synchronizer in functional mode.
+  logic func_mode;
+
+  assign func_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (func_mode),
+    .B2 (stage4_n),
+    .Y  (rst_n)
+  );
 
   // Falls with the pin and rises two cycles before rst_n, for the few outputs
   // that must drop at once
-  assign rst_early_n = test_mode ? rst_pin_n : sync_n;
+  AO22x1_ASAP7_75t_R u_bypass_early (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (func_mode),
+    .B2 (sync_n),
+    .Y  (rst_early_n)
+  );
 
 endmodule

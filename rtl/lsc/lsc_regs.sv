@@ -4,6 +4,16 @@
 // A log read raises log_pending until the core side has caught DCK's answer,
 // and ends with SLVERR if the core is, or goes, into reset meanwhile, or if no
 // answer has come in time.
+//
+// cfg_rst_n asserts asynchronously. The ready and valid outputs fall with it
+// at the pins (rst_early_n gates them and nothing else), while the flops see
+// the reset only through the synchronizer (rst_n), from the second edge after
+// the first edge at which the pin was low. A handshake that the master saw cut
+// off at that first edge still fires inside. So a write is held for two
+// cycles and applied only then, where the synchronous reset wins over it: no
+// register takes a write that the master did not see accepted. A read cut off
+// so loads only the read channel's own state (and may raise log_pending),
+// which nothing outside sees before the reset clears it.
 module lsc_regs (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -97,8 +107,8 @@ module lsc_regs (
                            s_axil_wstrb[3], s_axil_wdata[31:24]};
 
   // Fault registers keep only the 16 defined bits, in register order
-  function automatic logic [31:0] unpack_faults(input logic [15:0] faults);
-    return {11'd0, faults[15], 2'b00, faults[14:5], 3'b000, faults[4:0]};
+  function automatic logic [23:0] unpack_faults(input logic [15:0] faults);
+    return {3'd0, faults[15], 2'b00, faults[14:5], 3'b000, faults[4:0]};
   endfunction
 
   // Register views
@@ -121,10 +131,14 @@ module lsc_regs (
   logic [15:0] fault_write_mask;
   logic [15:0] fault_write_bits;
   logic [15:0] mask_merged;
+  logic [14:0] inject_merged;
   logic        chirps_ok;
   logic        write_ok;
+  logic [23:0] write_value;
 
-  assign write_fire = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
+  // The handshake as the flops see it; the pin's awready and wready are this
+  // ready gated by rst_early_n
+  assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid;
   assign write_word = s_axil_awaddr[11:2];
   assign write_mask = {{8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
   assign write_bits = s_axil_wdata[23:0] & write_mask;
@@ -136,6 +150,7 @@ module lsc_regs (
   assign fault_write_mask = {write_mask[20], write_mask[17:8], write_mask[4:0]};
   assign fault_write_bits = {write_bits[20], write_bits[17:8], write_bits[4:0]};
   assign mask_merged = (fault_mask & ~fault_write_mask) | fault_write_bits;
+  assign inject_merged = (fault_inject[14:0] & ~fault_write_mask[14:0]) | fault_write_bits[14:0];
 
   // Reserved bits of the written word are ignored by the rule
   assign chirps_ok = (chirps_merged[1:0] == 2'b00) & (chirps_merged >= 9'd16) & (chirps_merged <= 9'd256);
@@ -149,6 +164,20 @@ module lsc_regs (
       WORD_FAULT_MASK: write_ok = 1'b1;
       WORD_FAULT_INJECT: write_ok = 1'b1;
       default: write_ok = 1'b0;
+    endcase
+  end
+
+  // The register's new contents in its read layout, or for FAULT_STATUS the
+  // bits to clear. Bit 20 of FAULT_INJECT has no injection and stays 0.
+  always_comb begin
+    case (write_word)
+      WORD_CHIRPS: write_value = {15'd0, chirps_merged};
+      WORD_WINDOW: write_value = {11'd0, dck_win_merged, 3'd0, rck_win_merged};
+      WORD_DEADLINE: write_value = deadline_merged;
+      WORD_FAULT_STATUS: write_value = unpack_faults(fault_write_bits);
+      WORD_FAULT_MASK: write_value = unpack_faults(mask_merged);
+      WORD_FAULT_INJECT: write_value = unpack_faults({1'b0, inject_merged});
+      default: write_value = 24'd0;
     endcase
   end
 
@@ -172,9 +201,38 @@ module lsc_regs (
     end
   end
 
-  // The handshakes and responses drop as soon as cfg_rst_n asserts, while the
-  // synchronized reset is still on its way. The write and read decode use the
-  // gated ready too, so a transfer cut off at the pin changes nothing.
+  // An accepted write waits two cycles before it is applied. If cfg_rst_n was
+  // already low at the edge of its handshake, which the master then saw
+  // without awready, rst_n has fallen by the edge that would apply it, and the
+  // reset wins. Writes are at least three cycles apart (the response must be
+  // taken first), so the merge above always starts from the applied values.
+  logic        write_held;
+  logic        write_due;
+  logic [9:0]  held_word;
+  logic [23:0] held_value;
+  logic [15:0] held_faults;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+      write_due <= 1'b0;
+    end else begin
+      write_held <= write_fire & write_ok;
+      write_due <= write_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_fire) begin
+      held_word <= write_word;
+      held_value <= write_value;
+    end
+  end
+
+  assign held_faults = {held_value[20], held_value[17:8], held_value[4:0]};
+
+  // Only the pins see rst_early_n: the handshakes and responses drop as soon
+  // as cfg_rst_n asserts, while the synchronized reset is still on its way.
   assign s_axil_awready = write_ready & rst_early_n;
   assign s_axil_wready = write_ready & rst_early_n;
   assign s_axil_bvalid = write_response & rst_early_n;
@@ -193,29 +251,27 @@ module lsc_regs (
       inj_parseval_b <= 4'd0;
       inj_energy_a <= 1'b0;
       inj_energy_b <= 1'b0;
-    end else if (write_fire) begin
-      case (write_word)
+    end else if (write_due) begin
+      case (held_word)
         WORD_CHIRPS: begin
-          if (chirps_ok) begin
-            chirps <= chirps_merged;
-          end
+          chirps <= held_value[8:0];
         end
         WORD_WINDOW: begin
-          rck_win <= rck_win_merged;
-          dck_win <= dck_win_merged;
+          rck_win <= held_value[4:0];
+          dck_win <= held_value[12:8];
         end
         WORD_DEADLINE: begin
-          deadline <= deadline_merged;
+          deadline <= held_value;
         end
         WORD_FAULT_MASK: begin
-          fault_mask <= mask_merged;
+          fault_mask <= held_faults;
         end
         WORD_FAULT_INJECT: begin
-          inj_mismatch <= (inj_mismatch & ~write_mask[4:0]) | write_bits[4:0];
-          inj_parseval_a <= (inj_parseval_a & ~write_mask[11:8]) | write_bits[11:8];
-          inj_parseval_b <= (inj_parseval_b & ~write_mask[15:12]) | write_bits[15:12];
-          inj_energy_a <= (inj_energy_a & ~write_mask[16]) | write_bits[16];
-          inj_energy_b <= (inj_energy_b & ~write_mask[17]) | write_bits[17];
+          inj_mismatch <= held_value[4:0];
+          inj_parseval_a <= held_value[11:8];
+          inj_parseval_b <= held_value[15:12];
+          inj_energy_a <= held_value[16];
+          inj_energy_b <= held_value[17];
         end
         default: ;
       endcase
@@ -226,8 +282,8 @@ module lsc_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fault_clear <= 16'd0;
-    end else if (write_fire && write_word == WORD_FAULT_STATUS) begin
-      fault_clear <= fault_write_bits;
+    end else if (write_due && held_word == WORD_FAULT_STATUS) begin
+      fault_clear <= held_faults;
     end else begin
       fault_clear <= 16'd0;
     end
@@ -240,8 +296,10 @@ module lsc_regs (
   logic        read_is_log;
   logic        read_ok;
   logic [31:0] read_value;
+  logic        read_held;
 
-  assign read_fire = s_axil_arready & s_axil_arvalid;
+  // The handshake as the flops see it, like write_fire
+  assign read_fire = read_ready & s_axil_arvalid;
   assign read_word = s_axil_araddr[11:2];
   assign read_slice = read_word[3:2];
   assign read_is_log = read_word[9:7] == 3'b100;
@@ -254,9 +312,9 @@ module lsc_regs (
       WORD_CHIRPS: read_value = {23'd0, chirps};
       WORD_WINDOW: read_value = window_value;
       WORD_DEADLINE: read_value = {8'd0, deadline};
-      WORD_FAULT_STATUS: read_value = unpack_faults(fault_status);
-      WORD_FAULT_MASK: read_value = unpack_faults(fault_mask);
-      WORD_FAULT_INJECT: read_value = unpack_faults(fault_inject);
+      WORD_FAULT_STATUS: read_value = {8'd0, unpack_faults(fault_status)};
+      WORD_FAULT_MASK: read_value = {8'd0, unpack_faults(fault_mask)};
+      WORD_FAULT_INJECT: read_value = {8'd0, unpack_faults(fault_inject)};
       WORD_CHIRP_INDEX: read_value = {22'd0, chirp_index};
       WORD_STATUS: read_value = {27'd0, core_in_reset, timer_running, set_ready};
       WORD_D_CRC_A: read_value = dck_crc_a;
@@ -277,6 +335,10 @@ module lsc_regs (
       end
     endcase
   end
+
+  // A read accepted after a write's handshake but before the write is applied
+  // returns the written value, as if the register had taken it at once
+  assign read_held = (write_held | write_due) & (held_word == read_word) & (held_word != WORD_FAULT_STATUS);
 
   // Read channel
   logic       read_ready;
@@ -305,7 +367,7 @@ module lsc_regs (
       end else begin
         read_response <= 1'b1;
         read_error <= !read_ok;
-        s_axil_rdata <= read_value;
+        s_axil_rdata <= read_held ? {8'd0, held_value} : read_value;
       end
     end else if (log_pending) begin
       if (core_in_reset || (!log_answered && log_timer == 5'd0)) begin

@@ -12,7 +12,7 @@ fourstate:
 	mkdir -p $(FOURSTATE_OUT)
 	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' \
 	  $(FOURSTATE_SRC) > $(FOURSTATE_OUT)/files.f
-	ls $(FOURSTATE_SRC)/rtl/macros/*.sv $(FOURSTATE_SRC)/tb/cells/ICGx1_ASAP7_75t_R.sv >> $(FOURSTATE_OUT)/files.f
+	ls $(FOURSTATE_SRC)/rtl/macros/*.sv $(FOURSTATE_SRC)/tb/cells/*.sv >> $(FOURSTATE_OUT)/files.f
 	echo $(FOURSTATE_BENCH) >> $(FOURSTATE_OUT)/files.f
 	$(call fourstate_sim,$(FOURSTATE_OUT)/files.f,$(FOURSTATE_TOP),$(FOURSTATE_OUT)/sim.log,$(FOURSTATE_OUT)/cache) \
 	  || { grep -v "^rtl.*warning" $(FOURSTATE_OUT)/sim.log | tail -15; exit 1; }
