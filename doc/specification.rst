@@ -274,14 +274,21 @@ repaired.
 
 At the top, ``core_clk`` drives the top's registers and the five partitions'
 clock pins, and the tree builder balances the top's leaves against the
-insertion delay that the partitions' timing views give (about 200 to 250 ps
-at SS). ``cfg_clk`` reaches only the register block's 143 flops, so a chain of
-buffers at its root brings its mean arrival level with ``core_clk``'s, since
-every register access crosses between the two. ``dsp_clk`` clocks only the
-pass-through and is left to the tree builder. Top clock nets route on M4 and
-M5.
+insertion delay that the partitions' timing views give (about 290 ps at SS
+for RCK). A view gives the arrival at the partition's latest register, so
+the partition's registers arrive on average earlier than the top's by about
+the distance from their mean to their latest. RCK's routed tree is therefore
+repaired for skew as well as slew. ``cfg_clk`` reaches only the register
+block and its reset synchronizer (181 flops), so a chain of buffers at its
+root brings its mean arrival level with ``core_clk``'s, since every register
+access crosses between the two. ``dsp_clk`` clocks only the pass-through and
+is left to the tree builder. Top clock nets route on M4 and M5.
 
-The project's own checks hold the trees to two limits at SS and FF:
+Hold is repaired to a margin of 15 ps in RCK and 10 ps in DCK and the top.
+Flat timing took 7.8 ps from a hold path inside RCK3 at FF, and about 5 ps
+elsewhere.
+
+The project's own checks hold the trees to three limits at SS and FF:
 
 * within each level, the skew of each clock over its registers is at most
   5% of the clock's period (44 ps for ``core_clk``); the memories, which hang
@@ -289,7 +296,10 @@ The project's own checks hold the trees to two limits at SS and FF:
 * across the hierarchy, each partition's mean ``core_clk`` arrival at its
   registers is within 30 ps of the mean arrival at the top's own
   ``core_clk`` registers, the same window that the sign-off command allows
-  for registers on port paths.
+  for registers on port paths;
+* at the top, the mean arrivals of ``cfg_clk`` and ``core_clk`` at the top's
+  registers are within 30 ps of each other, the pin skew that the SDC allows
+  between the two clocks at their crossings.
 
 Pipelines and latencies
 -----------------------
@@ -310,6 +320,8 @@ DCK ``fetch_req`` to ``fetch_valid`` at DCK       at most 9 cycles
 last Doppler output beat to ``dop_done``          9 edges
 DCK ``log_req`` to ``log_valid``                  3 to 7 cycles
 AXI4-Lite register read, address to data          3 ``cfg_clk`` cycles
+AXI4-Lite register write, handshake to the        2 ``cfg_clk`` cycles (a read in between
+register                                          returns the written value)
 ================================================= ========================================
 
 DCK needs each fetched energy by its group's verdict, which is at least
@@ -531,6 +543,24 @@ The top region's height is set by the pass-through over the corridor, as
 the floorplan section explains. Sized by the top's cells alone, as in the
 first floorplan, the die would be 193.10 x 270.43 um (52,221 um2), on which
 the top could not be routed.
+
+Two RTL changes followed the freeze, both for the top's crossings check on
+its routed layout, which found a path from a reset pin to logic past its
+synchronizer in functional mode:
+
+* The register block gated its AXI4-Lite handshakes, and through them its
+  write enables, with the early reset, which the synchronizer clears
+  asynchronously. The handshakes inside now use the ready registers, and the
+  early reset gates the five handshake pins alone. A write is applied two
+  ``cfg_clk`` cycles after its handshake, so that a write cut off at the pin
+  by an asserting ``cfg_rst_n`` is overtaken by the synchronized reset. A
+  read in those two cycles returns the written value, so the pins behave as
+  before.
+* The synchronizer's ``test_mode`` bypass was a choice, which synthesis built
+  with a redundant term of the pin and the synchronized reset. It is now a
+  kit AO22 cell, which keeps the pin behind ``test_mode``.
+
+The register block grew by 141 cells (5,540 in the top's synthesis).
 
 Later changes
 -------------

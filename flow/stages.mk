@@ -9,3 +9,4 @@ $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW
   $(FLOW_DIR)/hooks/screens.tcl $(FLOW_DIR)/hooks/modules.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/hooks/spares.tcl $(FLOW_DIR)/hooks/strip_repeaters.tcl
 $(RESULTS_DIR)/3_6_place_repair_timing.odb: $(PRE_REPAIR_TIMING_POST_PLACE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/hooks/after_cts.tcl

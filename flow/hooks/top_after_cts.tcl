@@ -4,7 +4,9 @@
 # timed. The core tree sits deep, because its registers wait for the
 # partitions' own insertion delay, while cfg_clk only feeds the top's
 # registers. Buffers are chained at cfg_clk's root until its mean arrival at
-# the slow corner is within half a buffer of core_clk's.
+# the slow corner is within half a buffer of CFG_CLK_LEAD before core_clk's.
+# The lead is the error of this estimate: routed, cfg_clk came 49.6 ps after
+# core_clk at SS (13.3 ps at FF) where the estimate here had them level.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $::env(CFG_CLK_DELAY_CELL)]
@@ -25,7 +27,8 @@ set gap [arrival_gap]
 set step 0.0
 set count 0
 utl::info FLW 9810 [format "cfg_clk arrives %.1f ps before core_clk" $gap]
-while {$gap > $step / 2 && $count < 200} {
+set lead [expr {[info exists ::env(CFG_CLK_LEAD)] ? $::env(CFG_CLK_LEAD) : 0.0}]
+while {$gap - $lead > $step / 2 && $count < 200} {
   set root [$port getNet]
   set net [odb::dbNet_create $block "cfg_clk_delay_$count"]
   $net setSigType CLOCK

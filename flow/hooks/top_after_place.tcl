@@ -244,6 +244,27 @@ foreach cells $output_cells {
   }
 }
 
+# Port buffers of the north edge under their pins
+# The placer left some over a partition, where the legalizer then pushed
+# them into the strips: scan_out[26]'s buffer went 120 um down the west
+# strip, and the net from it to its pin in the middle of the north edge ran
+# over DCK and RCK0 on the corridor's M7.
+set die_top [[$block getDieArea] yMax]
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [string match pt_* [$bterm getName]]} { continue }
+  set box [$bterm getBBox]
+  if {[$box yMax] != $die_top} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} { continue }
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  $buffer setLocation $x [expr {round(($region_top - 1.0) * $dbu)}]
+  incr moved_ports
+}
+utl::info FLW 9706 "$moved_ports port buffers of the north edge under their pins"
+
 source [file join [file dirname [info script]] strip_repeaters.tcl]
 
 global_connect

@@ -63,6 +63,7 @@ export STRIP_SPARES = 22
 # Clock tree
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/top_after_cts.tcl
 export CFG_CLK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export CFG_CLK_LEAD = 40
 export HOLD_BUFFER_PERCENT = 40
 
 # Routing
