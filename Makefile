@@ -159,16 +159,32 @@ layout-checks-bad:
 	awk '$$2 == "u_rck0" && $$5 == "FIXED" { $$7 += 5000 } 1' $(FINAL_lsc)/6_final.def > $(BAD)/strip.def
 	python3 scripts/check_layout.py --def $(BAD)/strip.def $(BLOCK_DEFS) > $(BAD)/strip.txt && exit 1 || \
 	  grep '^FAIL  channels and strips' $(BAD)/strip.txt
+	# A 2 um supply strap on M5 and M7 down the east strip takes about 80 of its tracks
+	awk '/^ *\+ ROUTED M5 0 \+ SHAPE STRIPE/ && !done { print; done = 1; \
+	  print "      NEW M5 2000 + SHAPE STRIPE ( 195000 1071 ) ( 195000 275949 )"; \
+	  print "      NEW M7 2000 + SHAPE STRIPE ( 195000 1071 ) ( 195000 275949 )"; next } 1' \
+	  $(FINAL_lsc)/6_final.def > $(BAD)/tracks.def
+	python3 scripts/check_layout.py --def $(BAD)/tracks.def $(BLOCK_DEFS) > $(BAD)/tracks.txt && exit 1 || \
+	  grep -E '^FAIL  east strip tracks +worst [0-9.]+% .*limit 80%' $(BAD)/tracks.txt
 
 # Every level in full, outside CI: the layouts from a clean checkout, the
 # sign-off command at every level, then the project's own checks. Every step
 # runs even when one before it fails, and the target fails if any did.
+# The top counts each partition with its own run's power, so the partitions'
+# runs end before the top's begins.
 signoff-runs: layout-lsc
 	mkdir -p build/signoff
 	status=0; \
-	for level in rck dck lsc; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j 4 | tee build/signoff/$$level.log || status=1; \
+	for level in rck dck; do \
+	  { signoff run signoff/$$level.toml --out build/signoff/$$level -j 4 > build/signoff/$$level.log 2>&1; \
+	    echo $$? > build/signoff/$$level.status; } & \
 	done; \
+	wait; \
+	for level in rck dck; do \
+	  tail -n 1 build/signoff/$$level.log; \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
+	done; \
+	signoff run signoff/lsc.toml --out build/signoff/lsc -j 4 | tee build/signoff/lsc.log || status=1; \
 	exit $$status
 
 SIGNOFF_SCRIPTS := fourstate scan-shift flat-timing clock-tree-report layout-checks

@@ -16,6 +16,13 @@ TOLERANCE = 0.001
 PIN_MARGIN = 0.05
 EDGE_DEPTH = 0.1
 LISTED = 8
+ROUNDING = 1e-6
+# Layers of the interface nets and their repeaters up the strips
+STRIP_LAYERS = ("M4", "M7")
+REGION_CUT_DEPTH = 0.1
+# The router needs room beside the nets for vias and pin access, so the nets
+# in a strip may take at most this share of its open tracks.
+TRACK_LIMIT = 80.0
 
 
 class InputError(Exception):
@@ -302,6 +309,224 @@ def check_over_partitions(report, nets, partitions, pass_through):
               f"{','.join(sorted(entry['over']))}, longest piece ({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f})")
 
 
+# Strip tracks
+
+def read_layer_rules(path):
+    """Direction of each routing layer, and its spacing to wires wider than each width."""
+    rules = {}
+    text = Path(path).read_text()
+    for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1\b", text, re.M | re.S):
+        body = re.sub(r'"[^"]*"', "", match.group(2))
+        if "TYPE ROUTING" not in body:
+            continue
+        direction = re.search(r"DIRECTION (\S+) ;", body)
+        spacing = [(0.0, float(value)) for value in re.findall(r"^\s*SPACING ([\d.]+) ;", body, re.M)]
+
+        # A strap runs beside the signal wires for its whole length, so the
+        # column of the longest parallel run applies.
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
+        if table:
+            for row in re.findall(r"WIDTH ([\d.\s]+)", table.group(1)):
+                values = [float(value) for value in row.split()]
+                spacing.append((values[0], values[-1]))
+        if not direction or not spacing:
+            raise InputError(f"{path}: layer {match.group(1)} has no direction or spacing")
+        rules[match.group(1)] = {"direction": direction.group(1), "spacing": spacing}
+    if not rules:
+        raise InputError(f"{path}: no routing layers")
+    return rules
+
+
+def spacing_to(rule, width):
+    return max(spacing for threshold, spacing in rule["spacing"] if width >= threshold)
+
+
+def read_tracks(text, units):
+    """Track positions of each layer, keyed by axis and layer; X tracks carry vertical wires."""
+    tracks = {}
+    pattern = r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+)(?: MASK \d+(?: SAMEMASK)?)? LAYER ([^;]+);"
+    for axis, start, count, step, layers in re.findall(pattern, text, re.M):
+        for layer in layers.split():
+            positions = tracks.setdefault((axis, layer), set())
+            positions.update((int(start) + index * int(step)) / units for index in range(int(count)))
+    return tracks
+
+
+def read_special_wires(text, units):
+    """Wires of the supply nets as (layer, box) in microns; vias are left out."""
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        raise InputError("no SPECIALNETS section")
+    wires = []
+    for statement in section.group(1).split(";"):
+        if re.search(r"\+ (RECT|POLYGON|SHIELD)\b", statement):
+            raise InputError("special wiring with RECT, POLYGON or SHIELD cannot be read")
+        for piece in re.split(r"\b(?:ROUTED|FIXED|COVER|NEW)\b", statement)[1:]:
+            match = re.match(r"\s*(\S+)\s+(\d+)\b(.*)", piece, re.S)
+            if not match:
+                raise InputError(f"cannot read special wire '{piece.strip()[:60]}'")
+            layer, rest = match.group(1), match.group(3)
+            half = int(match.group(2)) / units / 2
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", rest)
+            last = None
+            for x, y in points:
+                if last is None and "*" in (x, y):
+                    raise InputError(f"special wire on {layer}: '*' with no point before it")
+                point = (last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units)
+                if last is not None and half > 0:
+                    wires.append((layer, (min(last[0], point[0]) - half, min(last[1], point[1]) - half,
+                                          max(last[0], point[0]) + half, max(last[1], point[1]) + half)))
+                last = point
+    return wires
+
+
+def strip_bands(design, partitions, region_bottom):
+    """The strip on each side of every partition, from its south edge up to the next partition or the region."""
+    stack = sorted(partitions.items(), key=lambda item: item[1]["box"][1])
+    die = design["die"]
+    bands = []
+    for index, (name, part) in enumerate(stack):
+        box = part["box"]
+        top = stack[index + 1][1]["box"][1] if index + 1 < len(stack) else region_bottom
+        bands.append({"side": "west", "partition": name, "x": (die[0], box[0]), "y": (box[1], top)})
+        bands.append({"side": "east", "partition": name, "x": (box[2], die[2]), "y": (box[1], top)})
+    return bands
+
+
+def vertical_pieces(nets, vertical, band):
+    """(net, layer, bottom, top) of every shape on a vertical layer inside a band, supplies left out."""
+    (x0, x1), (y0, y1) = band["x"], band["y"]
+    pieces = []
+    for net, data in nets.items():
+        if data["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, box in data["shapes"]:
+            if layer in vertical and box[2] > x0 and box[0] < x1 and box[3] > y0 and box[1] < y1:
+                pieces.append((net, layer, box[1], box[3]))
+    return pieces
+
+
+def track_counter(tracks, rules, widths, straps, layers, band):
+    """Open tracks of each layer across a band at a given height, without those a strap takes."""
+    x0, x1 = band["x"]
+    inside = {}
+    for layer in layers:
+        if ("X", layer) not in tracks:
+            raise InputError(f"no TRACKS X for {layer} in the DEF")
+        half = widths[layer] / 2
+        inside[layer] = {x for x in tracks[("X", layer)] if x0 + half - ROUNDING <= x <= x1 - half + ROUNDING}
+
+    taken = []
+    for layer, box in straps:
+        if layer not in inside:
+            continue
+        reach = spacing_to(rules[layer], min(box[2] - box[0], box[3] - box[1])) + widths[layer] / 2
+        near = {x for x in inside[layer] if box[0] - reach + ROUNDING < x < box[2] + reach - ROUNDING}
+        if near:
+            taken.append((layer, box[1], box[3], near))
+
+    cache = {}
+
+    def count(y):
+        key = tuple(index for index, (_, bottom, top, _) in enumerate(taken) if bottom < y < top)
+        if key not in cache:
+            cache[key] = {layer: len(inside[layer] - set().union(*(taken[i][3] for i in key if taken[i][0] == layer)))
+                          for layer in layers}
+        return cache[key]
+    return count
+
+
+def percent(count, total):
+    return 100.0 * count / total if total > 0 else float("inf")
+
+
+def busiest_height(pieces, band, open_tracks):
+    """(use, height, nets, open tracks) where the nets take the largest share of a band's tracks."""
+    low, high = band["y"]
+    spans = {}
+    for net, _, bottom, top in pieces:
+        spans.setdefault(net, []).append((max(bottom, low), min(top, high)))
+    events = []
+    for intervals in spans.values():
+        intervals.sort()
+        merged = [list(intervals[0])]
+        for bottom, top in intervals[1:]:
+            if bottom <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], top)
+            else:
+                merged.append([bottom, top])
+        for bottom, top in merged:
+            events += [(bottom, 1), (top, -1)]
+    events.sort()
+
+    worst = (0.0, (low + high) / 2, 0, open_tracks((low + high) / 2))
+    count = 0
+    for index, (y, step) in enumerate(events[:-1]):
+        count += step
+        following = events[index + 1][0]
+        if following <= y or count == 0:
+            continue
+        middle = (y + following) / 2
+        total = open_tracks(middle)
+        if percent(count, sum(total.values())) > worst[0]:
+            worst = (percent(count, sum(total.values())), middle, count, total)
+    return worst
+
+
+def check_strip_tracks(report, tech_lef, text, units, widths, design, partitions, nets, settings):
+    rules = read_layer_rules(tech_lef)
+    vertical = {layer for layer, rule in rules.items() if rule["direction"] == "VERTICAL"}
+    order = floorplan.LAYERS
+    layers = [layer for layer in order[order.index(STRIP_LAYERS[0]):order.index(STRIP_LAYERS[1]) + 1]
+              if layer in vertical]
+    tracks = read_tracks(text, units)
+    straps = read_special_wires(text, units)
+    region_bottom = float(settings["LSC_REGION"].split()[1])
+
+    bands = strip_bands(design, partitions, region_bottom)
+    top_partition = max(partitions, key=lambda name: partitions[name]["box"][1])
+    cuts = {"west": [], "east": []}
+    busiest = {"west": [], "east": []}
+    for band in bands:
+        pieces = vertical_pieces(nets, vertical, band)
+        open_tracks = track_counter(tracks, rules, widths, straps, layers, band)
+        heights = [(f"top of {band['partition']}", partitions[band["partition"]]["box"][3])]
+        if band["partition"] == top_partition:
+            heights.append(("below the region", region_bottom - REGION_CUT_DEPTH))
+        for label, y in heights:
+            crossing = {}
+            for net, layer, bottom, top in pieces:
+                if bottom < y < top:
+                    crossing.setdefault(layer, set()).add(net)
+            count = len(set().union(*crossing.values()))
+            total = open_tracks(y)
+            cuts[band["side"]].append({"label": label, "y": y, "count": count, "layers": crossing,
+                                       "tracks": total, "use": percent(count, sum(total.values()))})
+        use, y, count, total = busiest_height(pieces, band, open_tracks)
+        busiest[band["side"]].append({"label": f"busiest beside {band['partition']}", "y": y, "count": count,
+                                      "layers": {}, "tracks": total, "use": use})
+
+    for side in ("west", "east"):
+        rows = sorted(cuts[side], key=lambda row: -row["y"])
+        rows.append(max(busiest[side], key=lambda row: row["use"]))
+        worst = max(rows, key=lambda row: row["use"])
+        crossed = any(row["count"] for row in rows)
+        detail = (f"worst {worst['use']:.1f}% at {worst['y']:.3f} um ({worst['label']}), {worst['count']} nets "
+                  f"on {sum(worst['tracks'].values())} {' and '.join(layers)} tracks, limit {TRACK_LIMIT:.0f}%")
+        if not crossed:
+            detail = f"no routed net crosses the strip on {', '.join(sorted(vertical))}"
+        report.rule(f"{side} strip tracks", crossed and worst["use"] <= TRACK_LIMIT, detail)
+        for row in rows:
+            tracks_text = (f"{sum(row['tracks'].values())} tracks ("
+                           + ", ".join(f"{layer} {count}" for layer, count in row["tracks"].items()) + ")")
+            nets_text = ""
+            if row["layers"]:
+                nets_text = "; by layer " + ", ".join(f"{layer} {len(names)}" for layer, names in
+                                                      sorted(row["layers"].items()))
+            print(f"      {row['label']:25} {row['y']:8.3f} um  {row['count']:4} nets on {tracks_text}, "
+                  f"{row['use']:.1f}%{nets_text}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="top", required=True, help="routed DEF of the top")
@@ -341,6 +566,8 @@ def main():
         ("channels and strips", lambda: floorplan.check_gaps(report, settings, design, masters)),
         ("top nets over partitions", lambda: check_over_partitions(
             report, nets, partitions, pass_through_nets(text, design, nets))),
+        ("strip tracks", lambda: check_strip_tracks(
+            report, args.tech_lef, text, units, widths, design, partitions, nets, settings)),
     ]
     for name, check in checks:
         try:
