@@ -132,7 +132,7 @@ foreach inst $slices {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} { continue }
     set pin [[$iterm getMTerm] getName]
-    if {[string match tap_* $pin] || $pin eq "core_clk"} { continue }
+    if {[string match tap_* $pin] || $pin in [list core_clk {*}$::env(STRIP_KEEP_PINS)]} { continue }
     set side [pin_side $iterm]
     set net [$iterm getNet]
     if {$side eq "" || $net eq "NULL"} { continue }

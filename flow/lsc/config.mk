@@ -59,6 +59,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/top_after_place.tcl
 export STRIP_REPEATER = BUFx16f_ASAP7_75t_SL
 export STRIP_REPEATER_PITCH = 70
 export STRIP_SPARES = 22
+# scan_en is held by case analysis in every mode, so the repairs never build
+# its tree again once it is taken out: its nets keep the placement's buffers.
+export STRIP_KEEP_PINS = scan_en
 
 # Clock tree
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/top_after_cts.tcl
