@@ -26,15 +26,15 @@ lsc,synth_cells,5416
 lsc,timed_endpoints,17820
 lsc,wire_length_um,327137
 rck,bench_chirp_cycles,512
-rck,cell_area_um2,2944.12
+rck,cell_area_um2,2977.57
 rck,core_area_um2,8211.46
 rck,die_area_um2,8503.06
 rck,excepted_endpoints,0
 rck,exceptions,1
-rck,hold_slack_ns,0.009466
+rck,hold_slack_ns,0.014044
 rck,period_ns,0.888889
-rck,power_mw,44.9248
-rck,setup_slack_ns,0.036527
-rck,synth_cells,15898
+rck,power_mw,44.8364
+rck,setup_slack_ns,0.017243
+rck,synth_cells,15702
 rck,timed_endpoints,21426
-rck,wire_length_um,194628
+rck,wire_length_um,186066
