@@ -136,6 +136,8 @@ Offset       Name                          Access Reset                         
                                                                                  (engine 0, copy A, input side)
 0x020        ``STATUS``                    RO     0                              ``[1:0]`` set ready, ``[3:2]`` deadline
                                                                                  timer running, ``[4]`` core in reset
+0x024        ``FIRST_FAIL``                RO/W1C 0                              revision 1 only: the first failing
+                                                                                 chirp, below
 0x100+16k    ``R<k>_CRC_A``                RO     0xFFFF_FFFF                    slice ``k``'s copy A cube-write CRC
 0x104+16k    ``R<k>_CRC_B``                RO     0xFFFF_FFFF                    copy B
 0x108+16k    ``R<k>_CHECKED``              RO     0                              ``[15:0]`` checked chirps, wraps
@@ -179,6 +181,72 @@ Bits   Status meaning                                          Injection
 An injection bit acts for as long as it is set. A forced mismatch is raised in
 every cycle at the compare register, so the whole path to ``flt_lockstep`` is
 exercised.
+
+First failing chirp
+~~~~~~~~~~~~~~~~~~~
+
+In revision 1, ``FIRST_FAIL`` holds the first chirp that failed Parseval
+since the last clear or core reset, so that software can tell which chirp
+set a ``FAULT_STATUS`` bit of 8 to 15. In the base revision 0x024 is a free
+address and answers SLVERR.
+
+====== ====== ===============================================================
+Bits   Access Meaning
+====== ====== ===============================================================
+9:0    RO     the chirp's index in its frame (``verdict_chirp``, copy A's
+              output-side index, which counts on past ``N`` until the next
+              ``sof``)
+13:12  RO     the slice, 0 to 3
+16     W1C    1 while a failure is held; writing 1 clears the register
+====== ====== ===============================================================
+
+The other bits read 0, and bits 13:0 read 0 while bit 16 is 0. The reset
+value is 0.
+
+A failing chirp is a Parseval verdict of any slice that fails on copy A,
+copy B or both, whatever the cause: the window (and the floor of revision
+1), an empty queue, an overflow or an injection through ``FAULT_INJECT``
+bits 15:8. A chirp that fails on both copies is one failure. ``FAULT_MASK``
+does not hide failures from the register, and the Doppler energy check,
+the copy compare and the deadline do not reach it. Every frame counts: the
+register keeps its failure until it is cleared, and later failures of any
+slice or frame leave it as it is.
+
+The register is on ``core_clk``. A failing verdict that a slice launches at
+core edge ``t`` is taken by ``FAULT_STATUS`` at edge ``t+1`` and by
+``FIRST_FAIL`` at edge ``t+2``, which is 11 edges after the edge that samples
+copy A's last output beat of the chirp. A read returns the value before the
+edge of its address handshake, so a read with its handshake after edge
+``t+2`` returns the failure.
+
+A write with ``wstrb[2]`` set and bit 16 at 1 clears the register, and any
+other write to it changes nothing. Either answers OKAY, and bits other than
+16 are not written. The clear acts in exactly one core cycle, at the core
+edge 2.5 ``cfg_clk`` cycles (5 core edges) after the write's handshake,
+which is the edge at which a ``FAULT_STATUS`` clear written in the same way
+acts. A read whose address handshake comes at most 2 ``cfg_clk`` edges after
+the write's handshake returns the value before the clear, and a later one
+the value after it.
+
+============================================ ================================================
+Case                                         Outcome
+============================================ ================================================
+two or more slices' failures taken at the    the lowest slice is held
+same edge
+a failure taken at the edge where a clear    the new failure is held: a new failure wins over
+acts                                         a clear, as in ``FAULT_STATUS``
+a failure taken one edge before the clear    the register is cleared and that failure is lost
+acts
+``core_rst_n`` alone                         the register reads 0 from the first edge of the
+                                             internal core reset and keeps no failure from
+                                             before or during the reset; it then takes the
+                                             first failure after the reset
+``cfg_rst_n`` alone                          the register keeps its value and goes on taking
+                                             failures, also during the reset
+a clear meeting ``cfg_rst_n``                the clear acts if its write is applied, by the
+                                             rule for every register write
+a clear meeting ``core_rst_n``               the register is 0 after the reset either way
+============================================ ================================================
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -594,6 +594,112 @@ Top ``u_regs``               158.4 257.9 to 195.8     40 and a tie 23.9% (43.3% 
 The densities were read from the routed layouts of this revision (fill,
 decap and tap cells left out). DCK is not touched by either change.
 
+Revision 1
+~~~~~~~~~~
+
+The two changes make up revision 1. The frozen RTL is left as it is, and
+each change is a patch that is applied to a copy of it. The patched copy
+has the package parameter ``REVISION`` in ``lsc_pkg``: at 0 it behaves as
+the base revision, and at 1 it has both changes.
+
+Parseval floor
+~~~~~~~~~~~~~~
+
+In revision 1 a chirp fails Parseval for a copy only if its difference is
+outside the window and also reaches the floor::
+
+    D = | (E_out << 2) - E_in |
+    fail if  D > (E_in >> cfg_win)  and  D >= 4096
+
+``D`` is the same difference that the window takes: the absolute value, with
+the output energy scaled by 4 and without the shift by ``cfg_win``, which
+applies to the tolerance alone. The floor is ``PARSEVAL_FLOOR`` in
+``lsc_pkg``, a fixed 24-bit constant of 0x00_1000, not a register. The
+bound is strict: a chirp passes when ``D`` is below the floor, so
+``D`` = 4,095 passes and ``D`` = 4,096 fails unless the window passes it. An
+empty queue, an overflow and ``inj_parseval_a`` and ``inj_parseval_b`` fail
+their verdicts as before. The floor is compared in the compare's second
+stage beside the window, so the verdict keeps its latency of 10 edges.
+
+The value follows from the range engine's rounding. At ``SQ_WIDTH`` 16 the
+squarers keep every bit, so the only quantisation is the engine's rounding
+of each output component to an integer. An error spread evenly over half an
+LSB either way adds 1/12 on average to each of a chirp's 2,048 squared
+components, so ``4 E_out`` exceeds ``E_in`` by about 683. The error's product
+with the signal spreads this with a standard deviation of about
+``1.15 sqrt(E_in)``. The window ``E_in >> 6`` covers that only from about
+``E_in`` = 2^17, and below it a chirp can fail on rounding alone. The
+reference model gives these figures over 4,000 near-silent chirps of each
+kind:
+
+============================= ============= ============= ================ ============
+Range input of the chirp      ``E_in``      ``E_in >> 6`` ``D``            Base revision
+============================= ============= ============= ================ ============
+silent but one LSB            1             0             1                fails
+-1, 0 or +1 in each component about 1,365   about 21      about 450, at    every chirp
+                                                          most 623         fails
+normal noise, sigma 4 LSB     about 32,900  about 514     at most 1,613    78% fail
+normal noise, sigma 8 LSB     about 131,100 about 2,048   at most 1,942    none fail
+============================= ============= ============= ================ ============
+
+The floor and the window meet at ``E_in`` = 64 x 4,096 = 2^18, where rounding
+gives a mean ``D`` of 683 with a standard deviation of 590, so the floor
+stands 5.8 deviations above the mean. A floor of 2,048 would meet the
+window at 2^17 only 3.3 deviations above it, where about one chirp in 2,000
+would still fail. Above 2^18 the window grows faster than the spread.
+
+Every corruption of the test cases stays far above the floor: the parseval
+case's stuck output bit gives ``D`` of at least 1.6 x 10^11, the testbench's
+wrongly paired plain chirps at least 9 x 2^18, and a doubled engine scale
+``3 E_in``. The scenes have ``E_in`` of about 2^35 and a tolerance of about
+2^29, so at the reset window the floor never acts on them. It does act at
+large window shifts, up to ``E_in`` = 4,096 << ``cfg_win``. At a ``WINDOW``
+of 13, for example, a chirp of ``E_in`` = 2^20 has a tolerance of 128 and
+now passes with ``D`` up to 4,095.
+
+First failing chirp
+~~~~~~~~~~~~~~~~~~~
+
+Revision 1 adds the register ``FIRST_FAIL``, which the interface document
+describes under First failing chirp. It is part of the register block but
+is clocked by ``core_clk``, because a slice's failure lasts one core cycle.
+It takes each slice's ``flt_parseval_a`` and ``flt_parseval_b``, which mark
+the failing verdicts, and ``verdict_chirp`` from RCK's east pins. The
+``verdict`` strobes stay unused. The register block reads the register as it
+reads the other core values, because the two clocks are timed together, and
+its clear acts in one core cycle like the clear of ``FAULT_STATUS``.
+
+The pulses are registered once in the top before the register takes them,
+which leaves one OR gate after their route up the strip. The index is taken
+from ``verdict_chirp`` a cycle after the pulse, through a four-way select.
+That is safe because a slice's index holds until its next verdict.
+
+Sizes
+~~~~~
+
+One synthesis of each level at ``REVISION`` 1, against the same synthesis
+of the frozen RTL, gave:
+
+================== ================================== ==================================
+Change             Cells added                        Notes
+================== ================================== ==================================
+floor, each RCK    14 in the two compares (16 in      the floor alone maps to 13 gates a
+                   ``u_parseval_cmp_a``, -2 in        compare; the rest of RCK, whose
+                   ``u_parseval_cmp_b``)              RTL is unchanged, mapped to 50
+                                                      more cells
+``FIRST_FAIL``     103 in ``u_regs`` (1,118 to        about 110 repeaters on the 40
+                   1,221), 19 of them flops           ``verdict_chirp`` nets
+================== ================================== ==================================
+
+Synthesis rebuilds a changed module whole, so a compare's count moves by a
+few cells either way around the 13 gates of the floor. The repeaters are
+counted as the top places them, a ``BUFx16f`` beside each pin and one every
+70 um, from each slice's east pins up the east strip to the register block:
+4 a net from RCK3, 3 from RCK2 and 2 from RCK1 and RCK0. They are to be
+taken from the top's spare repeaters in the east strip. ``flt_parseval_a``
+and ``flt_parseval_b`` already reach the fault register at the east end of
+the top's region.
+
 Partition ports
 ---------------
 

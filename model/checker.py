@@ -34,6 +34,15 @@ DEADLINE = 20
 FAIL_A = 1
 FAIL_B = 2
 
+# Revisions: 0 is the frozen base, 1 adds the Parseval floor and FIRST_FAIL
+BASE_REVISION = 0
+ECO_REVISION = 1
+PARSEVAL_FLOOR = 0x001000
+
+# FIRST_FAIL fields
+FIRST_FAIL_SLICE = 12
+FIRST_FAIL_VALID = 16
+
 
 def read_sq_width(package=PACKAGE):
     """SQ_WIDTH from the RTL package, or the planned 16 if the package is not there."""
@@ -122,10 +131,14 @@ def crc32(words):
 
 # Verdicts
 
-def parseval_fails(energy_in, energy_out, window):
+def parseval_fails(energy_in, energy_out, window, revision=BASE_REVISION):
     energy_in = np.asarray(energy_in, dtype=np.int64)
     energy_out = np.asarray(energy_out, dtype=np.int64)
-    return np.abs((energy_out << 2) - energy_in) > (energy_in >> window)
+    difference = np.abs((energy_out << 2) - energy_in)
+    fails = difference > (energy_in >> window)
+    if revision >= ECO_REVISION:
+        fails &= difference >= PARSEVAL_FLOOR
+    return fails
 
 
 def doppler_fails(energy_doppler, energy_range, chirps, window):
@@ -205,9 +218,10 @@ class RangeFrame:
 
 
 class RangeSlice:
-    def __init__(self, sq_width, window):
+    def __init__(self, sq_width, window, revision=BASE_REVISION):
         self.sq_width = sq_width
         self.window = window
+        self.revision = revision
         self.active_set = 0
         self.banks = [np.zeros(RANGE_BINS, dtype=np.int64) for _ in range(2)]
         self.crc = (CRC_START, CRC_START)
@@ -234,7 +248,7 @@ class RangeSlice:
         # Parseval per chirp and copy
         energy_in = np.stack([self.chirp_energy(in_a, chirps), self.chirp_energy(in_b, chirps)])
         energy_out = np.stack([self.chirp_energy(out_a, chirps), self.chirp_energy(out_b, chirps)])
-        fails = parseval_fails(energy_in, energy_out, self.window)
+        fails = parseval_fails(energy_in, energy_out, self.window, self.revision)
         parseval = verdict_bits(fails[0], fails[1])
 
         # bank of copy A
@@ -361,8 +375,18 @@ REGISTERS = {
     "D_CHECKED": 0x148,
 }
 
+ECO_REGISTERS = {
+    "FIRST_FAIL": 0x024,
+}
 
-def reset_registers(sq_width):
+
+def register_map(revision=BASE_REVISION):
+    if revision >= ECO_REVISION:
+        return {**REGISTERS, **ECO_REGISTERS}
+    return dict(REGISTERS)
+
+
+def reset_registers(sq_width, revision=BASE_REVISION):
     window = reset_window(sq_width)
     values = {
         "ID": 0x4C534301,
@@ -381,27 +405,74 @@ def reset_registers(sq_width):
     for k in range(SLICES):
         values.update({f"R{k}_CRC_A": CRC_START, f"R{k}_CRC_B": CRC_START,
                        f"R{k}_CHECKED": 0, f"R{k}_FRAME_CHIRPS": 0})
+    if revision >= ECO_REVISION:
+        values["FIRST_FAIL"] = 0
     return values
+
+
+class FirstFail:
+    """FIRST_FAIL of revision 1, stepped at each core edge where it may change."""
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_edge(self, failures=(), clear=False):
+        """failures holds (slice, chirp) for each slice whose Parseval failure is
+        taken at this edge, and clear is true at the edge where a W1C acts."""
+        if failures and (clear or not self.valid):
+            self.valid = True
+            self.slice, chirp = min(failures)
+            self.chirp = chirp & 0x3FF
+        elif clear:
+            self.valid = False
+
+    def core_reset(self):
+        self.valid = False
+        self.slice = 0
+        self.chirp = 0
+
+    def cfg_reset(self):
+        """The register lives on core_clk, so a register block reset leaves it alone."""
+
+    @property
+    def word(self):
+        if not self.valid:
+            return 0
+        return (1 << FIRST_FAIL_VALID) | (self.slice << FIRST_FAIL_SLICE) | self.chirp
+
+    @staticmethod
+    def write_clears(data, strobes):
+        return bool(strobes & 0b100) and bool((data >> FIRST_FAIL_VALID) & 1)
 
 
 # Whole checker
 
 class LockstepChecker:
-    def __init__(self, sq_width, parseval_window=None, doppler_window=None):
+    def __init__(self, sq_width, parseval_window=None, doppler_window=None, revision=BASE_REVISION):
         self.sq_width = sq_width
+        self.revision = revision
         parseval_window = reset_window(sq_width) if parseval_window is None else parseval_window
         doppler_window = reset_window(sq_width) if doppler_window is None else doppler_window
-        self.slices = [RangeSlice(sq_width, parseval_window) for _ in range(SLICES)]
+        self.slices = [RangeSlice(sq_width, parseval_window, revision) for _ in range(SLICES)]
         self.dck = DopplerChecker(sq_width, doppler_window)
+        self.first_fail = FirstFail()
         self.last_chirps = 0
 
     def range_frame(self, chirps, in_words, out_words):
-        """One range frame on every slice, copies equal. Returns the results by slice."""
+        """One range frame on every slice, copies equal. Returns the results by slice.
+
+        FIRST_FAIL takes the failures chirp by chirp, which is their order in time
+        when the engines start in slice order and within one chirp of each other.
+        """
         results = []
         for index, rck in enumerate(self.slices):
             results.append(rck.frame(chirps, in_words[index], out_words[index]))
         for index, result in enumerate(results):
             self.dck.range_done(index, result.bank_set, chirps)
+        if self.revision >= ECO_REVISION:
+            for chirp in range(chirps):
+                failures = [(k, chirp) for k, result in enumerate(results) if result.parseval[chirp]]
+                self.first_fail.core_edge(failures)
         self.last_chirps = chirps
         return results
 
@@ -421,8 +492,10 @@ class LockstepChecker:
 
     def registers(self):
         """Register values after the traffic, read before any deadline expires."""
-        values = reset_registers(self.sq_width)
+        values = reset_registers(self.sq_width, self.revision)
         values["FAULT_STATUS"] = self.fault_status
+        if self.revision >= ECO_REVISION:
+            values["FIRST_FAIL"] = self.first_fail.word
 
         # a set that is ready also has its deadline timer running
         ready = [self.dck.set_ready(bank_set) for bank_set in range(2)]

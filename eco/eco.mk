@@ -1,0 +1,24 @@
+# RTL of revision 1: the frozen rtl/ copied and patched with eco/*.patch in name order
+
+ECO_DIR ?= build/eco
+ECO_REVISION ?= 1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PACKAGE := $(ECO_DIR)/rtl/common/lsc_pkg.sv
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_PACKAGE)
+
+# A hunk must apply with its context unchanged (offsets only), or the copy is
+# left out of date and make stops
+$(ECO_PACKAGE): $(wildcard rtl/*/*.sv) $(ECO_PATCHES) eco/eco.mk
+	test -n "$(ECO_PATCHES)"
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_DIR) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch || \
+	    { rm -f $@; exit 1; }; \
+	done
+	sed -i 's/parameter int REVISION = [0-9]*;/parameter int REVISION = $(ECO_REVISION);/' $@
+	grep -q 'parameter int REVISION = $(ECO_REVISION);' $@ || { rm -f $@; exit 1; }
