@@ -145,12 +145,14 @@ set_output_delay {*}$dsp_edge -min 0 $dsp_scan_outputs
 
 # Resets
 # core_rst_n has no clock at the pin and asserts asynchronously into
-# u_core_rst_sync, so its route is only bounded, to one core_clk period. In
-# capture and shift the bypass takes it to the core registers under the same bound.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# The same reset has no hold requirement, since nothing launches it on a clock
+# u_core_rst_sync, so its route is only bounded, to one core_clk period.
+# cfg_rst_n does the same for u_cfg_rst_sync, bounded to one cfg_clk period.
+# In capture the bypass takes each pin to its registers under the same
+# bound. In shift the mode file times both pins as the tester's inputs.
+if {$mode ne "shift"} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+    set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
+}
+# Neither reset has a hold requirement, since nothing launches it on a clock
 set_false_path -hold -from [get_ports core_rst_n]
-# cfg_rst_n does the same for u_cfg_rst_sync, bounded to one cfg_clk period
-set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
-# The same reset has no hold requirement, since nothing launches it on a clock
 set_false_path -hold -from [get_ports cfg_rst_n]
