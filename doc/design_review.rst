@@ -2,14 +2,16 @@ Design review
 =============
 
 The plan of the lockstep checker (the specification with its floorplan and
-clocking) was reviewed before design work by reviewers who had no part in it
-and worked from the customer's requirements and the plan alone. They worked
-concrete cases through it, recomputed its budgets and kept only faults with a
-failing case. The first review gave R1 to R11, and the plan was changed for
-them. A second review of the changed plan gave R12 onwards. R12 to R17 are
-handled in the specification and the Interface document as the table says.
-R18 to R31 were then settled in the specification as their fix column says,
-except R26, which the clock tree plan answers.
+clocking) was reviewed by reading alone, before design work, from the
+customer's requirements and the plan. Each review worked concrete cases
+through the plan, recomputed its budgets and kept only faults with a failing
+case. The first review gave R1 to R11, and the plan was changed for them. A
+second review of the changed plan gave R12 onwards. R12 to R17 are handled in
+the specification and the Interface document as the table says. R18 to R31
+were then settled in the specification as their fix column says, except R26,
+which the clock tree plan answers. A third review, of the floorplan and
+budgets as they changed after the first full layout, gave F1 to F5, each of
+which was then run on the design (see the last table).
 
 A finding is high when it loses a fault, gives a wrong verdict or hangs a port
 in ordinary operation, medium when it does so in a legal corner case or fails
@@ -343,3 +345,85 @@ The second review recomputed these and found no fault:
   cycles, about 6,100 core cycles against a Doppler frame of 524,288.
 * Scan. The pass-through's 1,028 flops fill two ``dsp_clk`` chains of 514,
   below the chain length limit.
+
+Review of the changed floorplan and budgets
+-------------------------------------------
+
+The floorplan and the budgets changed after the plan's review: the top's
+region grew taller for the pass-through, the strips widened to 11.52 um and
+RCK's port budgets were corrected. The third review read that change and
+gave the cases below, with figures it marked as estimates. Each was then run
+on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The top's IR run counted the four RCKs as drawing nothing, since it
+       began before RCK's own run had judged its GDS, and read 0.00 mV at
+       every RCK. With RCK's 64 mA each under the corridor, where no M7 strap
+       runs, the drop at mid-RCK may be near 4% (estimate).
+     - high
+     - Held: counted, the drop was 5.30% (VDD) and 4.63% (VSS), 37.1 mV at
+       u_rck0's middle. Over the partitions, where M6 carries no signal, the
+       top adds M6 straps of 0.576 um every 2.7 um, which took it to 1.69%
+       and 1.32% with RCK's current. The partitions' own runs now end before
+       the top's begins, and the check across the hierarchy takes the top's
+       worst reading over each outline and fails on a zero reading at a block
+       that draws current.
+     - The top's ``ir`` check after RCK's and DCK's runs on the same GDS; the
+       hierarchy check and its spoilt inputs (u_rck2 at nominal VDD, u_rck1
+       with no point)
+   * - F2
+     - RCK's corrected output budget (380 ps) had no term for the partitions'
+       registers arriving up to 30 ps after the top's, and with ``cfg_clk``
+       59 ps behind ``core_clk``, ``inj_*`` from the register block to RCK3
+       would need about 412 ps against 400 ps (estimate).
+     - medium
+     - Held. The outputs count 30 ps of pin skew (410 ps). ``cfg_clk``'s
+       delay chain aims 40 ps before ``core_clk``, the error of its
+       placement estimate, and the clock arrival check holds the two within
+       30 ps at SS and FF.
+     - The top's ``slack`` check; the clock arrival check (cfg_clk against
+       core_clk, with a spoilt late core_clk root)
+   * - F3
+     - RCK's scan budgets counted 220 ps of strip where the others counted
+       250 ps.
+     - medium
+     - Held. Every RCK budget counts the same 250 ps, scan included (606 ps).
+     - The top's ``slack`` check in func and capture
+   * - F4
+     - The strips were sized for M3, M5 and M7 at half use while interface
+       nets were held to M4 to M6, so the east strip held about 173 nets on
+       224 M5 tracks (estimate), and the top's global route was accepted
+       with 1,230 to 1,384 edges over.
+     - medium
+     - Partly held. The strip repeaters' segments may use M7, and RCK's
+       status port moved to the west end. The layout check now counts the
+       M5 and M7 tracks left in each strip: the worst is 67.8% (west strip
+       beside DCK), under its 80% limit. The top's global route still ends
+       with 798 to 1,086 edges over on M7 at the corridor's edges, where the
+       partitions' M7 blockage ends inside a gcell. This stays open; the
+       detailed route is clean.
+     - The layout check's strip track count and its spoilt input (a 2 um
+       strap down the east strip)
+   * - F5
+     - The second later change needs ``verdict_chirp`` of all four slices at
+       the register block, nets that have no route in the base, and their
+       repeaters (about 190, estimate) with the register's logic would
+       exceed 200 added cells.
+     - high
+     - Held in part. The change takes the existing ``flt_parseval`` pulses,
+       so 40 new nets; its count is in the specification (103 cells and
+       about 110 repeaters). The top keeps 154 spare ``BUFx16f`` repeaters
+       up the east strip for them, ``verdict_chirp`` is in RCK's 410 ps
+       output budget, and ten ``core_clk`` leaves stand in the register
+       block's end of the region. Whether the repeaters count as added cells
+       is settled when the change is laid out.
+     - The specification's sizes of revision 1; the ECO layout to come

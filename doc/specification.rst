@@ -576,23 +576,36 @@ leaves and scan chains.
 The layouts keep room for them. After the first global placement a density
 screen of 30% covers the placed cells of each of those modules, and a tie
 cell and 40 spare gates (8 NAND2, 8 NOR2, 8 INV, 4 AOI22, 4 OAI22, 4 XOR2 and
-4 BUF, all ``x1`` or ``x2`` RVT, inputs tied low) are spread over it. Spare
-flops are left out, because a fixed flop stops the clock tree builder; new
-flops of a change take the free sites under the screen and join the nearest
-leaf.
+4 BUF, all ``x1`` or ``x2`` RVT, inputs tied low) are placed over the
+module's cells after the main placement. Spare flops are left out, because a
+fixed flop stops the clock tree builder; new flops of a change take free
+sites near the module and join the nearest leaf. The top also keeps 22 spare
+``BUFx16f`` repeaters at every 35 um up the east strip (154 and 7 ties), for
+the nets that the second change brings up from RCK's east pins.
+
+The screens hold the first placement's density, but the main placement
+moves the modules beside them, so the spares and the modules end at the
+density of their surroundings. Fencing the compares under their screens
+kept them there but left RCK's route 8 markers short, so the fences were
+dropped. The routed layouts of this revision (RCK of 6958b24, top of
+95f51c4) give:
 
 ============================ ======================== ============ =========================
-Module                       Screen (um, in the       Spares       Routed cell density in
-                             level's coordinates)                  the screen (level)
+Module                       Screen (um, first        Spares       Routed cell density where
+                             placement) and density                the spares stand (level)
 ============================ ======================== ============ =========================
-RCK ``u_parseval_cmp_a``     41.6 6.5 to 64.9 29.8    40 and a tie 15.7% (35.9% of the core)
-RCK ``u_parseval_cmp_b``     115.4 23.0 to 138.6 46.2 40 and a tie 18.8% (35.9% of the core)
-Top ``u_regs``               158.4 257.9 to 195.8     40 and a tie 23.9% (43.3% of the region)
-                             275.9
+RCK ``u_parseval_cmp_a``     53.7 25.0 to 76.7 48.1,  40 and a tie 47.3% over 68.6 24.6 to
+                             19.5%                                 87.0 40.5 (36.3% of the
+                                                                   core)
+RCK ``u_parseval_cmp_b``     114.0 2.0 to 137.0 25.1, 40 and a tie 47.0% over 102.3 5.4 to
+                             20.3%                                 120.7 22.4
+Top ``u_regs``               33.8 257.9 to 75.3       40 and a tie 48.4% over 141.5 259.2 to
+                             275.9, 32.2%                          176.9 271.9 (48.2% of the
+                                                                   region)
 ============================ ======================== ============ =========================
 
-The densities were read from the routed layouts of this revision (fill,
-decap and tap cells left out). DCK is not touched by either change.
+Densities count every cell but fill, decap and tap cells, with each cell
+counted where its middle stands. DCK is not touched by either change.
 
 Revision 1
 ~~~~~~~~~~
