@@ -406,8 +406,9 @@ on the design.
      - medium
      - Partly held. The strip repeaters' segments may use M7, and RCK's
        status port moved to the west end. The layout check now counts the
-       M5 and M7 tracks left in each strip: the worst is 67.8% (west strip
-       beside DCK), under its 80% limit. The top's global route still ends
+       M5 and M7 tracks left in each strip: on the final top the worst is
+       58.0% (west strip beside DCK, 220 nets on 379 tracks), under its 80%
+       limit. The top's global route still ends
        with 798 to 1,086 edges over on M7 at the corridor's edges, where the
        partitions' M7 blockage ends inside a gcell. This stays open; the
        detailed route is clean.
