@@ -8,10 +8,8 @@ if {![file exists $common]} {
 }
 source $common
 
-# Resets from the tester
-# The bypass takes each reset pin straight to the registers it resets, the
-# partitions' reset registers among them, which would see no clocked path
-# under the bound that the other modes set. The tester drives both pins in
-# step with the shift clock, as it drives scan_in.
-set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$cfg_edge -max [expr {0.4 * $cfg_period}] [get_ports cfg_rst_n]
+# Resets
+# The bypass takes each reset pin straight to the registers it resets, under
+# the same bound of one period as in the other modes.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
