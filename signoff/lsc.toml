@@ -14,11 +14,11 @@ synth = "build/syn/lsc/synth.v"
 def = "build/flow/lsc/results/asap7/lsc/base/6_final.def"
 gds = "build/flow/lsc/results/asap7/lsc/base/6_final.gds"
 
-# The design's bench has its twelve runs, so this run stands as an extra bench
+# The design's bench has its twelve runs, so these runs stand as an extra bench
 [[extra_bench]]
 top = "lsc_tb"
 files = ["tb/*.sv"]
-plusargs = ["+test=cfgreset"]
+plusargs = ["+test=cfgreset", "+test=ecofloor", "+test=firstfail"]
 
 # Modes
 [[mode]]

@@ -317,6 +317,7 @@ module lsc_tb;
 
   // Bookkeeping
   int     errors;
+  int     revision;
   longint watchdog_limit;
   string  test_name;
 
@@ -450,6 +451,44 @@ module lsc_tb;
     write_reg(REG_FAULT_STATUS, 32'hFFFF_FFFF);
   endtask
 
+  // FIRST_FAIL, which revision 0 leaves unmapped
+  function automatic logic [31:0] first_fail_word(int slice, int chirp);
+    return FIRST_FAIL_HELD | (32'(slice) << FIRST_FAIL_SLICE) | 32'(chirp);
+  endfunction
+
+  function automatic void check_first_fail(logic [31:0] data, logic [1:0] response, logic [31:0] expected,
+                                           string what);
+    if (revision == 0) begin
+      if (response !== RESP_SLVERR || data !== 32'h0) begin
+        fail($sformatf("%s: read of unmapped 0x024 answered %b with 0x%08h, expected SLVERR and 0", what, response,
+                       data));
+      end
+    end else if (response !== RESP_OKAY || data !== expected) begin
+      fail($sformatf("%s: FIRST_FAIL read %b with 0x%08h, expected 0x%08h", what, response, data, expected));
+    end
+  endfunction
+
+  task automatic expect_first_fail(logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    u_axi.read(REG_FIRST_FAIL, data, response);
+    check_first_fail(data, response, expected, what);
+  endtask
+
+  task automatic write_first_fail(logic [31:0] data, logic [3:0] strobe, string what);
+    write_expect(REG_FIRST_FAIL, data, strobe, revision == 0 ? RESP_SLVERR : RESP_OKAY, what);
+  endtask
+
+  // Parseval verdict of one copy by the rule of the design's revision
+  function automatic bit parseval_fails(longint energy_in, longint energy_out, int window);
+    longint difference;
+    difference = 4 * energy_out - energy_in;
+    if (difference < 0) begin
+      difference = -difference;
+    end
+    return difference > (energy_in >> window) && (revision == 0 || difference >= PARSEVAL_FLOOR);
+  endfunction
+
   // Engines by number: 0 to 3 range, 4 Doppler
   task automatic engine_play(int engine, longint start, int index, int units, int unit_beats, bit sof,
                              bit input_only = 1'b0);
@@ -467,6 +506,15 @@ module lsc_tb;
     u_range1.put(index, in_word, out_word);
     u_range2.put(index, in_word, out_word);
     u_range3.put(index, in_word, out_word);
+  endtask
+
+  task automatic engine_latency(int engine, int cycles);
+    case (engine)
+      0: u_range0.set_latency(cycles);
+      1: u_range1.set_latency(cycles);
+      2: u_range2.set_latency(cycles);
+      default: u_range3.set_latency(cycles);
+    endcase
   endtask
 
   task automatic range_latency(int cycles);
@@ -1262,6 +1310,7 @@ module lsc_tb;
     expect_reg(REG_D_CRC_B, 32'hFFFF_FFFF, CRC_RESET, {what, ": D_CRC_B"});
     expect_reg(REG_D_CHECKED, COUNT_MASK, 32'h0, {what, ": D_CHECKED"});
     expect_reg(REG_D_COLUMN, COLUMN_MASK, 32'h0, {what, ": D_COLUMN"});
+    expect_first_fail(32'h0, {what, ": FIRST_FAIL"});
   endtask
 
   // A copy B valid of one cycle on an idle engine sets that engine's FAULT_STATUS bit
@@ -1419,6 +1468,8 @@ module lsc_tb;
   // Chirps on the edges of the Parseval window. 4 E_out - E_in is set to the
   // tolerance E_in >> window, with either sign, or one or eight beyond it.
   // The eight-beyond cases differ from a pass only in bit 3 of the difference.
+  // At a window of 13 the chirps beyond the tolerance stay below the floor of
+  // revision 1, so they fail in revision 0 and pass in revision 1.
   task automatic make_boundary_chirps(int first, int window);
     longint base [8];
     int     sign [8];
@@ -1428,20 +1479,16 @@ module lsc_tb;
     sign = '{-1, -1, 1, 1, 0, -1, -1, 1};
     beyond = '{0, 1, 0, 1, 0, 8, 0, 8};
     for (int i = 0; i < 8; i++) begin
-      longint tolerance;
       longint difference;
       longint energy_in;
       longint energy_out;
       logic [63:0] in_words [CHIRP_BEATS];
       logic [63:0] out_words [CHIRP_BEATS];
       bit fails;
-      tolerance = base[i] >> window;
-      difference = sign[i] * (tolerance + beyond[i]);
+      difference = sign[i] * ((base[i] >> window) + beyond[i]);
       energy_in = base[i] + (4 - (base[i] + difference) % 4) % 4;
       energy_out = (energy_in + difference) / 4;
-      tolerance = energy_in >> window;
-      difference = 4 * energy_out - energy_in;
-      fails = (difference < 0 ? -difference : difference) > tolerance;
+      fails = parseval_fails(energy_in, energy_out, window);
       spread_energy(energy_in, in_words);
       spread_energy(energy_out, out_words);
       for (int j = 0; j < CHIRP_BEATS; j++) begin
@@ -1879,8 +1926,14 @@ module lsc_tb;
       write_expect(read_only[i], 32'h1234_5678, 4'hF, RESP_SLVERR, "write to a read-only register");
     end
     foreach (unmapped[i]) begin
-      read_expect_error(unmapped[i], "unmapped read");
-      write_expect(unmapped[i], 32'h1234_5678, 4'hF, RESP_SLVERR, "unmapped write");
+      if (unmapped[i] == REG_FIRST_FAIL && revision > 0) begin
+        expect_first_fail(32'h0, "FIRST_FAIL before any failure");
+        write_first_fail(32'h1234_5678, 4'hF, "FIRST_FAIL written without bit 16");
+        expect_first_fail(32'h0, "FIRST_FAIL after a write without bit 16");
+      end else begin
+        read_expect_error(unmapped[i], "unmapped read");
+        write_expect(unmapped[i], 32'h1234_5678, 4'hF, RESP_SLVERR, "unmapped write");
+      end
     end
     expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after refused writes");
     expect_core_reset_values("after refused writes");
@@ -2670,6 +2723,442 @@ module lsc_tb;
              accept_edges[1]);
   endtask
 
+  // Parseval floor of revision 1
+  localparam int FLOOR_SLOT   = 34;
+  localparam int FLOOR_CHIRPS = 16;
+  localparam int WIDE_SLOT    = FLOOR_SLOT + FLOOR_CHIRPS;
+  localparam int WIDE_CHIRPS  = 8;
+  localparam int WIDE_WINDOW  = 13;
+
+  // A chirp whose 4 E_out - E_in is exactly `difference`, with E_in raised by
+  // up to 3 so that E_out is whole. The verdict that the row gives for the
+  // design's revision must agree with the rule, or the row misses its case.
+  task automatic make_energy_chirp(int slot, longint energy_in, longint difference, int window, bit fails_base,
+                                   bit fails_eco);
+    longint energy_out;
+    logic [63:0] in_words [CHIRP_BEATS];
+    logic [63:0] out_words [CHIRP_BEATS];
+    bit fails;
+    energy_in += (4 - (energy_in + difference) % 4) % 4;
+    energy_out = (energy_in + difference) / 4;
+    fails = revision == 0 ? fails_base : fails_eco;
+    if (parseval_fails(energy_in, energy_out, window) != fails) begin
+      fail($sformatf("slot %0d: E_in %0d and E_out %0d at window %0d do not give the verdict of their row", slot,
+                     energy_in, energy_out, window));
+    end
+    spread_energy(energy_in, in_words);
+    spread_energy(energy_out, out_words);
+    for (int j = 0; j < CHIRP_BEATS; j++) begin
+      range_put(bench_word(slot, j), in_words[j], out_words[j]);
+    end
+    bench_expect[slot] = fails ? 8'h3 : 8'h0;
+  endtask
+
+  // Rows: E_in, 4 E_out - E_in, fails in revision 0, fails in revision 1.
+  // At the reset window: the floor from both sides, chirps near silence
+  // (one LSB, LSB noise, noise of sigma 4), the point 2^18 where window and
+  // floor meet, a difference at the floor inside the window, a dead output,
+  // a difference past 24 bits and a doubled output amplitude.
+  task automatic make_floor_chirps(int window);
+    longint energy [FLOOR_CHIRPS];
+    longint difference [FLOOR_CHIRPS];
+    bit     fails_base [FLOOR_CHIRPS];
+    bit     fails_eco [FLOOR_CHIRPS];
+    energy = '{0, 65536, 65536, 65536, 65536, 65536, 65536, 1, 1365, 32900, 64'd1 << 18, 64'd1 << 18, 64'd1 << 19,
+               8192, 64'd1 << 26, 64'd1 << 22};
+    difference = '{0, 4095, 4096, 4097, -4095, -4096, -4097, -1, 450, -1613, 4096, -4097, 4096, -8192, 64'd1 << 24,
+                   64'd3 << 22};
+    fails_base = '{0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 1, 0, 1, 1, 1};
+    fails_eco = '{0, 0, 1, 1, 0, 1, 1, 0, 0, 0, 0, 1, 0, 1, 1, 1};
+    for (int i = 0; i < FLOOR_CHIRPS; i++) begin
+      make_energy_chirp(FLOOR_SLOT + i, energy[i], difference[i], window, fails_base[i], fails_eco[i]);
+    end
+  endtask
+
+  // At a window of 13 the tolerance of 2^20 is 128 and of 2^24 is 2,048, so
+  // the floor decides, and at 2^26 the window does again
+  task automatic make_wide_chirps();
+    longint energy [WIDE_CHIRPS];
+    longint difference [WIDE_CHIRPS];
+    bit     fails_base [WIDE_CHIRPS];
+    bit     fails_eco [WIDE_CHIRPS];
+    energy = '{64'd1 << 20, 64'd1 << 20, 64'd1 << 20, 64'd1 << 20, 64'd1 << 24, 64'd1 << 24, 64'd1 << 26,
+               64'd1 << 26};
+    difference = '{4095, 4096, -4095, 129, 2049, -4096, 4096, 8193};
+    fails_base = '{1, 1, 1, 1, 1, 1, 0, 1};
+    fails_eco = '{0, 1, 0, 0, 0, 1, 0, 1};
+    for (int i = 0; i < WIDE_CHIRPS; i++) begin
+      make_energy_chirp(WIDE_SLOT + i, energy[i], difference[i], WIDE_WINDOW, fails_base[i], fails_eco[i]);
+    end
+  endtask
+
+  // Slice 0 starts first, so its first failing chirp is the first failure of the frame
+  function automatic logic [31:0] first_failure_of(int slot, int count);
+    for (int c = 0; c < count; c++) begin
+      if (bench_expect[slot + c] != 8'h0) begin
+        return first_fail_word(0, c);
+      end
+    end
+    return 32'h0;
+  endfunction
+
+  task automatic test_ecofloor();
+    longint start [2];
+    longint last [2];
+    longint finish;
+    int     window;
+    int     total;
+
+    load_case("parseval");
+    window = sq_width - 10;
+    make_floor_chirps(window);
+    make_wide_chirps();
+    write_reg(REG_CHIRPS, 32'd16);
+
+    start[0] = core_cycle + 100;
+    last[0] = bench_frame_end(start[0], FLOOR_CHIRPS, RANGE_LATENCY);
+    start[1] = last[0] + QUEUE_GAP;
+    last[1] = bench_frame_end(start[1], WIDE_CHIRPS, RANGE_LATENCY);
+    finish = last[1] + SWAP_SETTLE + 200;
+    watchdog_limit = finish + 20000;
+    play_bench_frame(start[0], FLOOR_SLOT, FLOOR_CHIRPS, FLOOR_CHIRPS);
+    play_bench_frame(start[1], WIDE_SLOT, WIDE_CHIRPS, WIDE_CHIRPS);
+
+    watch_reset();
+    check_allowed = 1'b1;
+    fork
+      watch_faults(finish);
+      begin
+        wait_until(last[0] + 60);
+        for (int k = 0; k < 4; k++) begin
+          expect_reg(reg_checked(k), COUNT_MASK, 32'(FLOOR_CHIRPS),
+                     $sformatf("slice %0d checked chirps after the floor frame", k));
+        end
+        expect_first_fail(first_failure_of(FLOOR_SLOT, FLOOR_CHIRPS), "first failing chirp of the floor frame");
+        write_first_fail(FIRST_FAIL_HELD, 4'b0100, "W1C of FIRST_FAIL between the frames");
+        write_reg(REG_WINDOW, 32'(WIDE_WINDOW + 256 * window));
+
+        wait_until(last[1] + 60);
+        total = FLOOR_CHIRPS + WIDE_CHIRPS;
+        for (int k = 0; k < 4; k++) begin
+          expect_reg(reg_checked(k), COUNT_MASK, 32'(total),
+                     $sformatf("slice %0d checked chirps after the frame at window %0d", k, WIDE_WINDOW));
+        end
+        expect_first_fail(first_failure_of(WIDE_SLOT, WIDE_CHIRPS),
+                          $sformatf("first failing chirp of the frame at window %0d", WIDE_WINDOW));
+        write_reg(REG_WINDOW, 32'(window * 257));
+      end
+    join
+
+    if (observed_status !== expected_status) begin
+      fail($sformatf("floor frames: FAULT_STATUS bits seen 0x%08h, expected 0x%08h", observed_status,
+                     expected_status));
+    end
+    $display("floor frames at revision %0d: %0d and %0d chirps, faults 0x%08h", revision, FLOOR_CHIRPS, WIDE_CHIRPS,
+             observed_status);
+  endtask
+
+  // FIRST_FAIL timing, in core edges: a failure is taken 11 edges after the
+  // edge that samples copy A's last output beat, and a clear acts 5 edges
+  // after its write handshake
+  localparam int FIRST_FAIL_TAKE = 11;
+  localparam int CLEAR_ACTS      = 5;
+  localparam int SKEWED_LATENCY  = RANGE_LATENCY + CHIRP_BEATS - 2 * SLICE_SKEW;
+
+  int read_lead;
+  int write_lead;
+  int cfg_phase;
+
+  // An engine drives a beat after the edge stamped with its cycle, and the design samples it one edge later
+  function automatic longint take_edge(longint start, int chirp, int latency);
+    return start + longint'(chirp + 1) * CHIRP_BEATS - 1 + latency + 1 + FIRST_FAIL_TAKE;
+  endfunction
+
+  // Delays a start by one edge where needed, so that `at` lands on the parity given
+  function automatic longint align_start(longint start, longint at, int parity);
+    return (at - parity) % 2 == 0 ? start : start + 1;
+  endfunction
+
+  // Chirps past 15 repeat the plain chirps, which pair correctly in any order
+  task automatic play_marked(int engine, longint start, int count, logic [15:0] failing);
+    for (int c = 0; c < count; c++) begin
+      engine_play(engine, start + longint'(c) * CHIRP_BEATS,
+                  bench_word(c < 16 && failing[c] ? FAILING_SLOT : PLAIN_SLOT + c % 16, 0), 1, CHIRP_BEATS, c == 0);
+    end
+  endtask
+
+  task automatic play_frame_marked(longint start, int count, logic [15:0] failing [4]);
+    for (int k = 0; k < 4; k++) begin
+      play_marked(k, start + SLICE_SKEW * k, count, failing[k]);
+    end
+  endtask
+
+  function automatic longint frame_end_of(longint start, int count, int latency);
+    return start + 3 * SLICE_SKEW + longint'(count) * CHIRP_BEATS - 1 + latency;
+  endfunction
+
+  // Edges from the cfg_clk edge that starts a transfer on an idle slave to its handshake
+  task automatic measure_leads();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint start;
+    longint accepted;
+    bit dropped;
+    @(posedge cfg_clk);
+    start = core_cycle;
+    u_axi.read_at(REG_ID, data, response, accepted, dropped, 1'b1);
+    read_lead = int'(accepted - start);
+    @(posedge cfg_clk);
+    start = core_cycle;
+    u_axi.write_at(REG_FAULT_STATUS, 32'h0, 4'hF, response, accepted, dropped, 1'b1);
+    write_lead = int'(accepted - start);
+    cfg_phase = int'(accepted % 2);
+    if (dropped || response !== RESP_OKAY) begin
+      fail($sformatf("idle write of FAULT_STATUS answered %b (dropped %b)", response, dropped));
+    end
+  endtask
+
+  task automatic wait_cfg_edge(longint target, string what);
+    if (core_cycle >= target) begin
+      fail($sformatf("%s: edge %0d has passed", what, target));
+      return;
+    end
+    do begin
+      @(posedge cfg_clk);
+    end while (core_cycle < target);
+    if (core_cycle != target) begin
+      fail($sformatf("%s: no cfg_clk edge at edge %0d", what, target));
+    end
+  endtask
+
+  task automatic read_first_fail_at(longint target, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    bit dropped;
+    wait_cfg_edge(target - read_lead, what);
+    u_axi.read_at(REG_FIRST_FAIL, data, response, accepted, dropped, 1'b1);
+    if (dropped || accepted != target) begin
+      fail($sformatf("%s: read handshake at edge %0d, planned for %0d (dropped %b)", what, accepted, target, dropped));
+    end else begin
+      check_first_fail(data, response, expected, $sformatf("%s, read at edge %0d", what, target));
+    end
+  endtask
+
+  // A W1C with its handshake at `target` and a read `offset` edges after it
+  task automatic clear_first_fail_at(longint target, int offset, logic [31:0] expected, string what);
+    fork
+      begin
+        logic [1:0] response;
+        longint accepted;
+        bit dropped;
+        wait_cfg_edge(target - write_lead, what);
+        u_axi.write_at(REG_FIRST_FAIL, FIRST_FAIL_HELD, 4'b0100, response, accepted, dropped, 1'b1);
+        if (dropped || accepted != target || response !== (revision == 0 ? RESP_SLVERR : RESP_OKAY)) begin
+          fail($sformatf("%s: W1C answered %b with its handshake at edge %0d, planned for %0d", what, response,
+                         accepted, target));
+        end
+      end
+      read_first_fail_at(target + offset, expected, what);
+    join
+  endtask
+
+  task automatic read_after_release(longint released, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    bit dropped;
+    u_axi.read_at(REG_FIRST_FAIL, data, response, accepted, dropped, 1'b1);
+    if (dropped || accepted - released > 16) begin
+      fail($sformatf("%s: read accepted %0d edges after the release (dropped %b)", what, accepted - released,
+                     dropped));
+    end
+    check_first_fail(data, response, expected, what);
+  endtask
+
+  // Each reset alone for 80 core cycles, released just after a cfg_clk edge
+  // with a read presented in that cycle
+  task automatic core_reset_in_traffic(string what);
+    longint asserted;
+    longint released;
+    #0.1;
+    core_rst_n = 1'b0;
+    asserted = core_cycle;
+    wait_core(12);
+    expect_first_fail(32'h0, {what, ", in reset"});
+    wait_until(asserted + 80);
+    @(posedge cfg_clk);
+    #0.05;
+    core_rst_n = 1'b1;
+    released = core_cycle;
+    read_after_release(released, 32'h0, {what, ", first cycle after it"});
+  endtask
+
+  task automatic cfg_reset_in_traffic(logic [31:0] expected, string what);
+    longint asserted;
+    longint released;
+    #0.1;
+    cfg_rst_n = 1'b0;
+    asserted = core_cycle;
+    wait_until(asserted + 80);
+    @(posedge cfg_clk);
+    #0.05;
+    cfg_rst_n = 1'b1;
+    released = core_cycle;
+    read_after_release(released, expected, {what, ", first cycle after it"});
+  endtask
+
+  task automatic inject_around(longint at, logic [31:0] bits);
+    wait_until(at - 300);
+    write_reg(REG_FAULT_INJECT, bits);
+    wait_until(at + 40);
+    write_reg(REG_FAULT_INJECT, 32'h0);
+  endtask
+
+  task automatic test_firstfail();
+    logic [15:0] failing [4];
+    longint      start;
+    longint      at;
+
+    load_case("parseval");
+    make_plain_chirps();
+    write_reg(REG_CHIRPS, 32'd16);
+    measure_leads();
+    watchdog_limit = core_cycle + 120000;
+    $display("reads accepted %0d edges and writes %0d edges after their cfg_clk edge", read_lead, write_lead);
+
+    // First failure, slice 2's chirp 5 under FAULT_MASK, held against later
+    // failures of slices 0 and 3 and of slice 1's copy B alone
+    write_reg(REG_FAULT_MASK, 32'h0000_FF00);
+    start = core_cycle + 200;
+    start = align_start(start, take_edge(start + 2 * SLICE_SKEW, 5, RANGE_LATENCY), cfg_phase);
+    failing = '{16'h0200, 16'h0000, 16'h0020, 16'h0200};
+    play_frame_marked(start, 16, failing);
+    at = take_edge(start + 2 * SLICE_SKEW, 5, RANGE_LATENCY);
+    read_first_fail_at(at, 32'h0, "slice 2's chirp 5 on the edge it is taken");
+    wait_until(at + 20);
+    expect_first_fail(first_fail_word(2, 5), "slice 2's chirp 5 under FAULT_MASK");
+    inject_around(take_edge(start + SLICE_SKEW, 12, RANGE_LATENCY), 32'h0000_2000);
+    wait_until(frame_end_of(start, 16, RANGE_LATENCY) + 40);
+    expect_first_fail(first_fail_word(2, 5), "after later failures of slices 0, 1 and 3");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0000_FD00, "faults of the first frame");
+    clear_faults();
+    write_reg(REG_FAULT_MASK, 32'h0);
+    check_allowed = 1'b1;
+
+    // Writes that leave the register alone, then a W1C read on the edge before it acts
+    write_first_fail(32'h0001_0000, 4'b1011, "FIRST_FAIL written with bit 16 outside its byte lane");
+    write_first_fail(32'hFFFE_FFFF, 4'hF, "FIRST_FAIL written with every bit but 16");
+    expect_first_fail(first_fail_word(2, 5), "after writes that do not clear");
+    at = core_cycle + 20;
+    at += (at - cfg_phase) % 2;
+    clear_first_fail_at(at, CLEAR_ACTS - 1, first_fail_word(2, 5), "W1C read on the edge before it acts");
+    expect_first_fail(32'h0, "after the W1C");
+
+    // Slices 1 and 3 fail on one edge with chirps 7 and 6, slice 2 three edges later
+    engine_latency(3, SKEWED_LATENCY);
+    start = core_cycle + 100;
+    start = align_start(start, take_edge(start + SLICE_SKEW, 7, RANGE_LATENCY), 1 - cfg_phase);
+    failing = '{16'h0000, 16'h0080, 16'h0080, 16'h0040};
+    play_frame_marked(start, 16, failing);
+    at = take_edge(start + SLICE_SKEW, 7, RANGE_LATENCY);
+    if (take_edge(start + 3 * SLICE_SKEW, 6, SKEWED_LATENCY) != at) begin
+      fail("schedule: slices 1 and 3 do not fail on one edge");
+    end
+    read_first_fail_at(at + 1, first_fail_word(1, 7), "slices 1 and 3 failing on one edge, read on the next");
+    wait_until(frame_end_of(start, 16, SKEWED_LATENCY) + 40);
+    expect_first_fail(first_fail_word(1, 7), "after slices 1 and 3 failed on one edge");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0000_EE00, "faults of the frame with one shared edge");
+    clear_faults();
+    engine_latency(3, RANGE_LATENCY);
+
+    // A clear acting on the edge of a new failure keeps the failure
+    start = core_cycle + 100;
+    start = align_start(start, take_edge(start, 2, RANGE_LATENCY), 1 - cfg_phase);
+    play_marked(2, start, 3, 16'h0004);
+    at = take_edge(start, 2, RANGE_LATENCY);
+    clear_first_fail_at(at - CLEAR_ACTS, CLEAR_ACTS - 1, first_fail_word(1, 7), "W1C acting on the edge of a failure");
+    wait_until(at + 20);
+    expect_first_fail(first_fail_word(2, 2), "failure taken on the edge where a clear acts");
+
+    // A clear one edge ahead of a failure of copy B alone
+    start = core_cycle + 400;
+    start = align_start(start, take_edge(start, 1, RANGE_LATENCY), cfg_phase);
+    play_marked(3, start, 2, 16'h0000);
+    at = take_edge(start, 1, RANGE_LATENCY);
+    wait_until(at - 300);
+    write_reg(REG_FAULT_INJECT, 32'h0000_8000);
+    clear_first_fail_at(at - CLEAR_ACTS - 1, CLEAR_ACTS + 1, 32'h0, "W1C acting one edge before a failure");
+    write_reg(REG_FAULT_INJECT, 32'h0);
+    wait_until(at + 20);
+    expect_first_fail(first_fail_word(3, 1), "failure taken one edge after a clear acts");
+
+    // A failure one edge ahead of a clear is lost
+    start = core_cycle + 100;
+    start = align_start(start, take_edge(start, 3, RANGE_LATENCY), cfg_phase);
+    play_marked(0, start, 4, 16'h0008);
+    at = take_edge(start, 3, RANGE_LATENCY);
+    clear_first_fail_at(at - CLEAR_ACTS + 1, CLEAR_ACTS - 1, first_fail_word(3, 1), "W1C acting one edge after a failure");
+    wait_until(at + 20);
+    expect_first_fail(32'h0, "failure taken one edge before a clear acts");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0000_D500, "faults of the clears meeting failures");
+    clear_faults();
+
+    // Core reset alone in mid-frame with slice 1's chirp 2 held. Slice 0's
+    // failing chirp 7 ends after the reset and gets no verdict.
+    start = core_cycle + 100;
+    failing = '{16'h0080, 16'h0004, 16'h0000, 16'h0000};
+    play_frame_marked(start, 8, failing);
+    wait_until(take_edge(start + SLICE_SKEW, 2, RANGE_LATENCY) + 20);
+    expect_first_fail(first_fail_word(1, 2), "before the core reset");
+    wait_until(start + 5 * CHIRP_BEATS + 300);
+    core_reset_in_traffic("core reset with a failure held");
+    wait_until(frame_end_of(start, 8, RANGE_LATENCY) + 40);
+    expect_first_fail(32'h0, "after the frame cut by the core reset");
+    expect_reg(reg_checked(0), COUNT_MASK, 32'h0, "slice 0's verdicts after the core reset");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, "faults after the core reset");
+
+    // Core reset alone from the edge before slice 3 launches the failing
+    // verdict of its chirp 2, with the register empty
+    start = core_cycle + 100;
+    failing = '{16'h0000, 16'h0000, 16'h0000, 16'h0004};
+    play_frame_marked(start, 4, failing);
+    wait_until(take_edge(start + 3 * SLICE_SKEW, 2, RANGE_LATENCY) - 3);
+    core_reset_in_traffic("core reset meeting a failing verdict");
+    wait_until(frame_end_of(start, 4, RANGE_LATENCY) + 40);
+    expect_first_fail(32'h0, "after the failing verdict met by the core reset");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, "faults after the second core reset");
+
+    // The next frame's first failure, slice 2's copy A alone at chirp 58,
+    // which sets index bits 1, 3, 4 and 5
+    write_reg(REG_CHIRPS, 32'd60);
+    start = core_cycle + 400;
+    failing = '{16'h0000, 16'h0000, 16'h0000, 16'h0000};
+    play_frame_marked(start, 60, failing);
+    inject_around(take_edge(start + 2 * SLICE_SKEW, 58, RANGE_LATENCY), 32'h0000_0400);
+    expect_first_fail(first_fail_word(2, 58), "first failure after the core reset");
+    wait_until(frame_end_of(start, 60, RANGE_LATENCY) + 40);
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0000_0400, "faults of the frame after the core reset");
+    clear_faults();
+
+    // Register block reset alone over slice 1's failing chirp 2, with the
+    // register held, and again over slice 3's failing chirp 9 after a clear
+    start = core_cycle + 100;
+    failing = '{16'h2000, 16'h0004, 16'h0000, 16'h0200};
+    play_frame_marked(start, 16, failing);
+    wait_until(take_edge(start + SLICE_SKEW, 2, RANGE_LATENCY) - 30);
+    cfg_reset_in_traffic(first_fail_word(2, 58), "register block reset with a failure held");
+    expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd256, "CHIRPS after the register block reset");
+    write_first_fail(FIRST_FAIL_HELD, 4'b0100, "W1C between the register block resets");
+    expect_first_fail(32'h0, "after the W1C between the register block resets");
+    wait_until(take_edge(start + 3 * SLICE_SKEW, 9, RANGE_LATENCY) - 30);
+    cfg_reset_in_traffic(first_fail_word(3, 9), "register block reset over a failure");
+    wait_until(frame_end_of(start, 16, RANGE_LATENCY) + 40);
+    expect_first_fail(first_fail_word(3, 9), "after slice 0's later failure");
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0000_BB00, "faults kept through the register block resets");
+    clear_faults();
+  endtask
+
   // Run selection
   bit started;
 
@@ -2688,10 +3177,12 @@ module lsc_tb;
     mismatch_checks = 0;
     bus_reserved = 1'b0;
     started = 1'b0;
+    revision = lsc_tb_revision::design_revision();
+    $display("design revision %0d", revision);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "partition";
     end
-    if (!(test_name inside {"partition", "workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset", "cfgreset"})) begin
+    if (!(test_name inside {"partition", "workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset", "cfgreset", "ecofloor", "firstfail"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_bench();
     end
@@ -2840,6 +3331,24 @@ module lsc_tb;
     wait (started);
     if (test_name == "cfgreset") begin
       test_cfgreset();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ecofloor") begin
+      test_ecofloor();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "firstfail") begin
+      test_firstfail();
       wait_core(20);
       finish_bench();
     end

@@ -12,6 +12,7 @@ package lsc_tb_pkg;
   localparam logic [11:0] REG_FAULT_INJECT = 12'h018;
   localparam logic [11:0] REG_CHIRP_INDEX  = 12'h01C;
   localparam logic [11:0] REG_STATUS       = 12'h020;
+  localparam logic [11:0] REG_FIRST_FAIL   = 12'h024;
   localparam logic [11:0] REG_D_CRC_A      = 12'h140;
   localparam logic [11:0] REG_D_CRC_B      = 12'h144;
   localparam logic [11:0] REG_D_CHECKED    = 12'h148;
@@ -27,6 +28,13 @@ package lsc_tb_pkg;
   localparam logic [31:0] INDEX_MASK    = 32'h0000_03FF;
   localparam logic [31:0] STATUS_MASK   = 32'h0000_001F;
   localparam logic [31:0] COLUMN_MASK   = 32'h0000_00FF;
+
+  // FIRST_FAIL of revision 1
+  localparam logic [31:0] FIRST_FAIL_HELD  = 32'h0001_0000;
+  localparam int          FIRST_FAIL_SLICE = 12;
+
+  // Parseval floor of revision 1
+  localparam longint PARSEVAL_FLOOR = 4096;
 
   // Fault bits, shared by status, mask and injection
   localparam logic [31:0] FAULT_BITS     = 32'h0013_FF1F;
