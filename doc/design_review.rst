@@ -409,7 +409,7 @@ on the design.
        M5 and M7 tracks left in each strip: on the final top the worst is
        58.0% (west strip beside DCK, 220 nets on 379 tracks), under its 80%
        limit. The top's global route still ends
-       with 798 to 1,086 edges over on M7 at the corridor's edges, where the
+       with 798 to 1,613 edges over on M7 at the corridor's edges, where the
        partitions' M7 blockage ends inside a gcell. This stays open; the
        detailed route is clean.
      - The layout check's strip track count and its spoilt input (a 2 um
@@ -428,3 +428,50 @@ on the design.
        block's end of the region. Whether the repeaters count as added cells
        is settled when the change is laid out.
      - The specification's sizes of revision 1; the ECO layout to come
+
+Revision 1
+----------
+
+The two later changes were read the same way before their RTL was written,
+for cases in which a plausible design would go wrong. Each case is settled
+in the specification or the Interface document and played by a test of
+both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 32 18
+
+   * - #
+     - Failing case
+     - Rule
+     - Covered by
+   * - E1
+     - The floor compared with ``>`` where the rule is strict, so a chirp at
+       exactly 4,096 passes.
+     - ``D`` = 4,095 passes, 4,096 fails unless the window passes it.
+     - ``test=ecofloor``, rows at D of 4,095, 4,096 and 4,097
+   * - E2
+     - The floor compared after the window's shift, which moves it by
+       ``cfg_win``.
+     - The floor is compared with ``D`` itself; the shift sets only the
+       window.
+     - ``test=ecofloor`` at a window of 13
+   * - E3
+     - A near-silent chirp and a real corruption told apart only by the
+       window, so the floor hides a stuck output.
+     - Every corruption of the tests lies above 9 x 2^18.
+     - ``test=ecofloor`` (dead output, doubled amplitude), ``test=parseval``
+   * - E4
+     - A clear in the same cycle as a new failure wipes the failure.
+     - The new failure wins.
+     - ``test=firstfail``, clears on the edges around a failure
+   * - E5
+     - Two slices failing on one edge give a mixed index.
+     - The lowest slice wins, with its own index.
+     - ``test=firstfail``, slices 1 and 3 on one edge
+   * - E6
+     - A ``cfg_rst_n`` alone clears the register, whose value belongs to the
+       core side.
+     - A core reset clears it; a register-block reset alone keeps it.
+     - ``test=firstfail``, each reset alone, with a read in the first cycle
+       after
