@@ -58,8 +58,9 @@ RCK budgets, pins as before       1,973 over       not laid out      not laid ou
 status port west                  1,436 over
 and passage entrance 12 um        1,350 over,      +37.7 ps after    +136 ps at
                                   0 markers        the tree          placement
-final (6958b24 RCK, 95f51c4 top)  1,376 over,      see the sign-off  see the sign-off
-                                  0 markers        record            record
+final (6958b24 RCK, 95f51c4 top)  1,376 over,      +14.1 ps on the   met, see the
+                                  0 markers        routed repair's   sign-off record
+                                                   extraction
 ================================= ================ ================= ===============
 
 The pass-through's output miss had a cause of its own. Six bits' output
@@ -90,11 +91,67 @@ register, RCK's mean arrival then came 46 ps before the top's registers.
 The routed repair of RCK's tree is now judged by skew as well: 37.2 ps, the
 latest register 15 ps after the mean.
 
+The grid over the corridor
+--------------------------
+
+The top's IR run had counted the RCKs as drawing nothing, because it began
+before RCK's own run had judged its GDS. Run again after it, on the old
+grid:
+
+.. code-block:: text
+
+   fail drop/VDD: 5.2969 % (at most 2), 37.1 mV at u_rck0 (97.092, 181.548)
+   fail drop/VSS: 4.6274 % (at most 2), 32.4 mV at u_rck0 (99.514, 181.345)
+
+Under the corridor, where no M7 strap runs, the partitions' middles were
+fed by M6 straps of 0.288 um every 10.8 um from 33 um away. Over the
+partitions M6 carries no signal, so a macro grid there adds M6 straps of
+0.576 um every 2.7 um. A run with every partition's own power then gave:
+
+============ ========== ========== ============== ===========================
+Grid         Top VDD    Top VSS    Top at RCK     Across the hierarchy (own
+                                                  check)
+============ ========== ========== ============== ===========================
+old          5.30%      4.63%      37.1 mV        not run with the current
+dense M6     1.69%      1.32%      11.8 mV        2.35% (RCK, VDD), limit 3%
+============ ========== ========== ============== ===========================
+
+Clocks between the levels
+-------------------------
+
+The clock arrival check at SS and FF, on the working build's top and on the
+top that ``make signoff`` laid out from a clean checkout (the same flow; the
+two top netlists differ in a few register-block gates, because the top's
+constraints file was reordered between their syntheses):
+
+=============================== ================== ================== ===========
+Figure                          working build      clean checkout     Limit
+                                SS / FF            SS / FF
+=============================== ================== ================== ===========
+cfg_clk against core_clk        -28.2 / -36.1 ps   +6.1 / -23.7 ps    30 ps
+RCK's mean against the top's    -24.9 to -32.6 /   -24.0 to -26.6 /   30 ps
+registers                       -10.8 to -17.1 ps  -15.0 to -18.0 ps
+DCK's mean against the top's    -5.2 / -3.6 ps     -5.6 / -6.2 ps     30 ps
+=============================== ================== ================== ===========
+
+With the chain aimed level, an earlier routed top had had cfg_clk 49.6 ps
+late at SS and 13.3 ps late at FF. The chain's buffers move the two corners
+by different amounts, and the same aim gave 34 ps apart between two tops of
+nearly the same netlist, so the check passes on the clean checkout's top
+with 6 ps to spare at FF and fails on the working build's. RCK's registers
+come early because the top's tree builder balances a partition's clock pin
+by the view's latest register.
+
 What was not run or is open
 ---------------------------
 
-* The top's global route still has 798 to 1,086 gcell edges over on M7 at
-  the corridor's edges, where the partitions' M7 blockage ends inside a
-  gcell; the detailed route is clean.
+* Flat timing on the clean checkout's top misses setup at SS by 4.0 ps on
+  one endpoint (RCK1's chain end to ``scan_out[8]``), and in capture and
+  shift counts the partitions' five reset registers as open (the pending
+  list has the cause).
+
+* The top's global route still has 798 to 1,613 gcell edges over on M7 at
+  the corridor's edges (1,621 in all on the final top), where the
+  partitions' M7 blockage ends inside a gcell; the detailed route is clean.
 * The fences that would hold the Parseval compares under their screens did
   not route (above); the modules end beside their screens.

@@ -36,3 +36,11 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-26-partition-budgets dck scan_in and rng_*,dck,GDS,0.0,0.0,11.5,0 gcell edges short,0,2333,25e07b1+
 2026-12-26-partition-budgets rck strip 250 ps,rck,eco,-59.1,,10.2,2004 gcell edges short,7,,25e07b1+
 2026-12-26-signoff top,lsc,GDS,-122.1,-2111.0,5.0,1384 gcell edges over (free tracks),0,1928,f1f227b
+2026-12-26-closure rck budgets,rck,grt,,,,1973 gcell edges over,not routed,,fbc8a7f~
+2026-12-26-closure rck status port west,rck,grt,,,,1436 gcell edges over,not routed,,fbc8a7f~
+2026-12-26-closure rck passage entrance,rck,GDS,16.5,0.0,10.1,1350 gcell edges over,0,,fbc8a7f~
+2026-12-26-closure rck screens fenced,rck,route,,,,2252 gcell edges over,8,,95f51c4+
+2026-12-26-closure rck final,rck,GDS,17.2,0.0,14.0,1376 gcell edges over,0,2978,6958b24
+2026-12-26-closure lsc strip repeaters,lsc,GDS,10.8,0.0,10.1,1086 gcell edges over (M7),0,,fbc8a7f+
+2026-12-26-closure lsc final,lsc,GDS,14.1,0.0,10.0,1621 gcell edges over (1613 on M7),0,,95f51c4
+2026-12-26-clean-signoff lsc,lsc,GDS,15.7,0.0,7.6,1077 gcell edges over (M7),0,2048,ed8bb0a
