@@ -13,18 +13,19 @@ dck,synth_cells,12975
 dck,timed_endpoints,16590
 dck,wire_length_um,86118.7
 lsc,bench_chirp_cycles,512
-lsc,cell_area_um2,1928.32
+lsc,cell_area_um2,2048.37
 lsc,core_area_um2,53225
 lsc,die_area_um2,54885.6
-lsc,excepted_endpoints,4378
-lsc,exceptions,6
-lsc,hold_slack_ns,0.004951
+lsc,excepted_endpoints,2938
+lsc,exceptions,8
+lsc,hold_slack_ns,0.007628
+lsc,max_delays_ns,12.6667
 lsc,period_ns,0.888889
-lsc,power_mw,26.9403
-lsc,setup_slack_ns,-0.122135
-lsc,synth_cells,5416
-lsc,timed_endpoints,17820
-lsc,wire_length_um,327137
+lsc,power_mw,206.839
+lsc,setup_slack_ns,0.015682
+lsc,synth_cells,5518
+lsc,timed_endpoints,18036
+lsc,wire_length_um,317841
 rck,bench_chirp_cycles,512
 rck,cell_area_um2,2977.57
 rck,core_area_um2,8211.46
