@@ -17,8 +17,8 @@ RCK, DCK and the top to GDS       08:49        0 router markers; RCK's and DCK's
 RCK and DCK sign-off, side by     09:26        SIGNOFF PASS, 29 and 28 checks
 side
 top sign-off                      10:40        29 checks pass; record fails
-own checks                        running      four-state and scan shift pass;
-                                               flat timing running when written
+own checks                        10:44        all pass but flat timing; the make
+                                               ends failed after 2:14:43
 ================================= ============ ======================================
 
 The top's run checks that its figures lie within 2% of ``runs/signoff.csv``,
@@ -27,8 +27,7 @@ the sign-off command on the same layouts, with ``--record``, wrote them:
 SIGNOFF PASS, 29 checks, from 10:22 to 11:09 (``runs/signoff/lsc_base.txt``;
 the make's own run is ``runs/signoff/lsc_make_signoff.txt``).
 
-The project's own checks on these layouts (flat timing and the clock
-arrival report run beside the make, on the same files):
+The project's own checks on these layouts, in the make:
 
 =============================== ========================================================
 Check                           Result
