@@ -245,10 +245,26 @@ if {"timing" in $reports} {
     }
     close $channel
   }
+  # check_setup counts an endpoint as unconstrained where only a max delay
+  # from an unclocked input times it (a reset pin taken through the test
+  # bypass, say). Such an endpoint is bounded, not open, if a path to it has a
+  # finite slack; that slack must not be negative.
   set opened {}
+  set bounded {}
   dict for {kind names} $unchecked {
     foreach name $names {
-      if {![dict exists $allowed $kind $name]} {
+      if {[dict exists $allowed $kind $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set path ""
+      if {$kind eq "unconstrained" && [llength $pin]} {
+        set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+      }
+      if {$path ne "" && abs([get_property $path slack]) < 1e6} {
+        lappend bounded [list $name [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]]]
+      } else {
         lappend opened "$kind $name"
       }
     }
@@ -259,6 +275,15 @@ if {"timing" in $reports} {
   }
   if {[llength $opened]} {
     lappend failures "[llength $opened] endpoints or clock pins lose their constraint"
+  }
+  set bounded [lsort -real -index 1 $bounded]
+  lappend summary "bounded only by a max delay from an unclocked input: [llength $bounded]"
+  foreach entry [lrange $bounded 0 9] {
+    lassign $entry name bound_slack from
+    lappend summary [format "  %s from %s, slack %.1f ps" $name $from $bound_slack]
+  }
+  if {[llength $bounded] && [lindex $bounded 0 1] < 0} {
+    lappend failures [format "max delay slack %.1f ps" [lindex $bounded 0 1]]
   }
 
   # Worst paths
