@@ -138,6 +138,14 @@ $(FLAT_BAD_DIR)/sdc/lsc_shift.sdc: constraints/lsc_shift.sdc constraints/lsc_com
 	sed '/^set_input_delay .*\[get_ports tap_\*\]$$/d' constraints/lsc_common.sdc > $(@D)/lsc_common.sdc
 	! cmp -s constraints/lsc_common.sdc $(@D)/lsc_common.sdc
 
+# The reset pins bounded to 200 ps, which the route through the test bypass
+# to the partitions' reset registers does not meet
+$(FLAT_BAD_DIR)/sdc_reset/lsc_capture.sdc: constraints/lsc_capture.sdc constraints/lsc_common.sdc
+	@mkdir -p $(@D)
+	cp constraints/lsc_capture.sdc $@
+	sed 's/^\( *set_max_delay\) $$core_period /\1 200 /' constraints/lsc_common.sdc > $(@D)/lsc_common.sdc
+	! cmp -s constraints/lsc_common.sdc $(@D)/lsc_common.sdc
+
 # $(1) case, $(2) target and settings, $(3) text that the failing verdict must hold
 flat_must_fail = \
   if $(MAKE) --no-print-directory -f $(FLAT_MK) FLAT_DIR=$(FLAT_BAD_DIR)/$(1) $(2) \
@@ -150,7 +158,8 @@ flat_must_fail = \
   fi;
 
 flat-bad-inputs: $(FLAT_BAD_DIR)/rck_scaled_SS.spef $(FLAT_BAD_DIR)/rck_scaled_FF.spef \
-    $(FLAT_BAD_DIR)/rck_leaf_FF.spef $(FLAT_BAD_DIR)/lsc_core_pin_FF.spef $(FLAT_BAD_DIR)/sdc/lsc_shift.sdc
+    $(FLAT_BAD_DIR)/rck_leaf_FF.spef $(FLAT_BAD_DIR)/lsc_core_pin_FF.spef $(FLAT_BAD_DIR)/sdc/lsc_shift.sdc \
+    $(FLAT_BAD_DIR)/sdc_reset/lsc_capture.sdc
 	@failed=0; \
 	$(call flat_must_fail,scaled_spef,flat-timing FLAT_MODES=shift FLAT_CORNERS=SS \
 	  FLAT_SPEF_u_rck1=$(FLAT_BAD_DIR)/rck_scaled_CORNER.spef,hold slack) \
@@ -158,6 +167,8 @@ flat-bad-inputs: $(FLAT_BAD_DIR)/rck_scaled_SS.spef $(FLAT_BAD_DIR)/rck_scaled_F
 	  'FLAT_RCK_INSTANCES=u_rck0 u_rck0 u_rck2 u_rck3',nets not annotated) \
 	$(call flat_must_fail,open_inputs,flat-timing FLAT_MODES=shift FLAT_CORNERS=SS \
 	  FLAT_TOP_SDC=$(FLAT_BAD_DIR)/sdc/lsc_MODE.sdc,lose their constraint) \
+	$(call flat_must_fail,tight_reset,flat-timing FLAT_MODES=capture FLAT_CORNERS=SS \
+	  FLAT_TOP_SDC=$(FLAT_BAD_DIR)/sdc_reset/lsc_MODE.sdc,max delay slack) \
 	$(call flat_must_fail,missing_spef,flat-timing FLAT_MODES=shift FLAT_CORNERS=SS \
 	  FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/missing_CORNER.spef,no verdict) \
 	$(call flat_must_fail,late_partition,clock-tree-report FLAT_CORNERS=FF \
