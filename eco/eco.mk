@@ -5,8 +5,16 @@ ECO_REVISION ?= 1
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_PACKAGE := $(ECO_DIR)/rtl/common/lsc_pkg.sv
 
+ECO_DESIGNS := $(ECO_DIR)/design.json $(ECO_DIR)/designs/rck.json $(ECO_DIR)/designs/dck.json
+
 .PHONY: eco-rtl
-eco-rtl: $(ECO_PACKAGE)
+eco-rtl: $(ECO_PACKAGE) $(ECO_DESIGNS)
+
+# The design files of revision 1 name the patched copy of the RTL
+$(ECO_DIR)/%.json: %.json eco/eco.mk
+	mkdir -p $(@D)
+	sed 's|"rtl/|"$(ECO_DIR)/rtl/|g' $< > $@
+	! cmp -s $< $@
 
 # A hunk must apply with its context unchanged (offsets only), or the copy is
 # left out of date and make stops

@@ -1,0 +1,23 @@
+# Range checker, revision 1: the Parseval floor, laid out as an ECO on the base
+include = ["signoff/rck.limits.toml", "signoff/rck_shared.toml"]
+name = "rck-r1"
+design = "build/eco/designs/rck.json"
+
+[files]
+synth = "build/eco/syn/rck/synth.v"
+def = "build/flow/rck/results/asap7/rck/eco1/6_final.def"
+gds = "build/flow/rck/results/asap7/rck/eco1/6_final.gds"
+
+# The base revision's routed layout is the start
+[frozen]
+start = "build/flow/rck/results/asap7/rck/base/6_final.def"
+keep = ["outline", "pins", "pin_order", "clock_tree"]
+reason = "revision 1 changes only the Parseval compares' logic, on the spare cells and free sites beside them"
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 400
