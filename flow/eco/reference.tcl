@@ -1,0 +1,133 @@
+# Reference netlist of a later change: its synthesis with the base's scan
+
+# The changed RTL's netlist gets the base's scan flops and chains, so that the
+# routed base and this netlist differ only where the function changed. Flops
+# that the base lacks join the chain of SCAN_TAIL_CHAIN's scan output, ahead
+# of it, in name order.
+# Usage: ECO_NETLIST, DESIGN_NAME, SCAN_ORDER (from scan_order.tcl),
+# REFERENCE_NETLIST for the result, optional SCAN_TAIL_CHAIN (a scan output),
+# in the flow's environment
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}]] {
+  read_lef $lef
+}
+read_verilog $::env(ECO_NETLIST)
+link_design $::env(DESIGN_NAME)
+set block [ord::get_db_block]
+set db [ord::get_db]
+source [file join [file dirname [info script]] .. hooks scan_swap.tcl]
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A flop's Q, from an inverter on its QN that the netlist has or a new one
+proc q_net {inst} {
+  set qn [output_net $inst QN]
+  foreach iterm [$qn getITerms] {
+    set reader [$iterm getInst]
+    if {[regexp {^INV} [[$reader getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      return [output_net $reader Y]
+    }
+  }
+  set inverter [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster INVx1_ASAP7_75t_R] \
+    "[$inst getName]_scan_q"]
+  [$inverter findITerm A] connect $qn
+  return [output_net $inverter Y]
+}
+
+proc source_net {kind name} {
+  set block [ord::get_db_block]
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $bterm connect $net
+    }
+    return $net
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no flop $name in the changed netlist" }
+  if {$kind eq "qn"} {
+    return [output_net $inst QN]
+  }
+  return [q_net $inst]
+}
+
+# A scan output gets a buffer from its last flop, in place of its tie cell
+proc drive_port {name source} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set used 0
+      foreach other [$driver getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
+      }
+      if {!$used} { odb::dbInst_destroy $driver }
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_scan_buffer"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+}
+
+# The base's chains
+set channel [open $::env(SCAN_ORDER)]
+set stitched 0
+set outputs {}
+foreach line [split [read -nonewline $channel] \n] {
+  lassign $line what name kind source
+  if {$what eq "si"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "the base's scan flop $name is not in the changed netlist" }
+    [$inst findITerm SI] connect [source_net $kind $source]
+    incr stitched
+  } elseif {$what eq "so"} {
+    dict set outputs $name [list $kind $source]
+  } else {
+    error "unread line in $::env(SCAN_ORDER): $line"
+  }
+}
+close $channel
+
+# New flops, ahead of the tail chain's scan output
+set new {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    lappend new [$inst getName]
+  }
+}
+if {[llength $new]} {
+  if {![info exists ::env(SCAN_TAIL_CHAIN)]} {
+    error "[llength $new] flops are new, such as [lindex $new 0], and no SCAN_TAIL_CHAIN takes them"
+  }
+  set tail $::env(SCAN_TAIL_CHAIN)
+  lassign [dict get $outputs $tail] kind source
+  foreach name [lsort $new] {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect [source_net $kind $source]
+    set kind qn
+    set source $name
+  }
+  dict set outputs $tail [list $kind $source]
+}
+dict for {name entry} $outputs {
+  drive_port $name [source_net {*}$entry]
+}
+puts "reference: $stitched scan inputs as in the base, [llength $new] new flops, [dict size $outputs] scan outputs"
+
+write_verilog $::env(REFERENCE_NETLIST)
