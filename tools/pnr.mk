@@ -8,14 +8,17 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 THREADS ?= 8
 LEVEL ?= rck
+# base, or eco1 for revision 1's layout on the base's routed database
+VARIANT ?= base
 
 NETLIST ?= $(PROJECT)/build/syn/$(LEVEL)/synth.v
 SDC ?= $(PROJECT)/constraints/$(LEVEL)_func.sdc
 COMMON_SDC := $(PROJECT)/constraints/$(LEVEL)_common.sdc
 WORK := $(PROJECT)/build/flow/$(LEVEL)
-RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
-LOGS := $(WORK)/logs/asap7/$(LEVEL)/base
-REPORTS := $(WORK)/reports/asap7/$(LEVEL)/base
+RESULTS := $(WORK)/results/asap7/$(LEVEL)/$(VARIANT)
+LOGS := $(WORK)/logs/asap7/$(LEVEL)/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)
+BASE_RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLACED := $(RESULTS)/3_6_place_repair_timing.odb
 FINAL := $(RESULTS)/6_final.odb
@@ -28,7 +31,7 @@ STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_fl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/stages.mk \
   DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=$(VARIANT) \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) $(LEVEL_SETTINGS_$(LEVEL)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -36,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/
 # holds the pass-through outputs to M6 and M7.
 LEVEL_SETTINGS_lsc = LAYER_PARASITICS_FILE=$(PROJECT)/tools/pass_through.tcl
 
-.PHONY: pnr-floorplan pnr-place pnr-timing pnr-congestion pnr-def pnr-image pnr-check pnr-abstract pnr-restart \
+.PHONY: pnr-eco-reference pnr-eco-update pnr-eco-layout pnr-floorplan pnr-place pnr-timing pnr-congestion pnr-def pnr-image pnr-check pnr-abstract pnr-restart \
   pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-layout pnr-routed-timing pnr-routed-image pnr-abstract-placed
 
 # A new netlist or constraint file starts the flow again from its first stage.
@@ -119,6 +122,30 @@ pnr-route:
 pnr-eco:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+# Revision 1 on the base's routed database: its synthesis gets the base's
+# scan chains, and laypnr's netlist update lays the difference out
+ECO_NETLIST ?= $(PROJECT)/build/eco/syn/$(LEVEL)/synth.v
+ECO_TAIL_CHAIN_lsc := scan_out[33]
+
+pnr-eco-reference:
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_0_base.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_0_base.sdc
+	DESIGN_DB=$(RESULTS)/5_0_base.odb SCAN_ORDER=$(RESULTS)/5_0_scan_order.txt \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/scan_order.tcl RUN_LOG_NAME_STEM=5_0_scan_order
+	ECO_NETLIST=$(ECO_NETLIST) SCAN_ORDER=$(RESULTS)/5_0_scan_order.txt REFERENCE_NETLIST=$(RESULTS)/5_0_reference.v \
+	  $(if $(ECO_TAIL_CHAIN_$(LEVEL)),SCAN_TAIL_CHAIN='$(ECO_TAIL_CHAIN_$(LEVEL))') \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/reference.tcl RUN_LOG_NAME_STEM=5_0_reference
+
+pnr-eco-update:
+	REFERENCE_NETLIST=$(RESULTS)/5_0_reference.v \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/tools/eco_update.tcl RUN_LOG_NAME_STEM=5_5_eco_update
+	cp $(RESULTS)/5_5_eco_update.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_eco_update.sdc $(RESULTS)/5_route.sdc
+
+pnr-eco-layout:
+	$(MAKE) -f $(PROJECT)/tools/pnr.mk LEVEL=$(LEVEL) VARIANT=$(VARIANT) pnr-eco-reference pnr-eco-update pnr-final
 
 pnr-final:
 	$(ORFS) do-finish
