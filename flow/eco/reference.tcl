@@ -2,11 +2,11 @@
 
 # The changed RTL's netlist gets the base's scan flops and chains, so that the
 # routed base and this netlist differ only where the function changed. Flops
-# that the base lacks join the chain of SCAN_TAIL_CHAIN's scan output, ahead
-# of it, in name order.
+# that the base lacks join a chain of their clock ahead of its scan output, in
+# name order: SCAN_TAIL_CHAINS pairs each clock port with that scan output.
 # Usage: ECO_NETLIST, DESIGN_NAME, SCAN_ORDER (from scan_order.tcl),
-# REFERENCE_NETLIST for the result, optional SCAN_TAIL_CHAIN (a scan output),
-# in the flow's environment
+# REFERENCE_NETLIST for the result, optional SCAN_TAIL_CHAINS, in the flow's
+# environment
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -104,26 +104,49 @@ foreach line [split [read -nonewline $channel] \n] {
 }
 close $channel
 
-# New flops, ahead of the tail chain's scan output
+# The clock port behind a flop, through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { break }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock port found behind [$inst getName]"
+}
+
+# New flops, ahead of their clock's tail chain
+set tails [expr {[info exists ::env(SCAN_TAIL_CHAINS)] ? $::env(SCAN_TAIL_CHAINS) : {}}]
 set new {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     lappend new [$inst getName]
   }
 }
-if {[llength $new]} {
-  if {![info exists ::env(SCAN_TAIL_CHAIN)]} {
-    error "[llength $new] flops are new, such as [lindex $new 0], and no SCAN_TAIL_CHAIN takes them"
+foreach name [lsort $new] {
+  set inst [$block findInst $name]
+  set clock [clock_port $inst]
+  if {![dict exists $tails $clock]} {
+    error "new flop $name on $clock, for which SCAN_TAIL_CHAINS names no chain"
   }
-  set tail $::env(SCAN_TAIL_CHAIN)
+  set tail [dict get $tails $clock]
   lassign [dict get $outputs $tail] kind source
-  foreach name [lsort $new] {
-    set inst [$block findInst $name]
-    [$inst findITerm SI] connect [source_net $kind $source]
-    set kind qn
-    set source $name
-  }
-  dict set outputs $tail [list $kind $source]
+  [$inst findITerm SI] connect [source_net $kind $source]
+  dict set outputs $tail [list qn $name]
+  puts "new flop $name on $clock, ahead of $tail"
 }
 dict for {name entry} $outputs {
   drive_port $name [source_net {*}$entry]

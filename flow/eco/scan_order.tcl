@@ -38,6 +38,8 @@ proc scan_source {net} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
       return [list [expr {$inverted ? "q" : "qn"}] [$inst getName]]
+    } elseif {[$inst isBlock] && !$inverted} {
+      return [list block "[$inst getName]/[[$driver getMTerm] getName]"]
     } else {
       error "scan path through [$inst getName] ($master) on [$net getName]"
     }
@@ -53,18 +55,25 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     error "scan flop [$inst getName] has no scan input"
   }
-  puts $channel [concat si [list [$inst getName]] [scan_source $net]]
+  set source [scan_source $net]
+  if {[lindex $source 0] eq "block"} {
+    error "scan flop [$inst getName] takes its scan input from [lindex $source 1]"
+  }
+  puts $channel [concat si [list [$inst getName]] $source]
   incr flops
 }
+# A partition's chain reaches its scan output as the RTL wires it
 set outputs 0
+set from_blocks 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} { continue }
   set source [scan_source [$bterm getNet]]
-  if {[lindex $source 0] eq "port"} {
-    error "scan output [$bterm getName] is fed by input [lindex $source 1]"
+  switch [lindex $source 0] {
+    port { error "scan output [$bterm getName] is fed by input [lindex $source 1]" }
+    block { incr from_blocks; continue }
   }
   puts $channel [concat so [list [$bterm getName]] $source]
   incr outputs
 }
 close $channel
-puts "scan order: $flops scan flops, $outputs scan outputs"
+puts "scan order: $flops scan flops, $outputs scan outputs, $from_blocks from partitions"
