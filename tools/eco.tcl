@@ -26,6 +26,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# A level may aim some port budgets tighter than the repair's
+if {[info exists ::env(ECO_PORT_MARGIN_SDC)]} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  source $::env(ECO_PORT_MARGIN_HOOK)
+}
+
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_tns
 report_wns
