@@ -91,3 +91,7 @@ export BITS_PER_TILE = 52
 
 # Later change: a register on the AXI4-Lite block
 export SCREEN_INSTANCES = u_regs
+
+# Routed repair
+export ECO_PORT_MARGIN_SDC = $(FLOW_DIR)/lsc/flat_margin.sdc
+export ECO_PORT_MARGIN_HOOK = $(FLOW_DIR)/hooks/port_margin.tcl
