@@ -8,15 +8,95 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
+# A level may let the repair buy slack with more area than by default
+if {[info exists ::env(ECO_AREA_PER_PERIOD)]} {
+  set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+}
+
+# The clock tree is frozen: its cells may not move for the new ones
+set clock_cells 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] ne "LOCKED" && ![$inst isBlock]} {
+      $inst setPlacementStatus LOCKED
+      incr clock_cells
+    }
+  }
+}
+puts "clock cells locked: $clock_cells"
+
+# Each net's pins before the change
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} { continue }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [net_pins]
+
 # Cells and wires that still serve stay; new cells are placed beside their
-# nets, repaired and routed globally
-update_layout -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) $::env(REFERENCE_NETLIST)
+# nets and routed globally
+update_layout -skip_repair -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  $::env(REFERENCE_NETLIST)
+
+# The base met its design rules and timing on extracted wires, which the
+# placement estimate overstates: repaired in full, it took 412 buffers on 227
+# nets, most of them the base's. So the nets whose pins did not change, and
+# the cells on such nets alone, are held, and the repair at placement works on
+# the change.
+set after [net_pins]
+set held_nets {}
+set changed {}
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    lappend held_nets [[ord::get_db_block] findNet $name]
+  } else {
+    dict set changed $name 1
+  }
+}
+set held_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] || [$inst isBlock]} { continue }
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $changed [$net getName]]} { set free 1 }
+  }
+  if {!$free} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+puts "held: [llength $held_nets] nets, [llength $held_cells] cells; changed nets: [dict size $changed]"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1
 
-repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_routed_timing -skip_design -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt]
 

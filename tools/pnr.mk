@@ -19,6 +19,7 @@ RESULTS := $(WORK)/results/asap7/$(LEVEL)/$(VARIANT)
 LOGS := $(WORK)/logs/asap7/$(LEVEL)/$(VARIANT)
 REPORTS := $(WORK)/reports/asap7/$(LEVEL)/$(VARIANT)
 BASE_RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
+IMAGE_SUFFIX := $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLACED := $(RESULTS)/3_6_place_repair_timing.odb
 FINAL := $(RESULTS)/6_final.odb
@@ -37,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/
 
 # At the top, every stage loads the wire values through a script that also
 # holds the pass-through outputs to M6 and M7.
-LEVEL_SETTINGS_lsc = LAYER_PARASITICS_FILE=$(PROJECT)/tools/pass_through.tcl
+LEVEL_SETTINGS_lsc = LAYER_PARASITICS_FILE=$(PROJECT)/tools/pass_through.tcl RCK_VARIANT=$(VARIANT)
 
 .PHONY: pnr-eco-reference pnr-eco-update pnr-eco-layout pnr-floorplan pnr-place pnr-timing pnr-congestion pnr-def pnr-image pnr-check pnr-abstract pnr-restart \
   pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-layout pnr-routed-timing pnr-routed-image pnr-abstract-placed
@@ -126,7 +127,7 @@ pnr-eco:
 # Revision 1 on the base's routed database: its synthesis gets the base's
 # scan chains, and laypnr's netlist update lays the difference out
 ECO_NETLIST ?= $(PROJECT)/build/eco/syn/$(LEVEL)/synth.v
-ECO_TAIL_CHAIN_lsc := scan_out[33]
+ECO_TAIL_CHAINS_lsc := core_clk scan_out[32] cfg_clk scan_out[33]
 
 pnr-eco-reference:
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
@@ -135,7 +136,8 @@ pnr-eco-reference:
 	DESIGN_DB=$(RESULTS)/5_0_base.odb SCAN_ORDER=$(RESULTS)/5_0_scan_order.txt \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/scan_order.tcl RUN_LOG_NAME_STEM=5_0_scan_order
 	ECO_NETLIST=$(ECO_NETLIST) SCAN_ORDER=$(RESULTS)/5_0_scan_order.txt REFERENCE_NETLIST=$(RESULTS)/5_0_reference.v \
-	  $(if $(ECO_TAIL_CHAIN_$(LEVEL)),SCAN_TAIL_CHAIN='$(ECO_TAIL_CHAIN_$(LEVEL))') \
+	  BASE_SCAN_REPORT=$(WORK)/reports/asap7/$(LEVEL)/base/scan_chains.rpt SCAN_REPORT=$(REPORTS)/scan_chains.rpt \
+	  $(if $(ECO_TAIL_CHAINS_$(LEVEL)),SCAN_TAIL_CHAINS='$(ECO_TAIL_CHAINS_$(LEVEL))') \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/reference.tcl RUN_LOG_NAME_STEM=5_0_reference
 
 pnr-eco-update:
@@ -166,7 +168,7 @@ pnr-routed-timing: $(FINAL)
 	done; done
 
 pnr-routed-image: $(FINAL)
-	cd $(PROJECT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(PROJECT)/doc/img/$(LEVEL)_routed.png ROUTED=1 \
+	cd $(PROJECT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(PROJECT)/doc/img/$(LEVEL)$(IMAGE_SUFFIX)_routed.png ROUTED=1 \
 	  LEF_FILES="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')" \
 	  $(OPENROAD) -no_init -exit $(PROJECT)/flow/draw.tcl
 

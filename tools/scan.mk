@@ -20,7 +20,8 @@ SCAN_REPORT_rck ?= build/flow/rck/reports/asap7/rck/base/scan_chains.rpt
 SCAN_REPORT_dck ?= build/flow/dck/reports/asap7/dck/base/scan_chains.rpt
 SCAN_REPORT_lsc ?= build/flow/lsc/reports/asap7/lsc/base/scan_chains.rpt
 
-SCAN_PARTITIONS_lsc = --rtl rtl/lsc/lsc.sv \
+SCAN_RTL_lsc ?= rtl/lsc/lsc.sv
+SCAN_PARTITIONS_lsc = --rtl $(SCAN_RTL_lsc) \
   --partition rck=$(SCAN_NETLIST_rck),$(SCAN_REPORT_rck) \
   --partition dck=$(SCAN_NETLIST_dck),$(SCAN_REPORT_dck)
 

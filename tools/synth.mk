@@ -25,11 +25,11 @@ SYN_LEVELS := rck dck lsc
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
-# run_gatesyn TOP OUT_DIR FILE_LIST
+# run_gatesyn TOP OUT_DIR FILE_LIST [BOX_VIEWS]
 define run_gatesyn
 	$(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) \
 	    constraints/$(1)_func.sdc $(SYN_THREADS) $(3) \
-	    "$(SYN_KEEP_$(1))" "$(SYN_BOXES_$(1))" "$(SYN_VIEWS_$(1))" \
+	    "$(SYN_KEEP_$(1))" "$(SYN_BOXES_$(1))" "$(or $(4),$(SYN_VIEWS_$(1)))" \
 	    > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 endef
 
@@ -53,6 +53,26 @@ $(SYN_DIR)/$(1)/slvt.txt: $(SYN_DIR)/$(1)/synth.v scripts/slvt_share.py
 endef
 
 $(foreach level,$(SYN_LEVELS),$(eval $(call syn_level,$(level))))
+
+# Revision 1, from the patched RTL of eco/eco.mk. The top is timed by
+# revision 1's RCK views, which its layout writes.
+ECO_SYN_DIR ?= build/eco/syn
+SYN_VIEWS_eco_lsc = build/flow/rck/results/asap7/rck/eco1/rck_wc.lib \
+  build/flow/dck/results/asap7/dck/base/dck_wc.lib
+
+.PHONY: syn-eco-rck syn-eco-lsc
+define syn_eco_level
+syn-eco-$(1): $(ECO_SYN_DIR)/$(1)/synth.v
+
+$(ECO_SYN_DIR)/$(1)/synth.v: $(ECO_PACKAGE) $(ECO_DIR)/$(SYN_DESIGN_$(1)) tools/synth.tcl \
+                             constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(wildcard $(SYN_VIEWS_eco_$(1)))
+	mkdir -p $(ECO_SYN_DIR)/$(1)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(ECO_DIR)/$(SYN_DESIGN_$(1)) > $(ECO_SYN_DIR)/$(1)/files.txt
+	$(call run_gatesyn,$(1),$(ECO_SYN_DIR)/$(1),$(ECO_SYN_DIR)/$(1)/files.txt,$(SYN_VIEWS_eco_$(1)))
+endef
+
+$(foreach level,rck lsc,$(eval $(call syn_eco_level,$(level))))
 
 # Partition size against SQ_WIDTH
 SWEEP_WIDTHS := 12 14 16
