@@ -5,8 +5,8 @@
 # that the base lacks join a chain of their clock ahead of its scan output, in
 # name order: SCAN_TAIL_CHAINS pairs each clock port with that scan output.
 # Usage: ECO_NETLIST, DESIGN_NAME, SCAN_ORDER (from scan_order.tcl),
-# REFERENCE_NETLIST for the result, optional SCAN_TAIL_CHAINS, in the flow's
-# environment
+# BASE_SCAN_REPORT, REFERENCE_NETLIST and SCAN_REPORT for the results, optional
+# SCAN_TAIL_CHAINS, in the flow's environment
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -151,6 +151,27 @@ foreach name [lsort $new] {
 dict for {name entry} $outputs {
   drive_port $name [source_net {*}$entry]
 }
+
+# The base's chain report, with the new flops counted in
+set added {}
+foreach name [lsort $new] {
+  set tail [dict get $tails [clock_port [$block findInst $name]]]
+  regexp {\[(\d+)\]$} $tail -> chain
+  dict incr added $chain
+  dict set last $chain $name
+}
+set input [open $::env(BASE_SCAN_REPORT)]
+set output [open $::env(SCAN_REPORT) w]
+foreach line [split [read -nonewline $input] \n] {
+  if {[regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\S+) \.\.\. (\S+)$} $line -> chain clock flops first final]
+      && [dict exists $added $chain]} {
+    set line [format "%-6d %-10s %6d  %s ... %s" $chain $clock [expr {$flops + [dict get $added $chain]}] \
+      $first [dict get $last $chain]]
+  }
+  puts $output $line
+}
+close $input
+close $output
 puts "reference: $stitched scan inputs as in the base, [llength $new] new flops, [dict size $outputs] scan outputs"
 
 write_verilog $::env(REFERENCE_NETLIST)

@@ -11,11 +11,13 @@ export LSC_BLOCKS LSC_REGION LSC_CORRIDOR
 
 # Partition views from their routed databases, each corner's own Liberty
 PARTITIONS = $(PROJECT_DIR)/build/flow
-export ADDITIONAL_LEFS = $(PARTITIONS)/rck/results/asap7/rck/base/rck.lef \
+# Revision 1 of the top is laid out over revision 1 of RCK
+RCK_VARIANT ?= base
+export ADDITIONAL_LEFS = $(PARTITIONS)/rck/results/asap7/rck/$(RCK_VARIANT)/rck.lef \
   $(PARTITIONS)/dck/results/asap7/dck/base/dck.lef
-export ADDITIONAL_LIBS = $(PARTITIONS)/rck/results/asap7/rck/base/rck_wc.lib \
+export ADDITIONAL_LIBS = $(PARTITIONS)/rck/results/asap7/rck/$(RCK_VARIANT)/rck_wc.lib \
   $(PARTITIONS)/dck/results/asap7/dck/base/dck_wc.lib
-export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/base/6_final.gds \
+export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/$(RCK_VARIANT)/6_final.gds \
   $(PARTITIONS)/dck/results/asap7/dck/base/6_final.gds
 
 # Pins
@@ -95,3 +97,8 @@ export SCREEN_INSTANCES = u_regs
 # Routed repair
 export ECO_PORT_MARGIN_SDC = $(FLOW_DIR)/lsc/flat_margin.sdc
 export ECO_PORT_MARGIN_HOOK = $(FLOW_DIR)/hooks/port_margin.tcl
+
+# Revision 1
+# A change this small may buy slack with area: at the default price the
+# repair left the AXI4-Lite read path through FIRST_FAIL's word 7 ps short.
+export ECO_AREA_PER_PERIOD = 20
