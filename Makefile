@@ -9,6 +9,57 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := rck dck lsc
 
+# Revision 0 is the frozen base. Revision 1 adds the Parseval floor in RCK and
+# FIRST_FAIL in the top: its RTL is the base's patched by eco/*.patch in
+# build/eco, and its RCK and top layouts are stages on the base's routed
+# databases (the eco1 folders). DCK is the base's in both.
+REVISION ?= 0
+ifeq ($(REVISION),0)
+VARIANT_rck := base
+VARIANT_lsc := base
+RUN_rck := rck
+RUN_lsc := lsc
+RTL_DIR := rtl
+else ifeq ($(REVISION),1)
+VARIANT_rck := eco1
+VARIANT_lsc := eco1
+RUN_rck := rck_r1
+RUN_lsc := lsc_r1
+RTL_DIR := build/eco/rtl
+else
+$(error REVISION must be 0 or 1, not "$(REVISION)")
+endif
+VARIANT_dck := base
+RUN_dck := dck
+
+# Final layouts and sign-off runs of the revision
+FINAL_rck ?= build/flow/rck/results/asap7/rck/$(VARIANT_rck)
+FINAL_dck ?= build/flow/dck/results/asap7/dck/$(VARIANT_dck)
+FINAL_lsc ?= build/flow/lsc/results/asap7/lsc/$(VARIANT_lsc)
+SIGNOFF_rck ?= build/signoff/$(RUN_rck)
+SIGNOFF_dck ?= build/signoff/$(RUN_dck)
+SIGNOFF_lsc ?= build/signoff/$(RUN_lsc)
+
+# make signoff's own scripts read the revision's layouts and runs
+export SCAN_NETLIST_rck := $(FINAL_rck)/6_final.v
+export SCAN_NETLIST_dck := $(FINAL_dck)/6_final.v
+export SCAN_NETLIST_lsc := $(FINAL_lsc)/6_final.v
+export SCAN_REPORT_rck := build/flow/rck/reports/asap7/rck/$(VARIANT_rck)/scan_chains.rpt
+export SCAN_REPORT_dck := build/flow/dck/reports/asap7/dck/$(VARIANT_dck)/scan_chains.rpt
+export SCAN_REPORT_lsc := build/flow/lsc/reports/asap7/lsc/$(VARIANT_lsc)/scan_chains.rpt
+export SCAN_RTL_lsc := $(RTL_DIR)/lsc/lsc.sv
+export SCAN_DIR := build/scan/r$(REVISION)
+FLAT_DIR := build/flat/r$(REVISION)
+FLAT_TOP_NETLIST := $(SIGNOFF_lsc)/layout/final.v
+FLAT_TOP_SPEF := $(SIGNOFF_lsc)/parasitics/CORNER.spef
+FLAT_RCK_NETLIST := $(SIGNOFF_rck)/layout/final.v
+FLAT_RCK_SPEF := $(SIGNOFF_rck)/parasitics/CORNER.spef
+FLAT_RCK_VIEW := $(FINAL_rck)/rck_VIEW.lib
+FLAT_DCK_NETLIST := $(SIGNOFF_dck)/layout/final.v
+FLAT_DCK_SPEF := $(SIGNOFF_dck)/parasitics/CORNER.spef
+FLAT_DCK_VIEW := $(FINAL_dck)/dck_VIEW.lib
+
+include eco/eco.mk
 include tools/synth.mk
 include tools/equiv.mk
 include tests/fourstate/fourstate.mk
@@ -94,13 +145,18 @@ layout-rck layout-dck: layout-%: syn-%
 layout-lsc: layout-rck layout-dck syn-lsc
 	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-routed-image LEVEL=lsc THREADS=$(THREADS)
 
+# Revision 1: RCK and the top as stages on the base's routed databases
+.PHONY: layout-eco-rck layout-eco-lsc
+layout-eco-rck: layout-rck syn-eco-rck
+	$(MAKE) -f tools/pnr.mk pnr-eco-layout pnr-abstract pnr-routed-image LEVEL=rck VARIANT=eco1 THREADS=$(THREADS)
+
+layout-eco-lsc: layout-lsc layout-eco-rck syn-eco-lsc
+	$(MAKE) -f tools/pnr.mk pnr-eco-layout pnr-routed-image LEVEL=lsc VARIANT=eco1 THREADS=$(THREADS)
+
+LAYOUT_0 := layout-lsc
+LAYOUT_1 := layout-eco-lsc
+
 # Layout checks of the final layouts that the sign-off command does not make
-FINAL_rck ?= build/flow/rck/results/asap7/rck/base
-FINAL_dck ?= build/flow/dck/results/asap7/dck/base
-FINAL_lsc ?= build/flow/lsc/results/asap7/lsc/base
-SIGNOFF_rck ?= build/signoff/rck
-SIGNOFF_dck ?= build/signoff/dck
-SIGNOFF_lsc ?= build/signoff/lsc
 BLOCK_NETLISTS = --block rck=$(FINAL_rck)/6_final.v --block dck=$(FINAL_dck)/6_final.v
 BLOCK_DEFS = --block rck=$(FINAL_rck)/6_final.def --block dck=$(FINAL_dck)/6_final.def
 BLOCK_RUNS = --block rck=$(SIGNOFF_rck) --block dck=$(SIGNOFF_dck)
@@ -172,22 +228,48 @@ layout-checks-bad:
 # runs even when one before it fails, and the target fails if any did.
 # The top counts each partition with its own run's power, so the partitions'
 # runs end before the top's begins.
-signoff-runs: layout-lsc
+signoff-runs: $(LAYOUT_$(REVISION))
+	$(MAKE) views REVISION=$(REVISION)
 	mkdir -p build/signoff
 	status=0; \
-	for level in rck dck; do \
-	  { signoff run signoff/$$level.toml --out build/signoff/$$level -j 4 > build/signoff/$$level.log 2>&1; \
-	    echo $$? > build/signoff/$$level.status; } & \
+	for run in $(RUN_rck) $(RUN_dck); do \
+	  { signoff run signoff/$$run.toml --out build/signoff/$$run -j 4 > build/signoff/$$run.log 2>&1; \
+	    echo $$? > build/signoff/$$run.status; } & \
 	done; \
 	wait; \
-	for level in rck dck; do \
-	  tail -n 1 build/signoff/$$level.log; \
-	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
+	for run in $(RUN_rck) $(RUN_dck); do \
+	  tail -n 1 build/signoff/$$run.log; \
+	  [ "$$(cat build/signoff/$$run.status)" = 0 ] || status=1; \
 	done; \
-	signoff run signoff/lsc.toml --out build/signoff/lsc -j 4 | tee build/signoff/lsc.log || status=1; \
+	signoff run signoff/$(RUN_lsc).toml --out build/signoff/$(RUN_lsc) -j 4 | tee build/signoff/$(RUN_lsc).log || status=1; \
 	exit $$status
 
-SIGNOFF_SCRIPTS := fourstate scan-shift flat-timing clock-tree-report layout-checks
+# Revision 1 keeps the base's memory and partition placement, which the
+# sign-off command's frozen check does not cover
+FROZEN_MACROS_rck := fakeregfile_128x64
+FROZEN_MACROS_lsc := rck dck
+BASE_rck := build/flow/rck/results/asap7/rck/base
+BASE_lsc := build/flow/lsc/results/asap7/lsc/base
+
+.PHONY: frozen-macros frozen-macros-bad
+frozen-macros:
+	status=0; \
+	$(foreach level,rck lsc,python3 scripts/frozen_macros.py --start $(BASE_$(level))/6_final.def \
+	  --final build/flow/$(level)/results/asap7/$(level)/eco1/6_final.def \
+	  $(addprefix --master ,$(FROZEN_MACROS_$(level))) || status=1;) \
+	exit $$status
+
+# One register file moved by 10 nm in a copy of revision 1's RCK
+frozen-macros-bad:
+	mkdir -p $(BAD)
+	awk '$$3 == "fakeregfile_128x64" && !done { $$7 += 10; done = 1 } 1' \
+	  build/flow/rck/results/asap7/rck/eco1/6_final.def > $(BAD)/macro.def
+	python3 scripts/frozen_macros.py --start $(BASE_rck)/6_final.def --final $(BAD)/macro.def \
+	  --master fakeregfile_128x64 > $(BAD)/macro.txt && exit 1 || grep '^FAIL  frozen macros: 4 in the start layout, 1 changed' $(BAD)/macro.txt
+
+SIGNOFF_SCRIPTS_0 := fourstate scan-shift flat-timing clock-tree-report layout-checks pin-order-check
+SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros
+SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
 
 signoff:
 	status=0; \
@@ -196,3 +278,31 @@ signoff:
 	  $(MAKE) $$step THREADS=$(THREADS) || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	exit $$status
+
+# Hand-off views of one revision (REVISION=0 or 1): build/views holds them
+# all, views/ the part that is committed
+include tools/views.mk
+.PHONY: views views-commit pin-order-check pin-order-check-bad
+
+views: $(VIEWS_FILES)
+
+views-commit: views
+	$(foreach level,$(VIEWS_LEVELS),mkdir -p views/r$(REVISION)/$(level); \
+	  cp $(VIEWS_COMMITTED_$(level)) views/r$(REVISION)/$(level)/;)
+
+pin-order-check:
+	status=0; \
+	$(foreach level,$(VIEWS_LEVELS),python3 scripts/pin_order.py check --def $(VIEWS_DEF_$(level)) \
+	  --order views/r$(REVISION)/$(level)/$(level).pins || status=1;) \
+	exit $$status
+
+# Two of RCK's west pins swapped in a copy of its DEF
+pin-order-check-bad:
+	mkdir -p build/views/bad
+	awk -v first='cfg_chirps[0]' -v second='cfg_chirps[1]' '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && $$1 == "-" && ($$2 == first || $$2 == second) { $$2 = $$5 = ($$2 == first ? second : first) } 1' \
+	  $(VIEWS_DEF_rck) > build/views/bad/rck.def
+	python3 scripts/pin_order.py check --def build/views/bad/rck.def --order views/r$(REVISION)/rck/rck.pins \
+	  > build/views/bad/pins.txt && exit 1 || \
+	  [ "$$(grep -c -E '^  cfg_chirps\[[01]\]: committed W [0-9]+, layout W [0-9]+$$' build/views/bad/pins.txt)" = 2 ]
+	cat build/views/bad/pins.txt

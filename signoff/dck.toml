@@ -71,3 +71,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; in RTL scan_out is tied low"
+
+# Hand-off views, which make views builds and views/ holds
+[[rebuilt]]
+committed = "views/r0/dck/dck.lef"
+built = "build/views/r0/dck/dck.lef"
+
+[[rebuilt]]
+committed = "views/r0/dck/dck_*.lib"
+built = "build/views/r0/dck/dck_*.lib"
+
+[[rebuilt]]
+committed = "views/r0/dck/dck_*.sdc"
+built = "build/views/r0/dck/dck_*.sdc"
+
+[[rebuilt]]
+committed = "views/r0/dck/dck.pins"
+built = "build/views/r0/dck/dck.pins"

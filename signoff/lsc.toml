@@ -23,3 +23,20 @@ name = "dck"
 lef = "$dck_views/dck.lef"
 gds = "$dck_views/6_final.gds"
 lib = { slow = "$dck_views/dck_wc.lib", typical = "$dck_views/dck_tc.lib", fast = "$dck_views/dck_bc.lib" }
+
+# Hand-off views, which make views builds and views/ holds
+[[rebuilt]]
+committed = "views/r0/lsc/lsc.lef"
+built = "build/views/r0/lsc/lsc.lef"
+
+[[rebuilt]]
+committed = "views/r0/lsc/lsc_*.lib"
+built = "build/views/r0/lsc/lsc_*.lib"
+
+[[rebuilt]]
+committed = "views/r0/lsc/lsc_*.sdc"
+built = "build/views/r0/lsc/lsc_*.sdc"
+
+[[rebuilt]]
+committed = "views/r0/lsc/lsc.pins"
+built = "build/views/r0/lsc/lsc.pins"

@@ -17,7 +17,8 @@ gds = "build/flow/lsc/results/asap7/lsc/eco1/6_final.gds"
 [frozen]
 start = "build/flow/lsc/results/asap7/lsc/base/6_final.def"
 keep = ["outline", "pins", "pin_order", "clock_tree"]
-reason = "revision 1 adds the FIRST_FAIL register to u_regs on the spare cells and free sites beside it"
+except = ["u_regs.g_first_fail.*"]
+reason = "revision 1 adds the FIRST_FAIL register to u_regs; its 19 new flops join existing core_clk and cfg_clk leaves, which is the only change to the clock tree"
 
 [[goal]]
 figure = "cells_added"
@@ -40,3 +41,37 @@ name = "dck"
 lef = "$dck_views/dck.lef"
 gds = "$dck_views/6_final.gds"
 lib = { slow = "$dck_views/dck_wc.lib", typical = "$dck_views/dck_tc.lib", fast = "$dck_views/dck_bc.lib" }
+
+# Hand-off views, which make views builds and views/ holds
+[[rebuilt]]
+committed = "views/r1/lsc/lsc.lef"
+built = "build/views/r1/lsc/lsc.lef"
+
+[[rebuilt]]
+committed = "views/r1/lsc/lsc_*.lib"
+built = "build/views/r1/lsc/lsc_*.lib"
+
+[[rebuilt]]
+committed = "views/r1/lsc/lsc_*.sdc"
+built = "build/views/r1/lsc/lsc_*.sdc"
+
+[[rebuilt]]
+committed = "views/r1/lsc/lsc.pins"
+built = "build/views/r1/lsc/lsc.pins"
+
+# DCK keeps the base revision's views
+[[rebuilt]]
+committed = "views/r1/dck/dck.lef"
+built = "build/views/r1/dck/dck.lef"
+
+[[rebuilt]]
+committed = "views/r1/dck/dck_*.lib"
+built = "build/views/r1/dck/dck_*.lib"
+
+[[rebuilt]]
+committed = "views/r1/dck/dck_*.sdc"
+built = "build/views/r1/dck/dck_*.sdc"
+
+[[rebuilt]]
+committed = "views/r1/dck/dck.pins"
+built = "build/views/r1/dck/dck.pins"

@@ -21,3 +21,20 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 400
+
+# Hand-off views, which make views builds and views/ holds
+[[rebuilt]]
+committed = "views/r1/rck/rck.lef"
+built = "build/views/r1/rck/rck.lef"
+
+[[rebuilt]]
+committed = "views/r1/rck/rck_*.lib"
+built = "build/views/r1/rck/rck_*.lib"
+
+[[rebuilt]]
+committed = "views/r1/rck/rck_*.sdc"
+built = "build/views/r1/rck/rck_*.sdc"
+
+[[rebuilt]]
+committed = "views/r1/rck/rck.pins"
+built = "build/views/r1/rck/rck.pins"
