@@ -1,18 +1,31 @@
 # Equivalence of the placed netlist with the RTL, with eqcheck
 #   make -f tools/equiv.mk eq-rck            proof of 3_3_place_gp against the RTL
 #   make -f tools/equiv.mk eq-rck-fault      the same check on planted faults, which must fail
+#   make -f tools/equiv.mk eq-rck EQ_REVISION=1   revision 1's routed RCK against its patched RTL
 
+EQ_REVISION ?= 0
+ifeq ($(EQ_REVISION),1)
+EQ_DIR ?= build/eq/r1
+EQ_VARIANT := eco1
+EQ_STAGE ?= 6_final
+EQ_SYN_DIR := build/eco/syn
+EQ_DESIGN_rck := build/eco/designs/rck.json
+EQ_DESIGN_dck := build/eco/designs/dck.json
+else
 EQ_DIR ?= build/eq
+EQ_VARIANT := base
+EQ_STAGE ?= 3_3_place_gp
+EQ_SYN_DIR := build/syn
+EQ_DESIGN_rck := designs/rck.json
+EQ_DESIGN_dck := designs/dck.json
+endif
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 600
-EQ_STAGE ?= 3_3_place_gp
 EQCHECK ?= eqcheck
 GATESYN ?= gatesyn
 EQ_LAYPNR ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
 
-EQ_DESIGN_rck := designs/rck.json
-EQ_DESIGN_dck := designs/dck.json
 EQ_LEVELS := rck dck
 EQ_FAULTS := swap inverter
 
@@ -43,8 +56,8 @@ eq: $(addprefix eq-,$(EQ_LEVELS))
 define eq_level
 EQ_WORK_$(1) := $(EQ_DIR)/$(1)
 EQ_IN_$(1) := $(EQ_DIR)/$(1)/in
-EQ_ODB_$(1) := build/flow/$(1)/results/asap7/$(1)/base/$(EQ_STAGE).odb
-EQ_HINTS_$(1) := $(wildcard build/syn/$(1)/stages)
+EQ_ODB_$(1) := build/flow/$(1)/results/asap7/$(1)/$(EQ_VARIANT)/$(EQ_STAGE).odb
+EQ_HINTS_$(1) := $(wildcard $(EQ_SYN_DIR)/$(1)/stages)
 
 eq-$(1): $$(EQ_WORK_$(1))/passed
 
@@ -78,7 +91,7 @@ $$(EQ_IN_$(1))/ref.v: $$(EQ_DESIGN_$(1)) $(call eq_files,$(EQ_DESIGN_$(1))) tool
 
 # Synthesis stages
 # They only guide the search, so a stale copy costs time, not soundness.
-$$(EQ_IN_$(1))/stages: $$(wildcard build/syn/$(1)/synth.v)
+$$(EQ_IN_$(1))/stages: $$(wildcard $(EQ_SYN_DIR)/$(1)/synth.v)
 	rm -rf $$@
 	cp -r $$(EQ_HINTS_$(1)) $$@
 
