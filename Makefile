@@ -227,13 +227,14 @@ layout-checks-bad:
 # sign-off command at every level, then the project's own checks. Every step
 # runs even when one before it fails, and the target fails if any did.
 # The top counts each partition with its own run's power, so the partitions'
-# runs end before the top's begins.
+# runs end before the top's begins. SIGNOFF_FLAGS=--release makes these runs
+# the release's.
 signoff-runs: $(LAYOUT_$(REVISION))
 	$(MAKE) views REVISION=$(REVISION)
 	mkdir -p build/signoff
 	status=0; \
 	for run in $(RUN_rck) $(RUN_dck); do \
-	  { signoff run signoff/$$run.toml --out build/signoff/$$run -j 4 > build/signoff/$$run.log 2>&1; \
+	  { signoff run signoff/$$run.toml $(SIGNOFF_FLAGS) --out build/signoff/$$run -j 4 > build/signoff/$$run.log 2>&1; \
 	    echo $$? > build/signoff/$$run.status; } & \
 	done; \
 	wait; \
@@ -241,7 +242,7 @@ signoff-runs: $(LAYOUT_$(REVISION))
 	  tail -n 1 build/signoff/$$run.log; \
 	  [ "$$(cat build/signoff/$$run.status)" = 0 ] || status=1; \
 	done; \
-	signoff run signoff/$(RUN_lsc).toml --out build/signoff/$(RUN_lsc) -j 4 | tee build/signoff/$(RUN_lsc).log || status=1; \
+	signoff run signoff/$(RUN_lsc).toml $(SIGNOFF_FLAGS) --out build/signoff/$(RUN_lsc) -j 4 | tee build/signoff/$(RUN_lsc).log || status=1; \
 	exit $$status
 
 # Revision 1 keeps the base's memory and partition placement, which the
@@ -267,8 +268,13 @@ frozen-macros-bad:
 	python3 scripts/frozen_macros.py --start $(BASE_rck)/6_final.def --final $(BAD)/macro.def \
 	  --master fakeregfile_128x64 > $(BAD)/macro.txt && exit 1 || grep '^FAIL  frozen macros: 4 in the start layout, 1 changed' $(BAD)/macro.txt
 
+# Revision 1's routed RCK against its patched RTL, by the project's own proof
+.PHONY: eq-eco
+eq-eco: syn-eco-rck
+	$(MAKE) -f tools/equiv.mk eq-rck EQ_REVISION=1
+
 SIGNOFF_SCRIPTS_0 := fourstate scan-shift flat-timing clock-tree-report layout-checks pin-order-check
-SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros
+SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros eq-eco
 SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
 
 signoff:
