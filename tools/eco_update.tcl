@@ -45,10 +45,28 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# The strip repeaters' nets are dont_touch, which the netlist update refuses
+# to change; a read multiplexer of u_regs takes one of them. They are freed
+# for the update and held again before the repair.
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets [$net getName]
+    $net setDoNotTouch 0
+  }
+}
+
 # Cells and wires that still serve stay; new cells are placed beside their
 # nets and routed globally
 update_layout -skip_repair -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   $::env(REFERENCE_NETLIST)
+
+foreach name $kept_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
 
 # The base met its design rules and timing on extracted wires, which the
 # placement estimate overstates: repaired in full, it took 412 buffers on 227
@@ -91,6 +109,12 @@ foreach net $held_nets {
 }
 foreach inst $held_cells {
   $inst setDoNotTouch 0
+}
+foreach name $kept_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
 }
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
