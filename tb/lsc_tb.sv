@@ -2330,6 +2330,41 @@ module lsc_tb;
     if (u_pt.credits != u_pt.CREDITS) begin
       fail($sformatf("cube memory holds %0d credits after the resets, expected %0d", u_pt.credits, u_pt.CREDITS));
     end
+
+    test_mode_resets();
+  endtask
+
+  // Each reset pin alone under test_mode, as in capture. test_mode falls
+  // only after both synchronizers hold ones again, so the switch makes no
+  // edge on the internal resets.
+  task automatic test_mode_resets();
+    #0.1;
+    test_mode = 1'b1;
+    wait_core(8);
+
+    // core_rst_n straight into the core logic
+    #0.1;
+    core_rst_n = 1'b0;
+    wait_core(32);
+    #0.1;
+    core_rst_n = 1'b1;
+    wait_core(16);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(reg_checked(k), COUNT_MASK, 32'h0, $sformatf("R%0d_CHECKED after a core reset in test mode", k));
+    end
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, "FAULT_STATUS after a core reset in test mode");
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, 32'h8, "FAULT_MASK kept through a core reset in test mode");
+
+    // cfg_rst_n straight into the register block
+    pulse_cfg_reset(32);
+    wait_cfg(4);
+    expect_reg(REG_FAULT_MASK, FAULT_BITS, 32'h0, "FAULT_MASK after a register block reset in test mode");
+
+    wait_core(16);
+    #0.1;
+    test_mode = 1'b0;
+    wait_core(8);
+    expect_reg(REG_STATUS, 32'h10, 32'h0, "STATUS[4] after test mode");
   endtask
 
   // Resets at their minimum length
@@ -3198,6 +3233,10 @@ module lsc_tb;
   // Without +test the bench plays the runs that reach the slices' own logic
   // back to back, with both resets between them, because a partition signed
   // off in place is simulated with that one run.
+  //
+  // The floor frames join the partition run in revision 1 only. Revision 0's
+  // partition run gives the signed-off RCK and DCK their power, so it stays
+  // as it was.
   initial begin
     wait (started);
     if (test_name == "partition") begin
@@ -3205,6 +3244,10 @@ module lsc_tb;
       restart_design();
       test_corruption("parseval");
       test_queue();
+      if (revision > 0) begin
+        restart_design();
+        test_ecofloor();
+      end
       restart_design();
       test_frames();
       restart_design();
@@ -3250,6 +3293,10 @@ module lsc_tb;
     if (test_name == "parseval") begin
       test_corruption("parseval");
       test_queue();
+      restart_design();
+      test_ecofloor();
+      restart_design();
+      test_firstfail();
       wait_core(20);
       finish_bench();
     end
