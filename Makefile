@@ -26,6 +26,8 @@ VARIANT_lsc := eco1
 RUN_rck := rck_r1
 RUN_lsc := lsc_r1
 RTL_DIR := build/eco/rtl
+FOURSTATE_SRC := build/eco
+FOURSTATE_CELLS := tb/cells
 else
 $(error REVISION must be 0 or 1, not "$(REVISION)")
 endif
@@ -49,6 +51,7 @@ export SCAN_REPORT_dck := build/flow/dck/reports/asap7/dck/$(VARIANT_dck)/scan_c
 export SCAN_REPORT_lsc := build/flow/lsc/reports/asap7/lsc/$(VARIANT_lsc)/scan_chains.rpt
 export SCAN_RTL_lsc := $(RTL_DIR)/lsc/lsc.sv
 export SCAN_DIR := build/scan/r$(REVISION)
+FOURSTATE_OUT := build/fourstate/r$(REVISION)
 FLAT_DIR := build/flat/r$(REVISION)
 FLAT_TOP_NETLIST := $(SIGNOFF_lsc)/layout/final.v
 FLAT_TOP_SPEF := $(SIGNOFF_lsc)/parasitics/CORNER.spef
@@ -144,6 +147,11 @@ layout-rck layout-dck: layout-%: syn-%
 
 layout-lsc: layout-rck layout-dck syn-lsc
 	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-routed-image LEVEL=lsc THREADS=$(THREADS)
+
+# Revision 1's four-state check runs on the patched RTL
+ifeq ($(REVISION),1)
+fourstate: eco-rtl
+endif
 
 # Revision 1: RCK and the top as stages on the base's routed databases
 .PHONY: layout-eco-rck layout-eco-lsc

@@ -3,11 +3,12 @@
 # core_clk and cfg_clk come from one source with aligned edges
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# The design's bench has its twelve runs, so these runs stand as an extra bench
+# The design's bench has its twelve runs, so this run stands as an extra
+# bench. The parseval run plays ecofloor and firstfail too.
 [[extra_bench]]
 top = "lsc_tb"
 files = ["tb/*.sv"]
-plusargs = ["+test=cfgreset", "+test=ecofloor", "+test=firstfail"]
+plusargs = ["+test=cfgreset"]
 
 # Modes
 [[mode]]
