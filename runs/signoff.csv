@@ -39,3 +39,16 @@ rck,setup_slack_ns,0.017243
 rck,synth_cells,15702
 rck,timed_endpoints,21426
 rck,wire_length_um,186066
+rck-r1,bench_chirp_cycles,512
+rck-r1,cell_area_um2,2979.89
+rck-r1,core_area_um2,8211.46
+rck-r1,die_area_um2,8503.06
+rck-r1,excepted_endpoints,0
+rck-r1,exceptions,1
+rck-r1,hold_slack_ns,0.014044
+rck-r1,period_ns,0.888889
+rck-r1,power_mw,44.6811
+rck-r1,setup_slack_ns,0.016815
+rck-r1,synth_cells,15766
+rck-r1,timed_endpoints,21426
+rck-r1,wire_length_um,186268
