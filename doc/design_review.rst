@@ -425,9 +425,14 @@ on the design.
        about 110 repeaters). The top keeps 154 spare ``BUFx16f`` repeaters
        up the east strip for them, ``verdict_chirp`` is in RCK's 410 ps
        output budget, and ten ``core_clk`` leaves stand in the register
-       block's end of the region. Whether the repeaters count as added cells
-       is settled when the change is laid out.
-     - The specification's sizes of revision 1; the ECO layout to come
+       block's end of the region. The case held when the change was laid
+       out: the sign-off command counts the repeaters as added cells, and
+       the top took 419 (151 of the netlist update, 246 buffers on 68
+       changed nets, chiefly ``verdict_chirp``). The netlist update places
+       cells of its own and does not use the spare repeaters. Open, a row of
+       the pending list.
+     - Revision 1's layout stage and the frozen figures of its sign-off run
+       (the run record of revision 1)
 
 Revision 1
 ----------
@@ -435,7 +440,8 @@ Revision 1
 The two later changes were read the same way before their RTL was written,
 for cases in which a plausible design would go wrong. Each case is settled
 in the specification or the Interface document and played by a test of
-both revisions.
+both revisions. The parseval run of the design's bench plays ``test=ecofloor``
+and ``test=firstfail`` after its own frames, so they count at a release too.
 
 .. list-table::
    :header-rows: 1
