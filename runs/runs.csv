@@ -44,3 +44,9 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-26-closure lsc strip repeaters,lsc,GDS,10.8,0.0,10.1,1086 gcell edges over (M7),0,,fbc8a7f+
 2026-12-26-closure lsc final,lsc,GDS,14.1,0.0,10.0,1621 gcell edges over (1613 on M7),0,,95f51c4
 2026-12-26-clean-signoff lsc,lsc,GDS,15.7,0.0,7.6,1077 gcell edges over (M7),0,2048,ed8bb0a
+2026-12-26-eco base top repair against flat margin,lsc,GDS,-16.2,-16.2,7.6,1077 gcell edges over (M7),0,,f39e1f5+
+2026-12-26-eco base top port SLVT swaps,lsc,GDS,15.7,0.0,7.6,1077 gcell edges over (M7),0,2048,9e244d8
+2026-12-26-eco rck revision 1,rck,GDS,16.8,0.0,14.0,not rerun (incremental),0,2980,f2d3790
+2026-12-26-eco lsc revision 1 full repair,lsc,GDS,11.4,0.0,10.2,not rerun (incremental),0,,ad4692b+
+2026-12-26-eco lsc revision 1 no repair,lsc,GDS,-1041.5,,10.4,not rerun (incremental),0,,ad4692b+
+2026-12-26-eco lsc revision 1 changed nets,lsc,GDS,10.9,0.0,10.2,not rerun (incremental),0,,f2d3790
