@@ -237,8 +237,13 @@ layout-checks-bad:
 # The top counts each partition with its own run's power, so the partitions'
 # runs end before the top's begins. SIGNOFF_FLAGS=--release makes these runs
 # the release's.
+# DCK's run serves both revisions and checks revision 0's views, which
+# revision 1's make therefore builds as well, from the base it lays out first
+VIEWS_REVISIONS_0 := 0
+VIEWS_REVISIONS_1 := 0 1
+
 signoff-runs: $(LAYOUT_$(REVISION))
-	$(MAKE) views REVISION=$(REVISION)
+	$(foreach revision,$(VIEWS_REVISIONS_$(REVISION)),$(MAKE) views REVISION=$(revision);)
 	mkdir -p build/signoff
 	status=0; \
 	for run in $(RUN_rck) $(RUN_dck); do \
