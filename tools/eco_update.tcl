@@ -73,6 +73,39 @@ foreach name $kept_nets {
 # nets, most of them the base's. So the nets whose pins did not change, and
 # the cells on such nets alone, are held, and the repair at placement works on
 # the change.
+# Port buffers stay between the ports and the logic: the update takes an
+# input port's signal from the port's own net, so new loads there move
+# behind the port's buffer, which drives the same signal
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![dict exists $before [$net getName]]} { continue }
+  set old_pins [dict get $before [$net getName]]
+  set buffer_net ""
+  set moved {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[lsearch -exact $old_pins $pin] >= 0} {
+      if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set buffer_net [[$inst findITerm Y] getNet]
+      }
+    } else {
+      lappend moved $iterm
+    }
+  }
+  if {[llength $moved] && $buffer_net eq ""} {
+    error "port [$bterm getName] takes [llength $moved] new loads and has no buffer to put them behind"
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  if {[llength $moved]} {
+    puts "port [$bterm getName]: [llength $moved] new loads moved behind its buffer"
+  }
+}
+
 set after [net_pins]
 set held_nets {}
 set changed {}
