@@ -51,9 +51,11 @@ of repairing the change were tried, each as a full stage:
 ================================== ============ ============ ================
 Repair after the update            cells added  setup (flow) pins over slew
 ================================== ============ ============ ================
-update's own repair, whole design  680          met          0
+update's own repair, whole design  680          +11.4 ps     0
 none at placement, routed only     191          -1041 ps     627
 changed nets and cells only        419          +10.9 ps     0
+the same, port loads behind the    421          +10.6 ps     0
+port buffers
 ================================== ============ ============ ================
 
 The update's own repair buffered 227 nets by the placement estimate, most of
@@ -61,11 +63,19 @@ them the base's, which meet their limits on extracted wires (412 buffers).
 With no repair before the route, the routed repair could not mend the
 unbuffered new nets. The stage now holds every net whose pins did not change
 and every cell on such nets alone, and repairs slew, load and setup on the
-rest: 246 buffers on 68 nets, chiefly the ``verdict_chirp`` nets. That is
-over the 200 added cells that the top may take, and it stays a row of
+rest: 240 buffers on 62 nets, chiefly the ``verdict_chirp`` nets and the
+read multiplexer, which is spread along the top's region. That is over the
+200 added cells that the top may take, and it stays a row of
 ``signoff/pending``. The 154 spare repeaters that the base left in the east
 strip for these nets are not used by the update, which places new cells of
-its own. Using them would be the next attempt.
+its own, and only about 70 of the 270 new buffers of the third attempt
+stand within 30 um of one, so they would not bring the count under 200.
+
+The update took nine ``s_axil_awaddr`` bits for the new address decode from
+the ports' own nets, beside their input buffers, and the sign-off command's
+``port_buffers`` item failed on four of them. The stage now moves each new
+load of an input port behind the port's buffer, which carries the same
+signal (the fourth row).
 
 The clock tree's cells are locked through the stage. A first run, before
 they were, moved one leaf buffer of ``core_clk`` by 0.27 um, which the frozen
@@ -78,11 +88,11 @@ nets are freed for the update and held again through the repair.
 ============== ===== =====
 Figure         Top   Bound
 ============== ===== =====
-cells_added    419   200
-cells_moved    69    400
-cells_removed  7
-cells_resized  143
-nets_rerouted  861
+cells_added    421   200
+cells_moved    70    400
+cells_removed  6
+cells_resized  150
+nets_rerouted  849
 ============== ===== =====
 
 Memories and partitions stay where the base put them (``make
