@@ -427,7 +427,7 @@ on the design.
        output budget, and ten ``core_clk`` leaves stand in the register
        block's end of the region. The case held when the change was laid
        out: the sign-off command counts the repeaters as added cells, and
-       the top took 419 (151 of the netlist update, 246 buffers on 68
+       the top took 421 (about 150 of the netlist update, 240 buffers on 62
        changed nets, chiefly ``verdict_chirp``). The netlist update places
        cells of its own and does not use the spare repeaters. Open, a row of
        the pending list.
