@@ -50,3 +50,5 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-26-eco lsc revision 1 full repair,lsc,GDS,11.4,0.0,10.2,not rerun (incremental),0,,ad4692b+
 2026-12-26-eco lsc revision 1 no repair,lsc,GDS,-1041.5,,10.4,not rerun (incremental),0,,ad4692b+
 2026-12-26-eco lsc revision 1 changed nets,lsc,GDS,10.9,0.0,10.2,not rerun (incremental),0,,f2d3790
+2026-12-26-release make signoff revision 0,lsc,GDS,15.7,0.0,7.6,1077 gcell edges over (M7),0,2048,ae4a281
+2026-12-26-release lsc revision 1 sign-off,lsc,GDS,7.6,0.0,8.7,not rerun (incremental),0,2096,993efb1
