@@ -56,6 +56,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# A level's routing settings for the update's global routes
+if {[info exists ::env(ECO_BEFORE_UPDATE_TCL)]} {
+  source $::env(ECO_BEFORE_UPDATE_TCL)
+}
+set ::eco_old_insts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set ::eco_old_insts [$inst getName] 1
+}
+
 # Cells and wires that still serve stay; new cells are placed beside their
 # nets and routed globally
 update_layout -skip_repair -extract_args [list -ext_model_file $::env(RCX_RULES)] \
@@ -106,6 +115,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A level's own placement of the new cells, between incremental global routes;
+# the nets that it runs up the strips through spare repeaters keep to M4-M7,
+# as the base's strip nets do
+if {[info exists ::env(ECO_AFTER_UPDATE_TCL)]} {
+  global_route -start_incremental
+  source $::env(ECO_AFTER_UPDATE_TCL)
+  if {[info exists ::eco_strip_nets] && [llength $::eco_strip_nets]} {
+    set_net_routing -layers M4-M7 [get_nets $::eco_strip_nets]
+  }
+  global_route -end_incremental
+}
+
 set after [net_pins]
 set held_nets {}
 set changed {}
@@ -122,20 +143,40 @@ foreach inst [[ord::get_db_block] getInsts] {
   set free 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $changed [$net getName]]} { set free 1 }
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [dict exists $changed [$net getName]]} { set free 1 }
   }
   if {!$free} {
     $inst setDoNotTouch 1
     lappend held_cells $inst
   }
 }
+# Clock nets that take new flops are held too: the tree is frozen
+foreach name [dict keys $changed] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend held_nets $net
+  }
+}
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
 puts "held: [llength $held_nets] nets, [llength $held_cells] cells; changed nets: [dict size $changed]"
+set report [open $::env(REPORTS_DIR)/5_5_eco_changed_nets.rpt w]
+puts $report "# Nets whose pins the change altered, which the repairs may work on"
+foreach name [lsort [dict keys $changed]] {
+  set old_pins [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+  set new_pins [expr {[dict exists $after $name] ? [dict get $after $name] : {}}]
+  set gone [lmap pin $old_pins { expr {[lsearch -exact $new_pins $pin] < 0 ? "-$pin" : [continue]} }]
+  set come [lmap pin $new_pins { expr {[lsearch -exact $old_pins $pin] < 0 ? "+$pin" : [continue]} }]
+  puts $report "$name [concat $gone $come]"
+}
+close $report
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# A level may leave setup to the routed repair, on extracted wires
+if {![info exists ::env(ECO_ROUTED_SETUP_ONLY)]} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 detailed_placement
 foreach net $held_nets {
   $net setDoNotTouch 0
