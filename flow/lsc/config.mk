@@ -102,3 +102,12 @@ export ECO_PORT_MARGIN_HOOK = $(FLOW_DIR)/hooks/port_margin.tcl
 # A change this small may buy slack with area: at the default price the
 # repair left the AXI4-Lite read path through FIRST_FAIL's word 7 ps short.
 export ECO_AREA_PER_PERIOD = 20
+# The change's cells in the region, its long nets up the east strip on the
+# spare repeaters, its flops on the top's own clock leaves, and its routes
+# kept off the partitions (flow/eco/top_routing.tcl, top_cells.tcl)
+export ECO_BEFORE_UPDATE_TCL = $(FLOW_DIR)/eco/top_routing.tcl
+export ECO_AFTER_UPDATE_TCL = $(FLOW_DIR)/eco/top_cells.tcl
+# Setup is left to the routed repair on extracted wires: on the placement
+# estimate the repair took 72 buffers for read and write paths of the
+# register block that met timing once routed, by resizing alone
+export ECO_ROUTED_SETUP_ONLY = 1
