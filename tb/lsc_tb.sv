@@ -2166,10 +2166,20 @@ module lsc_tb;
     settle_lockstep("FAULT_STATUS read and cleared together");
     expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, "FAULT_STATUS after the shared cycle");
 
+    // Reads behind a write
+    measure_leads();
+    read_behind_write(REG_DEADLINE, 32'h0000_0ABC, 32'h00C3_5A96, 4'hF, 32'h00C3_5A96, DEADLINE_MASK, "DEADLINE");
+    read_behind_write(REG_DEADLINE, 32'h0000_0ABC, 32'hAA77_1100, 4'b0100, 32'h0077_0ABC, DEADLINE_MASK,
+                      "DEADLINE byte 2");
+    read_behind_write(REG_FAULT_MASK, 32'h0, FAULT_BITS, 4'hF, FAULT_BITS, FAULT_BITS, "FAULT_MASK");
+    write_reg(REG_DEADLINE, 32'h0000_0ABC);
+    write_reg(REG_FAULT_MASK, 32'h0);
+
     clear_against_fault();
     log_during_traffic();
     wait_core(100);
     long_doppler_frame();
+    check_behind_reads();
   endtask
 
   // Pass-through around resets of its neighbours and of the other domains
@@ -2998,6 +3008,70 @@ module lsc_tb;
     join
   endtask
 
+  // The register block holds a write for two cfg_clk cycles before the
+  // register takes it, and a read of the word handshaking one or two edges
+  // after the write's handshake must already return the written value. Each
+  // read is counted only where it hit its planned edge.
+  int behind_reads [2];
+
+  task automatic read_behind_write(logic [11:0] address, logic [31:0] previous, logic [31:0] written,
+                                   logic [3:0] strobe, logic [31:0] expected, logic [31:0] mask, string what);
+    if (((previous ^ expected) & mask) == 0) begin
+      fail($sformatf("%s: the written value does not differ from the old one", what));
+    end
+    for (int offset = 1; offset <= 2; offset++) begin
+      string       step;
+      longint      target;
+      logic [31:0] data;
+      logic [1:0]  response;
+      longint      accepted;
+      bit          dropped;
+
+      step = $sformatf("%s read %0d cfg_clk edges behind its write", what, offset);
+      write_reg(address, previous);
+      expect_reg(address, mask, previous, $sformatf("%s, before the write", step));
+
+      @(posedge cfg_clk);
+      target = core_cycle + write_lead;
+      fork
+        begin
+          logic [1:0] write_response;
+          longint     write_accepted;
+          bit         write_dropped;
+          u_axi.write_at(address, written, strobe, write_response, write_accepted, write_dropped, 1'b1);
+          if (write_dropped || write_response !== RESP_OKAY || write_accepted != target) begin
+            fail($sformatf("%s: write answered %b with its handshake at edge %0d, planned for %0d", step,
+                           write_response, write_accepted, target));
+          end
+        end
+        begin
+          wait_cfg_edge(target + 2 * offset - read_lead, step);
+          u_axi.read_at(address, data, response, accepted, dropped, 1'b1);
+        end
+      join
+
+      if (dropped || accepted != target + 2 * offset) begin
+        fail($sformatf("%s: read handshake at edge %0d, planned for %0d (dropped %b)", step, accepted,
+                       target + 2 * offset, dropped));
+      end else begin
+        behind_reads[offset - 1]++;
+        if (response !== RESP_OKAY || (data & mask) !== (expected & mask)) begin
+          fail($sformatf("%s: read 0x%08h (%b) at edge %0d, expected 0x%08h under mask 0x%08h", step, data,
+                         response, accepted, expected, mask));
+        end
+      end
+      expect_reg(address, mask, expected, $sformatf("%s, once the write has landed", step));
+    end
+  endtask
+
+  task automatic check_behind_reads();
+    $display("reads behind a write: %0d one cfg_clk edge after its handshake, %0d two edges after",
+             behind_reads[0], behind_reads[1]);
+    if (behind_reads[0] == 0 || behind_reads[1] == 0) begin
+      fail("no read was taken both one and two cfg_clk edges behind a write to its word");
+    end
+  endtask
+
   task automatic read_after_release(longint released, logic [31:0] expected, string what);
     logic [31:0] data;
     logic [1:0] response;
@@ -3210,6 +3284,7 @@ module lsc_tb;
     check_rises = 0;
     pin_reports = 0;
     mismatch_checks = 0;
+    behind_reads = '{0, 0};
     bus_reserved = 1'b0;
     started = 1'b0;
     revision = lsc_tb_revision::design_revision();
