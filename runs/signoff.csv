@@ -27,19 +27,19 @@ lsc,synth_cells,5518
 lsc,timed_endpoints,18036
 lsc,wire_length_um,317841
 lsc-r1,bench_chirp_cycles,512
-lsc-r1,cell_area_um2,2095.86
+lsc-r1,cell_area_um2,2072.37
 lsc-r1,core_area_um2,53225
 lsc-r1,die_area_um2,54885.6
 lsc-r1,excepted_endpoints,2966
 lsc-r1,exceptions,8
-lsc-r1,hold_slack_ns,0.008718
+lsc-r1,hold_slack_ns,0.001534
 lsc-r1,max_delays_ns,12.6667
 lsc-r1,period_ns,0.888889
-lsc-r1,power_mw,206.266
-lsc-r1,setup_slack_ns,0.007557
+lsc-r1,power_mw,206.271
+lsc-r1,setup_slack_ns,0.003256
 lsc-r1,synth_cells,5634
 lsc-r1,timed_endpoints,18150
-lsc-r1,wire_length_um,330802
+lsc-r1,wire_length_um,330531
 rck,bench_chirp_cycles,512
 rck,cell_area_um2,2977.57
 rck,core_area_um2,8211.46
