@@ -420,19 +420,22 @@ on the design.
        repeaters (about 190, estimate) with the register's logic would
        exceed 200 added cells.
      - high
-     - Held in part. The change takes the existing ``flt_parseval`` pulses,
-       so 40 new nets; its count is in the specification (103 cells and
-       about 110 repeaters). The top keeps 154 spare ``BUFx16f`` repeaters
-       up the east strip for them, ``verdict_chirp`` is in RCK's 410 ps
-       output budget, and ten ``core_clk`` leaves stand in the register
-       block's end of the region. The case held when the change was laid
-       out: the sign-off command counts the repeaters as added cells, and
-       the top took 421 (about 150 of the netlist update, 240 buffers on 62
-       changed nets, chiefly ``verdict_chirp``). The netlist update places
-       cells of its own and does not use the spare repeaters. Open, a row of
+     - Held. The change takes the existing ``flt_parseval`` pulses, so 40
+       new nets; its count is in the specification (103 cells and about 110
+       repeaters). The top keeps 154 spare ``BUFx16f`` repeaters up the east
+       strip for them, ``verdict_chirp`` is in RCK's 410 ps output budget,
+       and ten ``core_clk`` leaves stand in the register block's end of the
+       region. The netlist update places cells of its own, and the first
+       three layouts of the change took 421 to 680 added cells, or 191 with
+       setup missed by 1,041 ps. The stage
+       now runs the 40 nets up the strip on 79 of the spares, puts the new
+       cells in the region and the new flops on the top's own leaves, and
+       leaves setup to the routed repair: 194 added and 76 moved, and the
+       sign-off run of the top's revision 1 passes. Its clock arrival report
+       misses by 0.1 ps (RCK3 30.1 ps before the top's registers), a row of
        the pending list.
      - Revision 1's layout stage and the frozen figures of its sign-off run
-       (the run record of revision 1)
+       (the run records of revision 1 and of the top's fourth attempt)
 
 Revision 1
 ----------

@@ -78,11 +78,59 @@ On the last layout:
   PASS  top nets over partitions 0 nets of the top other than the pass-through have wires over a partition
   core_clk skew among the top's own sinks 11.6 ps, across the hierarchy 47.1 ps
 
-The clock arrival figures here come from the layout's own parasitics at SS;
-the sign-off run's are in the release record. The sign-off command's frozen
-check counts 194 added and 76 moved cells (``--only frozen`` on this
-layout), and its clock tree item passes with the 19 new flops as its named
-exception.
+The clock arrival figures here come from the layout's own parasitics at SS.
+The sign-off command's frozen check counts 194 added and 76 moved cells, and
+its clock tree item passes with the 19 new flops as its named exception.
+
+Sign-off and the project's checks
+---------------------------------
+
+The full sign-off run of ``lsc-r1`` with ``--record`` on this layout gave
+SIGNOFF PASS with 31 checks (``runs/signoff/lsc_r1.txt``). Its worst hold,
++1.5 ps at FF, runs from ``first_clear`` on ``cfg_clk`` to ``clear_seen`` on
+``core_clk``, both now in the register block's east end.
+
+======================= ========================= =========================
+Figure                  third attempt             fourth attempt
+======================= ========================= =========================
+verdict                 SIGNOFF OPEN (goals)      SIGNOFF PASS
+cells added, moved      421, 70                   194, 76
+setup at SS             +7.6 ps                   +3.3 ps
+hold at FF              +8.7 ps                   +1.5 ps
+cell area               2,095.9 um2               2,072.4 um2
+wire length             330,802 um                330,531 um
+flat setup SS, hold FF  +7.5 ps, +3.6 ps          +2.9 ps, +0.8 ps
+top core_clk skew, SS   259.7 ps                  9.3 ps
+nets over partitions    45                        0
+======================= ========================= =========================
+
+The clock arrival report still fails, now on the other bound: RCK3's mean
+``core_clk`` arrival is 30.1 ps before the top's registers at SS, against 30
+(revision 0: 26.6 ps). The top's tree got later by 3.6 ps on average. The
+routes of the change and of the cells that the routed repair resized run
+beside the top's clock trunk, and add 0.5 to 1.0 fF to its upper nets
+(``clknet_6_0__f``, ``clknet_8_1_0``), whose own wires are the base's,
+so every top register sees about 2.4 ps more. The new flops add 1.5 to
+3.4 fF to the five leaves that take them, and 2 to 4 ps there. Four more
+runs of the stage tried to win the 0.1 ps back, judged by the mean arrival
+at the top's ``core_clk`` registers on each layout's own parasitics (the
+base reads 596.1 ps, this layout 598.9 ps):
+
+=================================== ============= ==========================
+Stage run                           mean arrival  result
+=================================== ============= ==========================
+two new flops a leaf at most        598.7 ps      setup met, 194 added
+one new flop a leaf at most         602.0 ps      setup -238 ps
+new cells 8 um up in the region     598.9 ps      setup met, 194 added
+long new nets on M6-M7 (over 10 um) 598.4 ps      setup -328 ps
+long new nets on M5-M7 (over 20 um) 599.1 ps      setup -325 ps
+=================================== ============= ==========================
+
+The upper layers over the region are the pass-through's in the corridor, so
+the new nets that cross it there took detours that the routed repair could
+not mend. None of the runs was worth its cost, and the miss is a row of
+``signoff/pending``. Flat timing, whose port budgets the bound protects,
+passes in every mode.
 
 Left as it is
 -------------

@@ -52,3 +52,12 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-26-eco lsc revision 1 changed nets,lsc,GDS,10.9,0.0,10.2,not rerun (incremental),0,,f2d3790
 2026-12-26-release make signoff revision 0,lsc,GDS,15.7,0.0,7.6,1077 gcell edges over (M7),0,2048,ae4a281
 2026-12-26-release lsc revision 1 sign-off,lsc,GDS,7.6,0.0,8.7,not rerun (incremental),0,2096,993efb1
+2026-12-26-eco-top spares region leaves,lsc,GDS,11.2,0.0,10.4,not rerun (incremental),0,,a4abd6e+
+2026-12-26-eco-top tree joins held segments,lsc,GDS,10.4,0.0,10.4,not rerun (incremental),0,,a4abd6e+
+2026-12-26-eco-top setup by routed repair,lsc,GDS,11.7,0.0,10.3,not rerun (incremental),0,,2cb7a5b
+2026-12-26-eco-top lsc revision 1 sign-off,lsc,GDS,3.3,0.0,1.5,not rerun (incremental),0,2072,ab8f678
+2026-12-26-eco-top two flops a leaf,lsc,GDS,10.7,0.0,10.3,not rerun (incremental),0,,bec339a+
+2026-12-26-eco-top cells 8 um up,lsc,GDS,11.6,0.0,10.2,not rerun (incremental),0,,bec339a+
+2026-12-26-eco-top one flop a leaf,lsc,GDS,-238.5,,10.2,not rerun (incremental),0,,bec339a+
+2026-12-26-eco-top long nets M6-M7,lsc,GDS,-328.0,,10.1,not rerun (incremental),0,,bec339a+
+2026-12-26-eco-top long nets M5-M7,lsc,GDS,-325.0,,10.1,not rerun (incremental),0,,bec339a+
