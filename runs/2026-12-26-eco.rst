@@ -95,6 +95,10 @@ cells_resized  150
 nets_rerouted  849
 ============== ===== =====
 
+These were the first three attempts at the top. The fourth
+(``runs/2026-12-26-eco-top.rst``) found their common cause in where the
+update puts new cells and flops, and takes 194 added and 76 moved cells.
+
 Memories and partitions stay where the base put them (``make
 frozen-macros``: 4 register files in RCK and 5 partitions at the top), and a
 register file moved by 10 nm in a copy fails that check.

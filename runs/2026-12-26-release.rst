@@ -38,56 +38,56 @@ pin order                    pass at every level
 Revision 1
 ----------
 
-Revision 1's layouts were made in the working build by the same stages and
-again by ``make signoff REVISION=1 SIGNOFF_FLAGS=--record`` from a clean
-checkout of 993efb1, and the DEFs of both (RCK and the top) are byte for
-byte equal. ``--record`` writes revision 1's figures to ``runs/signoff.csv``
-for the first time; the sign-off command refuses it beside ``--release``,
-so a first attempt with both ended at once. A second attempt failed DCK's
-``[[rebuilt]]`` check, because a revision 1 make did not build revision 0's
-DCK views (fixed in 250a8bf), and a third was stopped when the top's
-``port_buffers`` item failed in the working build's run (fixed in 312d83c).
-The fourth, from 14:49, had laid out every level and passed DCK (28 checks)
-and RCK's revision 1 (30 checks) when this record was written, and was still
-running the top's sign-off; it ends when the session does, before its own
-checks.
-
-The sign-off runs of revision 1 in the working build, on the same layouts:
+``make signoff REVISION=1 SIGNOFF_FLAGS=--release`` ran in a fresh clone of
+commit bec339a with an empty build folder, from 18:47:54, and ended after
+2:10:57 with every step passed but the clock arrival report. It lays out
+the base first, then RCK's and the top's revision 1 as stages on it; every
+layout of the run (RCK and the top of both revisions, and DCK) is byte for
+byte the working build's, on which the top's ``--record`` run was made
+(``runs/signoff/lsc_r1.txt``). The sign-off runs are the release runs of
+revision 1 (``runs/signoff/rck_r1_release.txt``, ``dck_r1_make_signoff.txt``
+and ``lsc_r1_release.txt``). The run includes the testbench's reads behind a
+write (6f9ff3b), which revision 0's run predates.
 
 ============================ ================================================
-Run or check                 Result
+Step                         Result
 ============================ ================================================
-RCK, full run, ``--record``  SIGNOFF PASS, 30 checks: setup +16.8 ps, hold
+RCK revision 1 release run   SIGNOFF PASS, 31 checks: setup +16.8 ps, hold
                              +14.0 ps, IR 0.66%, 44.7 mW; 22 cells added, 0
-                             moved
-RCK, release run             SIGNOFF PASS, 31 checks
-top, full run, ``--record``  SIGNOFF OPEN, 30 checks pass: setup +7.6 ps,
-                             hold +8.7 ps, IR 1.68%, 206.3 mW; open:
-                             cells_added 421 against 200
-top, release run             not made: a release allows no open row
-four-state check             pass on the patched RTL
+                             moved; mutants 29 of 30 and 18 of 20
+DCK release run              SIGNOFF PASS, 29 checks: setup +32.2 ps, hold
+                             +11.5 ps, IR 0.38%, 22.1 mW
+top revision 1 release run   SIGNOFF PASS, 32 checks: setup +3.3 ps, hold
+                             +1.5 ps, IR 1.68%, 206.3 mW; 194 cells added,
+                             76 moved; branches 99.7%, mutants 29 of 30 and
+                             18 of 20; the record within 2% of
+                             ``runs/signoff.csv``
+four-state check             pass on the patched RTL, 3,875 samples, none
+                             unknown
 scan shift simulation        pass, 48 chains (the top's 32 and 33 longer by
                              18 and 1 flops)
-flat timing                  pass in every mode at SS and FF: setup +7.5 ps,
-                             hold +3.6 ps
-clock arrival report         fail: the top's core_clk skew is 259.7 ps at SS
-                             (155.1 ps at FF) against 44.4 ps, because the 18
-                             new core_clk flops hang on the net that feeds
-                             the partitions' clock pins (311.8 ps against the
-                             top's mean of 561.1 ps); partitions -14.9 to
-                             -22.9 ps, cfg_clk +10.2 ps from core_clk
-layout checks                fail: 45 top nets have wire over a partition; SLVT
-                             11.9% in all, IR 2.35% across the hierarchy,
-                             strips and tracks pass
-pin order, memory placement  pass at every level; 4 register files and 5
-                             partitions unchanged
-proof of RCK against RTL     EQUIVALENT in 12 s
+flat timing                  pass in func, capture and shift at SS and FF:
+                             setup +2.9 ps at SS, hold +0.8 ps at FF
+clock arrival report         fail: RCK3's mean core_clk arrival 30.1 ps before
+                             the top's registers at SS, against 30 (RCK0 to
+                             RCK2 27.5 to 29.2 ps, DCK 7.6 ps); the top's own
+                             skew 9.3 ps at SS; cfg_clk +3.5 ps from core_clk
+                             at SS and -25.0 ps at FF
+layout checks                pass: SLVT 11.8% in all, IR 2.35% across the
+                             hierarchy, outline 1:1.4000, strips 11.52 um,
+                             strip tracks 64.4% and 40.2%, 0 top nets over a
+                             partition
+pin order                    pass at every level
+memory and partition         pass: 4 register files in RCK and 5 partitions
+placement                    where the base has them
+proof of RCK against RTL     EQUIVALENT in 13 s
 ============================ ================================================
 
-The two failures of the project's checks and the added cells are rows of
-``signoff/pending``. Both failures come from the revision 1 stage: the
-netlist update joins new flops to a net of the right clock, not to a leaf
-of the top's own registers, and the incremental route does not keep the
-top's nets out of the partitions. Each needs a step in the stage (move the
-new flops' clock pins to the nearest leaf of the top's registers; route the
-changed nets with the partitions blocked), which was not made in this pass.
+The clock arrival miss is the one row of ``signoff/pending``; its cause and
+the four runs of the stage that tried to win it back are in
+``runs/2026-12-26-eco-top.rst``. Earlier clean runs of revision 1, on the
+third attempt's top, ended with the session or were stopped: a first with
+both ``--release`` and ``--record``, which the sign-off command refuses, a
+second on DCK's ``[[rebuilt]]`` check (fixed in 250a8bf), a third on the
+top's ``port_buffers`` item (fixed in 312d83c), and a fourth (993efb1)
+still in the top's sign-off when that session ended.

@@ -61,3 +61,4 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-26-eco-top one flop a leaf,lsc,GDS,-238.5,,10.2,not rerun (incremental),0,,bec339a+
 2026-12-26-eco-top long nets M6-M7,lsc,GDS,-328.0,,10.1,not rerun (incremental),0,,bec339a+
 2026-12-26-eco-top long nets M5-M7,lsc,GDS,-325.0,,10.1,not rerun (incremental),0,,bec339a+
+2026-12-26-release make signoff revision 1,lsc,GDS,3.3,0.0,1.5,not rerun (incremental),0,2072,bec339a
