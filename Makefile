@@ -12,7 +12,10 @@ LEVELS := rck dck lsc
 # Revision 0 is the frozen base. Revision 1 adds the Parseval floor in RCK and
 # FIRST_FAIL in the top: its RTL is the base's patched by eco/*.patch in
 # build/eco, and its RCK and top layouts are stages on the base's routed
-# databases (the eco1 folders). DCK is the base's in both.
+# databases (the eco1 folders). DCK is the base's in both. Revision 2 gives
+# the ID register its own stepping: its RTL is revision 1's with one more
+# patch, in build/eco2, and its top is a metal-only stage on revision 1's
+# routed top (eco2), over revision 1's RCK and the base DCK.
 REVISION ?= 0
 ifeq ($(REVISION),0)
 VARIANT_rck := base
@@ -28,8 +31,19 @@ RUN_lsc := lsc_r1
 RTL_DIR := build/eco/rtl
 FOURSTATE_SRC := build/eco
 FOURSTATE_CELLS := tb/cells
+else ifeq ($(REVISION),2)
+VARIANT_rck := eco1
+VARIANT_lsc := eco2
+RUN_rck := rck_r1
+RUN_lsc := lsc_r2
+ECO_DIR := build/eco2
+ECO_REVISION := 2
+ECO_SYN_DIR := build/eco2/syn
+RTL_DIR := build/eco2/rtl
+FOURSTATE_SRC := build/eco2
+FOURSTATE_CELLS := tb/cells
 else
-$(error REVISION must be 0 or 1, not "$(REVISION)")
+$(error REVISION must be 0, 1 or 2, not "$(REVISION)")
 endif
 VARIANT_dck := base
 RUN_dck := dck
@@ -148,8 +162,8 @@ layout-rck layout-dck: layout-%: syn-%
 layout-lsc: layout-rck layout-dck syn-lsc
 	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-routed-image LEVEL=lsc THREADS=$(THREADS)
 
-# Revision 1's four-state check runs on the patched RTL
-ifeq ($(REVISION),1)
+# Later revisions' four-state check runs on the patched RTL
+ifneq ($(REVISION),0)
 fourstate: eco-rtl
 endif
 
@@ -161,8 +175,17 @@ layout-eco-rck: layout-rck syn-eco-rck
 layout-eco-lsc: layout-lsc layout-eco-rck syn-eco-lsc
 	$(MAKE) -f tools/pnr.mk pnr-eco-layout pnr-routed-image LEVEL=lsc VARIANT=eco1 THREADS=$(THREADS)
 
+# Revision 2: the top in metal alone on revision 1's routed top. Revision 1
+# is laid out first, since its views time revision 2's synthesis.
+.PHONY: layout-metal-lsc
+layout-metal-lsc:
+	$(MAKE) layout-eco-lsc REVISION=1 THREADS=$(THREADS)
+	$(MAKE) syn-eco-lsc REVISION=2
+	$(MAKE) -f tools/pnr.mk pnr-metal-layout pnr-routed-image LEVEL=lsc VARIANT=eco2 THREADS=$(THREADS)
+
 LAYOUT_0 := layout-lsc
 LAYOUT_1 := layout-eco-lsc
+LAYOUT_2 := layout-metal-lsc
 
 # Layout checks of the final layouts that the sign-off command does not make
 BLOCK_NETLISTS = --block rck=$(FINAL_rck)/6_final.v --block dck=$(FINAL_dck)/6_final.v
@@ -241,6 +264,7 @@ layout-checks-bad:
 # revision 1's make therefore builds as well, from the base it lays out first
 VIEWS_REVISIONS_0 := 0
 VIEWS_REVISIONS_1 := 0 1
+VIEWS_REVISIONS_2 := 0 1 2
 
 signoff-runs: $(LAYOUT_$(REVISION))
 	$(foreach revision,$(VIEWS_REVISIONS_$(REVISION)),$(MAKE) views REVISION=$(revision);)
@@ -286,8 +310,15 @@ frozen-macros-bad:
 eq-eco: syn-eco-rck
 	$(MAKE) -f tools/equiv.mk eq-rck EQ_REVISION=1
 
+# Revision 2's routed top against its patched RTL, and the same proof on a
+# copy with one spare miswired, which must fail
+.PHONY: eq-metal
+eq-metal: eco-rtl
+	$(MAKE) -f tools/equiv.mk eq-lsc eq-lsc-fault EQ_REVISION=2
+
 SIGNOFF_SCRIPTS_0 := fourstate scan-shift flat-timing clock-tree-report layout-checks pin-order-check
 SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros eq-eco
+SIGNOFF_SCRIPTS_2 := $(SIGNOFF_SCRIPTS_0) eq-metal
 SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
 
 signoff:

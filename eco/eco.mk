@@ -1,8 +1,11 @@
-# RTL of revision 1: the frozen rtl/ copied and patched with eco/*.patch in name order
+# RTL of a later revision: the frozen rtl/ copied and patched in name order
+# with the revision's patches of eco/
 
 ECO_DIR ?= build/eco
 ECO_REVISION ?= 1
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCH_NUMBERS_1 := 00 01 02
+ECO_PATCH_NUMBERS_2 := 00 01 02 03
+ECO_PATCHES := $(sort $(wildcard $(foreach number,$(ECO_PATCH_NUMBERS_$(ECO_REVISION)),eco/$(number)_*.patch)))
 ECO_PACKAGE := $(ECO_DIR)/rtl/common/lsc_pkg.sv
 
 ECO_DESIGNS := $(ECO_DIR)/design.json $(ECO_DIR)/designs/rck.json $(ECO_DIR)/designs/dck.json
@@ -10,7 +13,7 @@ ECO_DESIGNS := $(ECO_DIR)/design.json $(ECO_DIR)/designs/rck.json $(ECO_DIR)/des
 .PHONY: eco-rtl
 eco-rtl: $(ECO_PACKAGE) $(ECO_DESIGNS)
 
-# The design files of revision 1 name the patched copy of the RTL
+# The design files of the revision name the patched copy of the RTL
 $(ECO_DIR)/%.json: %.json eco/eco.mk
 	mkdir -p $(@D)
 	sed 's|"rtl/|"$(ECO_DIR)/rtl/|g' $< > $@

@@ -1,0 +1,574 @@
+#!/usr/bin/env python3
+"""Plan a metal-only change: find the registers whose next state differs
+between two synthesized netlists, express each difference with nets of the
+routed layout, and map that onto the layout's free spare gates.
+
+We simulate the three netlists together on weighted random words, with
+registers, partition outputs and ports as the sources, matched by name. A
+register has changed when its next state differs between the old and the new
+synthesis. The difference must be a single term, a net of the layout or the
+AND of two, that sets or clears the old next state. Anything else stops the
+plan, which then names what it would need.
+"""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+from pathlib import Path
+
+WORDS = 512
+BITS = 64 * WORDS
+MASK = (1 << BITS) - 1
+SEED = 20261227
+
+# The spare gates that carry a term, a set and a clear
+NAND2 = "NAND2x1_ASAP7_75t_R"
+INV = "INVx1_ASAP7_75t_R"
+
+
+def read_liberty(paths):
+    """Cell name -> (output pin -> Python expression, input pins, flop data pin)."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            start = match.end()
+            depth = 1
+            index = start
+            while depth:
+                char = text[index]
+                depth += char == "{"
+                depth -= char == "}"
+                index += 1
+            body = text[start:index]
+            outputs = {}
+            inputs = []
+            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                pin_name = pin.group(1)
+                tail = body[pin.end():pin.end() + 400]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", tail)
+                function = re.search(r"(?<!_)\bfunction\s*:\s*\"([^\"]*)\"", tail.split("timing")[0])
+                if direction and direction.group(1) == "input":
+                    inputs.append(pin_name)
+                elif function:
+                    outputs[pin_name] = function.group(1)
+            flop = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)\s*\{([^}]*)\}", body)
+            data = None
+            state = ()
+            if flop:
+                data = re.search(r"next_state\s*:\s*\"([^\"]*)\"", flop.group(3)).group(1)
+                state = (flop.group(1), flop.group(2))
+            cells[name] = {"outputs": outputs, "inputs": inputs, "next": data, "state": state}
+    return cells
+
+
+EXPRESSIONS = {}
+
+
+def evaluate(function, values):
+    if function.strip() in ("0", "1"):
+        return MASK if function.strip() == "1" else 0
+    code = EXPRESSIONS.get(function)
+    if code is None:
+        expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: "p['%s']" % m.group(1), expression)
+        code = EXPRESSIONS[function] = compile(expression, function, "eval")
+    return eval(code, {}, {"p": values}) & MASK
+
+
+def read_verilog(path):
+    """Instances (name -> master, pin -> net), assigns and ports of a flat netlist."""
+    text = Path(path).read_text()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+    instances = {}
+    assigns = []
+    inputs = []
+    for statement in re.finditer(r"((?:\\\S+\s|[^;\\])+);", body):
+        line = " ".join(statement.group(1).split())
+        if not line:
+            continue
+        word = line.split()[0]
+        if word in ("wire", "output", "inout"):
+            continue
+        if word == "input":
+            inputs.extend(expand_declaration(line))
+            continue
+        if word == "assign":
+            target, source = line[len("assign"):].split("=", 1)
+            assigns.append((target.strip(), source.strip()))
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", line)
+        if not match:
+            continue
+        master, name, pins = match.groups()
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()\s]*)\s*\)", pins):
+            if net:
+                connections[pin] = normal(net)
+        instances[normal(name)] = (master, connections)
+    return instances, assigns, inputs
+
+
+def expand_declaration(line):
+    names = []
+    match = re.match(r"input\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(.*)$", line)
+    high, low, rest = match.groups()
+    for name in rest.split(","):
+        name = normal(name.strip())
+        if high is None:
+            names.append(name)
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                names.append("%s[%d]" % (name, bit))
+    return names
+
+
+def normal(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:].strip()
+    return name
+
+
+class Netlist:
+    def __init__(self, path, library):
+        self.instances, self.assigns, self.inputs = read_verilog(path)
+        self.library = library
+        self.driver = {}
+        self.loads = {}
+        self.registers = {}
+        self.boxes = []
+        for name, (master, pins) in self.instances.items():
+            cell = library.get(master)
+            if cell is None:
+                if pins:
+                    self.boxes.append(name)
+                continue
+            for pin, net in pins.items():
+                if pin in cell["outputs"]:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+            if cell["next"]:
+                self.registers[name] = master
+        # A partition's pins drive the nets that no cell or port drives
+        ports = set(self.inputs)
+        for name in self.boxes:
+            for pin, net in self.instances[name][1].items():
+                if net not in self.driver and net not in ports:
+                    self.driver[net] = (name, pin)
+        self.alias = dict((normal(t), normal(s)) for t, s in self.assigns)
+
+    def register_key(self, name):
+        """Registers match across netlists by their RTL name."""
+        return re.sub(r"\$_[A-Z0-9_]+$", "", name)
+
+    def simulate(self, sources):
+        """Registers hold the value that their D pin took."""
+        values = {"1'b0": 0, "1'b1": MASK}
+        for net in self.inputs:
+            values[net] = sources.get(("port", net), 0)
+        self.values = values
+        self.inputs_set = set(self.inputs)
+        self.cache = {}
+        self.supports = {}
+        self.sources = sources
+        return values
+
+    def net(self, net):
+        if net in self.values:
+            return self.values[net]
+        if net in self.cache:
+            return self.cache[net]
+        if net in self.alias:
+            value = self.net(self.alias[net])
+            self.cache[net] = value
+            return value
+        if net not in self.driver:
+            self.cache[net] = 0
+            return 0
+        name, pin = self.driver[net]
+        master, pins = self.instances[name]
+        cell = self.library.get(master)
+        if cell is None:
+            value = self.sources[("box", name, pin)]
+        elif cell["next"]:
+            stored = self.sources[("state", self.register_key(name))]
+            held = {p: 0 for p in cell["inputs"]}
+            held["D"] = stored
+            first = evaluate(cell["next"], held)
+            state = {cell["state"][0]: first, cell["state"][1]: ~first & MASK}
+            value = evaluate(cell["outputs"][pin], state)
+        else:
+            self.cache[net] = 0
+            inputs = {p: self.net(pins[p]) for p in cell["inputs"] if p in pins}
+            value = evaluate(cell["outputs"][pin], inputs)
+        self.cache[net] = value
+        return value
+
+    def support(self, net):
+        """The sources that a net's logic reads."""
+        if net in self.supports:
+            return self.supports[net]
+        self.supports[net] = frozenset()
+        if net in self.values:
+            found = frozenset([("port", net)]) if net in self.inputs_set else frozenset()
+        elif net in self.alias:
+            found = self.support(self.alias[net])
+        elif net not in self.driver:
+            found = frozenset()
+        else:
+            name, pin = self.driver[net]
+            master, pins = self.instances[name]
+            cell = self.library.get(master)
+            if cell is None:
+                found = frozenset([("box", name, pin)])
+            elif cell["next"]:
+                found = frozenset([("state", self.register_key(name))])
+            else:
+                found = frozenset().union(*[self.support(pins[p]) for p in cell["inputs"] if p in pins])
+        self.supports[net] = found
+        return found
+
+    def flipped(self, net, key, local):
+        """The net's value with one source inverted."""
+        if key not in self.support(net):
+            return self.net(net)
+        if net in local:
+            return local[net]
+        if net in self.values:
+            value = ~self.values[net] & MASK
+        elif net in self.alias:
+            value = self.flipped(self.alias[net], key, local)
+        else:
+            name, pin = self.driver[net]
+            master, pins = self.instances[name]
+            cell = self.library.get(master)
+            if cell is None or cell["next"]:
+                value = ~self.net(net) & MASK
+            else:
+                inputs = {p: self.flipped(pins[p], key, local) for p in cell["inputs"] if p in pins}
+                value = evaluate(cell["outputs"][pin], inputs)
+        local[net] = value
+        return value
+
+    def next_state(self, name):
+        """The value that the D pin takes. Scan flops shift only with scan_en
+        high, which the change never touches."""
+        master, pins = self.instances[name]
+        return self.net(pins["D"])
+
+
+def weighted_word(rng, weight):
+    if weight == 0:
+        return rng.getrandbits(64) & rng.getrandbits(64) & rng.getrandbits(64) & rng.getrandbits(64) & rng.getrandbits(64)
+    if weight == 2:
+        return rng.getrandbits(64) | rng.getrandbits(64) | rng.getrandbits(64) | rng.getrandbits(64) | rng.getrandbits(64)
+    return rng.getrandbits(64)
+
+
+def source_group(key):
+    """Bits of one bus share their weight, so that rare decodes occur."""
+    name = key[-1] if key[0] != "box" else key[1] + "/" + key[2]
+    return (key[0], re.sub(r"\[\d+\]", "", name))
+
+
+def read_def_places(path):
+    places = {}
+    nets = {}
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("COMPONENTS"):
+                section = "components"
+                continue
+            if stripped.startswith("NETS"):
+                section = "nets"
+                continue
+            if stripped.startswith("END"):
+                section = None
+                continue
+            if section == "components":
+                match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", stripped)
+                if match:
+                    places[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)), int(match.group(4)))
+            elif section == "nets":
+                if stripped.startswith("- "):
+                    current = stripped.split()[1].replace("\\", "")
+                    nets[current] = []
+                if current is not None and "(" in stripped and not stripped.startswith("+") and "ROUTED" not in stripped \
+                        and "NEW" not in stripped:
+                    nets[current].extend((i.replace("\\", ""), p) for i, p in re.findall(r"\( (\S+) (\S+) \)", stripped))
+                if stripped.endswith(";"):
+                    current = None
+    return places, nets
+
+
+def main():
+    sys.setrecursionlimit(200000)
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("--old", required=True, help="synthesized netlist of the layout's revision")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the new revision")
+    parser.add_argument("--layout", required=True, help="routed netlist of the layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the layout")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--spares", default="spare1_", help="prefix of the spare gates that may carry the change")
+    parser.add_argument("--tcl", required=True, help="the plan as Tcl for the layout stage")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    library = read_liberty(args.lib)
+    old = Netlist(args.old, library)
+    new = Netlist(args.new, library)
+    layout = Netlist(args.layout, library)
+    report = []
+
+    # Sources
+    keys = set()
+    for netlist in (old, new, layout):
+        keys.update(("port", net) for net in netlist.inputs)
+        keys.update(("state", netlist.register_key(name)) for name in netlist.registers)
+        for box in netlist.boxes:
+            master, pins = netlist.instances[box]
+            keys.update(("box", box, pin) for pin, net in pins.items() if netlist.driver.get(net) == (box, pin))
+    # Each 64-bit word gives a bus one weight (1/32, 1/2 or 31/32 of ones),
+    # which every bit of it takes with draws of its own
+    rng = random.Random(SEED)
+    groups = sorted({source_group(key) for key in keys})
+    weights = {group: [rng.randrange(3) for _ in range(WORDS)] for group in groups}
+    sources = {}
+    for key in sorted(keys, key=str):
+        value = 0
+        for word, weight in enumerate(weights[source_group(key)]):
+            value |= weighted_word(rng, weight) << (64 * word)
+        sources[key] = value
+    for netlist in (old, new, layout):
+        netlist.simulate(sources)
+
+    # Changed registers
+    old_keys = {old.register_key(name): name for name in old.registers}
+    new_keys = {new.register_key(name): name for name in new.registers}
+    layout_keys = {layout.register_key(name): name for name in layout.registers}
+    if set(old_keys) != set(new_keys):
+        sys.exit("metal_patch: the two syntheses have different registers: %s" %
+                 sorted(set(old_keys) ^ set(new_keys))[:10])
+    changed = []
+    for key in sorted(old_keys):
+        before = old.next_state(old_keys[key])
+        after = new.next_state(new_keys[key])
+        if before != after:
+            changed.append((key, before, after))
+    report.append("registers compared: %d, changed: %d" % (len(old_keys), len(changed)))
+    if not changed:
+        sys.exit("metal_patch: no register changed")
+
+    # Each change as a set or a clear of the old next state
+    terms = {}
+    plan = []
+    for key, before, after in changed:
+        if key not in layout_keys:
+            sys.exit("metal_patch: register %s is not in the layout" % key)
+        register = layout_keys[key]
+        master, pins = layout.instances[register]
+        in_layout = layout.next_state(register)
+        if in_layout != before:
+            sys.exit("metal_patch: %s differs between the layout and its synthesis" % key)
+        delta = before ^ after
+        if after & ~before & MASK == delta:
+            kind = "set"
+        elif before & ~after & MASK == delta:
+            kind = "clear"
+        else:
+            sys.exit("metal_patch: %s both sets and clears; the plan handles one term a register" % key)
+        ones = bin(delta).count("1")
+        report.append("%s: %s on %d of %d patterns, D net %s" % (key, kind, ones, BITS, pins["D"]))
+        if ones < 16:
+            sys.exit("metal_patch: %s changes on only %d patterns, too few to find its term" % (key, ones))
+        terms.setdefault(delta, []).append((key, register, kind, pins["D"]))
+
+    # Terms: a net of the layout, or the AND of two, nearest to the registers
+    places, def_nets = read_def_places(args.def_file)
+
+    # A net that gains a pin is routed again whole, so each of its pins
+    # counts as 1 um of distance
+    def nearest(net, point):
+        points = [places[i][1:] for i, _ in def_nets.get(net, []) if i in places]
+        if not points:
+            return None
+        return min(abs(x - point[0]) + abs(y - point[1]) for x, y in points) + 1000 * len(points)
+
+    supersets = {}
+    for net in sorted(layout.driver):
+        value = layout.net(net)
+        if value != MASK and value and net in def_nets:
+            supersets.setdefault(value, []).append(net)
+    # A term reads only the sources that the change itself reads. Random
+    # words can make a data net look like part of a decode, so each
+    # candidate must also keep its value when any other source it reads flips.
+    old_d = {key: old.instances[old_keys[key]][1]["D"] for key, _, _ in changed}
+    new_d = {key: new.instances[new_keys[key]][1]["D"] for key, _, _ in changed}
+    valid = {}
+
+    def independent(net, reads):
+        if net not in valid:
+            base = layout.net(net)
+            valid[net] = all(layout.flipped(net, key, {}) == base for key in sorted(layout.support(net) - reads, key=str))
+        return valid[net]
+
+    found = {}
+    for delta, registers in terms.items():
+        reads = set()
+        for key, _, _, _ in registers:
+            for source in sorted(old.support(old_d[key]) | new.support(new_d[key]), key=str):
+                if old.flipped(old_d[key], source, {}) ^ new.flipped(new_d[key], source, {}) != delta:
+                    reads.add(source)
+        report.append("the change of %s reads %d sources" % (", ".join(k for k, _, _, _ in registers), len(reads)))
+        points = [places[r][1:] for _, r, _, _ in registers]
+        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        choices = []
+        for net in supersets.get(delta, []):
+            distance = nearest(net, centre)
+            if distance is not None:
+                choices.append((distance, ("net", net)))
+        if not choices:
+            values = [v for v in supersets if v & delta == delta]
+            for index, first in enumerate(values):
+                for second in values[index + 1:]:
+                    if first & second != delta:
+                        continue
+                    for a in supersets[first]:
+                        for b in supersets[second]:
+                            da, db = nearest(a, centre), nearest(b, centre)
+                            if da is not None and db is not None:
+                                choices.append((da + db, ("and",) + tuple(sorted((a, b)))))
+        if not choices:
+            names = ", ".join(key for key, _, _, _ in registers)
+            sys.exit("metal_patch: no net or AND of two nets of the layout gives the change of %s" % names)
+        choices.sort()
+        choices = [c for c in choices if all(independent(net, reads) for net in c[1][1:])]
+        if not choices:
+            names = ", ".join(key for key, _, _, _ in registers)
+            sys.exit("metal_patch: no term of %s reads only what the change reads" % names)
+        found[delta] = choices[0][1]
+        report.append("term of %s: %d choices, nearest %s at %.1f um with pins" %
+                      (", ".join(key for key, _, _, _ in registers), len(choices), " & ".join(choices[0][1][1:]),
+                       choices[0][0] / 1000))
+
+    # Gates: the term once, then a set or a clear for each register
+    tie_nets = {net for net, pins in def_nets.items()
+                if any(places.get(i, ("",))[0].startswith("TIELO") for i, p in pins if p == "L")}
+    # Repair buffered the tie nets; their buffers' outputs are ties too
+    grown = True
+    while grown:
+        grown = False
+        for net, pins in def_nets.items():
+            if net in tie_nets:
+                continue
+            for instance, pin in pins:
+                if pin == "Y" and places.get(instance, ("",))[0].startswith("BUF"):
+                    inputs = [n for n, ps in def_nets.items() if (instance, "A") in ps]
+                    if inputs and inputs[0] in tie_nets:
+                        tie_nets.add(net)
+                        grown = True
+    free = {}
+    for instance, (master, x, y) in places.items():
+        if not instance.startswith(args.spares) or master.startswith("TIELO"):
+            continue
+        nets = [n for n, ps in def_nets.items() if any(i == instance for i, _ in ps)]
+        if nets and all(n in tie_nets for n in nets):
+            free.setdefault(master, []).append((instance, x, y))
+    report.append("free spares: " + ", ".join("%s %d" % (m, len(v)) for m, v in sorted(free.items())))
+
+    def pin_place(net):
+        points = [places[i][1:] for i, _ in def_nets.get(net, []) if i in places]
+        if not points:
+            return None
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def take(master, near):
+        if not free.get(master):
+            sys.exit("metal_patch: no free %s spare is left" % master)
+        choice = min(free[master], key=lambda s: (abs(s[1] - near[0]) + abs(s[2] - near[1]), s[0]))
+        free[master].remove(choice)
+        return choice[0]
+
+    commands = []
+    connections = []
+    count = {"gates": 0}
+
+    def connect(instance, pin, net):
+        commands.append("metal_patch_connect %s %s %s" % (tcl_word(instance), pin, tcl_word(net)))
+        connections.append((instance, places[instance][0], pin, net))
+
+    def new_net(name):
+        commands.append("metal_patch_net %s" % tcl_word(name))
+        return name
+
+    for number, (delta, registers) in enumerate(sorted(terms.items(), key=lambda item: item[1][0][0])):
+        how = found[delta]
+        term_nets = [how[1]] if how[0] == "net" else [how[1], how[2]]
+        points = [pin_place(n) for n in term_nets + [r[3] for r in registers]]
+        points = [p for p in points if p]
+        near = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        if how[0] == "net":
+            inverse = new_net("metal_patch_term%d_n" % number)
+            gate = take(INV, near)
+            connect(gate, "A", how[1])
+            connect(gate, "Y", inverse)
+        else:
+            inverse = new_net("metal_patch_term%d_n" % number)
+            gate = take(NAND2, near)
+            connect(gate, "A", how[1])
+            connect(gate, "B", how[2])
+            connect(gate, "Y", inverse)
+        count["gates"] += 1
+        report.append("term %d: %s -> %s on %s" % (number, " & ".join(term_nets), inverse, gate))
+        for key, register, kind, d_net in registers:
+            bit = re.sub(r"\W+", "_", key).strip("_")
+            middle = new_net("metal_patch_%s_m" % bit)
+            next_net = new_net("metal_patch_%s_d" % bit)
+            if kind == "set":
+                # D | term = NAND(!D, !term)
+                first = take(INV, near)
+                connect(first, "A", d_net)
+                connect(first, "Y", middle)
+                second = take(NAND2, near)
+                connect(second, "A", middle)
+                connect(second, "B", inverse)
+                connect(second, "Y", next_net)
+            else:
+                # D & !term = !NAND(D, !term)
+                first = take(NAND2, near)
+                connect(first, "A", d_net)
+                connect(first, "B", inverse)
+                connect(first, "Y", middle)
+                second = take(INV, near)
+                connect(second, "A", middle)
+                connect(second, "Y", next_net)
+            commands.append("metal_patch_connect %s D %s" % (tcl_word(register), tcl_word(next_net)))
+            count["gates"] += 2
+            report.append("%s: %s by %s and %s, D %s -> %s" % (key, kind, first, second, d_net, next_net))
+    report.append("spare gates used: %d" % count["gates"])
+
+    Path(args.tcl).write_text("# Generated by flow/eco/metal_patch.py. Do not edit.\n" + "\n".join(commands) + "\n")
+    Path(args.report).write_text("\n".join(report) + "\n")
+    spares_list = Path(args.tcl).with_name("5_6_spares.txt")
+    spares_list.write_text("".join("%s %s %s %s\n" % c for c in connections))
+    print("\n".join(report))
+
+
+def tcl_word(name):
+    return "{%s}" % name
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,58 @@
+# Metal-only change, routing part, in a scratch session from the patched DEF.
+# Every net but the changed ones is made special, its wires turned into
+# special wires, so that the router routes only the changed nets and moves
+# no other wire. Only the changed nets' wiring is taken from this session.
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/5_6_patched.def
+
+set block [ord::get_db_block]
+set changed {}
+set input [open $::env(RESULTS_DIR)/5_6_changed_nets.txt]
+foreach name [split [string trim [read $input]] "\n"] {
+  dict set changed $name 1
+}
+close $input
+
+# Held nets
+set held 0
+set shapes 0
+set iterator [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbWireShapeItr_begin $iterator $wire
+    while {[odb::dbWireShapeItr_next $iterator $shape]} {
+      if {[odb::dbShape_isVia $shape]} {
+        lassign [odb::dbShape_getViaXY $shape] x y
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [odb::dbShape_getBox $shape]
+        odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts "metal patch: $held nets held with $shapes shapes, [dict size $changed] to route"
+
+# The changed nets, on the layout's signal layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -guide_file $::env(RESULTS_DIR)/5_6_route.guide -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_route_drc.rpt -verbose 1
+write_def $::env(RESULTS_DIR)/5_6_routed_scratch.def
