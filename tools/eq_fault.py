@@ -43,7 +43,101 @@ def drop_inverter(text):
     return text[:start] + f"BUFx2_ASAP7_75t_{vt}" + text[end:], note
 
 
-FAULTS = {"swap": swap_pins, "inverter": drop_inverter}
+# Escaped names end in a space of their own, so the gap before the pins can be two
+NAMED_INSTANCE = re.compile(r"^ (\w+) (\S+)\s+\((.*?)\);", re.MULTILINE | re.DOTALL)
+FLOP = re.compile(r"(SDF|DFF)\w*x")
+OUTPUTS = ("Y", "CON", "SN")
+DEPTH = 8
+BIT = re.compile(r"^(.*)\[(\d+)\](\$.*)?$")
+
+
+def bare(name):
+    return name.strip().lstrip("\\").strip()
+
+
+def read_spares(path):
+    """Lines INSTANCE MASTER PIN NET, one for each spare pin that the change connected."""
+    pins = []
+    with open(path) as spares:
+        for line in spares:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 4:
+                sys.exit(f"{path}: not INSTANCE MASTER PIN NET: {line.strip()}")
+            pins.append(fields)
+    return pins
+
+
+def miswire_spare(text, spares):
+    """The register that a spare's output feeds takes the D net of the next bit of its bus."""
+    flops = {}
+    fanout = {}
+    for match in NAMED_INSTANCE.finditer(text):
+        master, name, body = match.groups()
+        pins = dict(PIN.findall(body))
+        if FLOP.match(master) and "D" in pins:
+            flops[bare(name)] = (match, pins)
+            continue
+        outputs = [bare(net) for pin, net in pins.items() if pin in OUTPUTS]
+        for pin, net in pins.items():
+            if pin not in OUTPUTS and "{" not in net:
+                fanout.setdefault(bare(net), []).extend(outputs)
+    by_d_net = {}
+    for name, (_, pins) in flops.items():
+        by_d_net.setdefault(bare(pins["D"]), []).append(name)
+
+    # A spare that feeds a gate in front of the register, rather than its D
+    # pin, is followed forward through a few gates to the nearest register.
+    def nearest_register(net):
+        level, seen = [net], {net}
+        for _ in range(DEPTH):
+            found = sorted(name for net in level for name in by_d_net.get(net, []))
+            if found:
+                return found[0]
+            level = [out for net in level for out in fanout.get(net, []) if out not in seen]
+            seen.update(level)
+        return None
+
+    register = spare = None
+    for instance, _, pin, net in spares:
+        if pin == "Y":
+            register = nearest_register(bare(net))
+            if register is not None:
+                spare = bare(instance)
+                break
+    if register is None:
+        sys.exit("no register is fed by a spare's output")
+
+    bit = BIT.match(register)
+    if bit is None:
+        sys.exit(f"register {register} is not a bit of a bus")
+    neighbour = None
+    for step in (1, -1):
+        wanted = f"{bit[1]}[{int(bit[2]) + step}]"
+        names = [name for name in flops if name == wanted or name.startswith(wanted + "$")]
+        if names:
+            neighbour = names[0]
+            break
+    if neighbour is None:
+        sys.exit(f"register {register} has no neighbour in its bus")
+
+    first, first_pins = flops[register]
+    second, second_pins = flops[neighbour]
+    if bare(first_pins["D"]) == bare(second_pins["D"]):
+        sys.exit(f"registers {register} and {neighbour} share their D net")
+
+    # The later instance is edited first, so that the earlier one keeps its place
+    edits = [(first, second_pins["D"]), (second, first_pins["D"])]
+    for match, net in sorted(edits, key=lambda edit: edit[0].start(), reverse=True):
+        body = PIN.sub(lambda pin: f".D({net})" if pin[1] == "D" else pin[0], match.group(3))
+        start, end = match.span(3)
+        text = text[:start] + body + text[end:]
+    note = f"D nets of {register} (after spare {spare}) and {neighbour} swapped"
+    return text, note
+
+
+FAULTS = {"swap": swap_pins, "inverter": drop_inverter, "spare": miswire_spare}
 
 
 def main():
@@ -51,11 +145,17 @@ def main():
     parser.add_argument("kind", choices=sorted(FAULTS))
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--spares", help="spare pins that the change connected (kind spare)")
     args = parser.parse_args()
+    if args.kind == "spare" and not args.spares:
+        parser.error("kind spare needs --spares")
 
     with open(args.netlist) as source:
         text = source.read()
-    text, note = FAULTS[args.kind](text)
+    if args.kind == "spare":
+        text, note = miswire_spare(text, read_spares(args.spares))
+    else:
+        text, note = FAULTS[args.kind](text)
     with open(args.output, "w") as output:
         output.write(text)
     print(note)

@@ -2,6 +2,8 @@
 #   make -f tools/equiv.mk eq-rck            proof of 3_3_place_gp against the RTL
 #   make -f tools/equiv.mk eq-rck-fault      the same check on planted faults, which must fail
 #   make -f tools/equiv.mk eq-rck EQ_REVISION=1   revision 1's routed RCK against its patched RTL
+#   make -f tools/equiv.mk eq-lsc EQ_REVISION=1   the top's routed netlist against its RTL (1 or 2)
+#   make -f tools/equiv.mk eq-lsc-fault EQ_REVISION=2   the top with one spare miswired, which must fail
 
 EQ_REVISION ?= 0
 ifeq ($(EQ_REVISION),1)
@@ -11,6 +13,15 @@ EQ_STAGE ?= 6_final
 EQ_SYN_DIR := build/eco/syn
 EQ_DESIGN_rck := build/eco/designs/rck.json
 EQ_DESIGN_dck := build/eco/designs/dck.json
+EQ_DESIGN_lsc := build/eco/design.json
+else ifeq ($(EQ_REVISION),2)
+EQ_DIR ?= build/eq/r2
+EQ_VARIANT := eco2
+EQ_STAGE ?= 6_final
+EQ_SYN_DIR := build/eco2/syn
+EQ_DESIGN_rck := build/eco2/designs/rck.json
+EQ_DESIGN_dck := build/eco2/designs/dck.json
+EQ_DESIGN_lsc := build/eco2/design.json
 else
 EQ_DIR ?= build/eq
 EQ_VARIANT := base
@@ -18,6 +29,7 @@ EQ_STAGE ?= 3_3_place_gp
 EQ_SYN_DIR := build/syn
 EQ_DESIGN_rck := designs/rck.json
 EQ_DESIGN_dck := designs/dck.json
+EQ_DESIGN_lsc := design.json
 endif
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 600
@@ -28,6 +40,18 @@ FLOW_HOME ?= /opt/orfs/flow
 
 EQ_LEVELS := rck dck
 EQ_FAULTS := swap inverter
+
+# The top
+# The partitions are black boxes, compared at their pins. With three clocks
+# the pulse and crossing guards are off, so glitches and clock crossings of
+# the top go unchecked here.
+EQ_BOXES := rck dck
+EQ_REF_OPTIONS_lsc := $(addprefix --blackbox ,$(EQ_BOXES))
+EQ_JOB_OPTIONS_lsc := "control_rule: off"
+EQ_FAULTS_lsc := spare
+EQ_SPARES ?= build/flow/lsc/results/asap7/lsc/$(EQ_VARIANT)/5_6_spares.txt
+EQ_FAULT_OPTIONS_lsc := --spares $(abspath $(EQ_SPARES))
+EQ_FAULT_INPUTS_lsc := $(EQ_SPARES)
 
 eq_json = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1) 2>/dev/null)
 eq_files = $(call eq_json,$(1),d["files"])
@@ -43,13 +67,17 @@ EQ_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(EQ_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(EQ_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-eq_libs = $(EQ_CELL_LIBS) $(foreach macro,$(call eq_macros,$(1)),$(EQ_LIB_DIR)/$(macro).lib)
+eq_libs = $(EQ_CELL_LIBS) $(foreach macro,$(filter-out $(EQ_BOXES),$(call eq_macros,$(1))),$(EQ_LIB_DIR)/$(macro).lib)
 
 comma := ,
 eq_list = [$(subst $() $(),$(comma) ,$(foreach item,$(1),'$(item)'))]
 
-.PHONY: FORCE eq $(addprefix eq-,$(EQ_LEVELS)) $(foreach level,$(EQ_LEVELS),eq-$(level)-fault)
+.PHONY: FORCE eq $(foreach level,$(EQ_LEVELS) lsc,eq-$(level) eq-$(level)-fault)
 eq: $(addprefix eq-,$(EQ_LEVELS))
+
+$(EQ_SPARES):
+	@echo "no $@: the revision's spare stage writes it"
+	@exit 1
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder of each level with every input in in/ below it.
@@ -86,14 +114,17 @@ $$(EQ_IN_$(1))/checked.v: $$(EQ_ODB_$(1)) $$(EQ_IN_$(1))/stage tools/eq_netlist.
 $$(EQ_IN_$(1))/ref.v: $$(EQ_DESIGN_$(1)) $(call eq_files,$(EQ_DESIGN_$(1))) tools/equiv.mk
 	mkdir -p $$(EQ_IN_$(1))
 	$(GATESYN) ref --top $(1) --threads $(EQ_THREADS) $(addprefix --lib ,$(call eq_libs,$(EQ_DESIGN_$(1)))) \
-	  --remove-port scan_out --findings $$@.findings -o $$@ $(call eq_files,$(EQ_DESIGN_$(1))) \
+	  $(EQ_REF_OPTIONS_$(1)) --remove-port scan_out --findings $$@.findings -o $$@ $(call eq_files,$(EQ_DESIGN_$(1))) \
 	  > $$(EQ_IN_$(1))/ref.log 2>&1 || { tail -20 $$(EQ_IN_$(1))/ref.log; exit 1; }
 
 # Synthesis stages
 # They only guide the search, so a stale copy costs time, not soundness.
-$$(EQ_IN_$(1))/stages: $$(wildcard $(EQ_SYN_DIR)/$(1)/synth.v)
+# The top's stages name the partitions without defining them, and eqcheck
+# reads none of them unless the ports of the boxes are appended to each.
+$$(EQ_IN_$(1))/stages: $$(wildcard $(EQ_SYN_DIR)/$(1)/synth.v) $(if $(EQ_REF_OPTIONS_$(1)),$$(EQ_IN_$(1))/ref.v)
 	rm -rf $$@
 	cp -r $$(EQ_HINTS_$(1)) $$@
+$(if $(EQ_REF_OPTIONS_$(1)),	for stage in $$@/*.v; do cat $$(EQ_IN_$(1))/ref.v.boxes >> $$$$stage; done)
 
 # Job
 # Mode replace with scan_en held low. The file is rewritten only when its
@@ -112,6 +143,7 @@ $$(EQ_WORK_$(1))/job.yaml: FORCE
 	  "coarse_cells: true" \
 	  "clock: $(call eq_list,$(call eq_clocks,$(EQ_DESIGN_$(1))))" \
 	  "constants: {scan_en: 0}" \
+	  $(EQ_JOB_OPTIONS_$(1)) \
 	  $$(if $$(EQ_HINTS_$(1)),"hints: ['in/stages']") \
 	  "threads: $(EQ_THREADS)" \
 	  "budget_wall_s: $(EQ_WALL_S)" \
@@ -133,9 +165,9 @@ $$(EQ_WORK_$(1))/passed: $$(EQ_INPUTS_$(1))
 
 # Planted faults
 # Each copy must end in exit 1, a difference found.
-eq-$(1)-fault: $$(EQ_INPUTS_$(1)) tools/eq_fault.py
-	cd $$$$(realpath $$(EQ_WORK_$(1))) && for kind in $(EQ_FAULTS); do \
-	  python3 $(CURDIR)/tools/eq_fault.py $$$$kind in/checked.v in/fault_$$$$kind.v || exit 1; \
+eq-$(1)-fault: $$(EQ_INPUTS_$(1)) $(EQ_FAULT_INPUTS_$(1)) tools/eq_fault.py
+	cd $$$$(realpath $$(EQ_WORK_$(1))) && for kind in $(or $(EQ_FAULTS_$(1)),$(EQ_FAULTS)); do \
+	  python3 $(CURDIR)/tools/eq_fault.py $(EQ_FAULT_OPTIONS_$(1)) $$$$kind in/checked.v in/fault_$$$$kind.v || exit 1; \
 	  sed -e "s#in/checked.v#in/fault_$$$$kind.v#" -e "s#'report.json'#'fault_$$$$kind.json'#" \
 	    -e "s#'eqcheck.log'#'fault_$$$$kind.log'#" job.yaml > fault_$$$$kind.yaml; \
 	  start=$$$$(date +%s); \
@@ -145,4 +177,4 @@ eq-$(1)-fault: $$(EQ_INPUTS_$(1)) tools/eq_fault.py
 	done
 endef
 
-$(foreach level,$(EQ_LEVELS),$(eval $(call eq_level,$(level))))
+$(foreach level,$(EQ_LEVELS) lsc,$(eval $(call eq_level,$(level))))

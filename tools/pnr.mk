@@ -38,7 +38,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/
 
 # At the top, every stage loads the wire values through a script that also
 # holds the pass-through outputs to M6 and M7.
-LEVEL_SETTINGS_lsc = LAYER_PARASITICS_FILE=$(PROJECT)/tools/pass_through.tcl RCK_VARIANT=$(VARIANT)
+# Revision 2's top keeps revision 1's RCK.
+RCK_VARIANT_eco2 := eco1
+LEVEL_SETTINGS_lsc = LAYER_PARASITICS_FILE=$(PROJECT)/tools/pass_through.tcl RCK_VARIANT=$(or $(RCK_VARIANT_$(VARIANT)),$(VARIANT))
 
 .PHONY: pnr-eco-reference pnr-eco-update pnr-eco-layout pnr-floorplan pnr-place pnr-timing pnr-congestion pnr-def pnr-image pnr-check pnr-abstract pnr-restart \
   pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-layout pnr-routed-timing pnr-routed-image pnr-abstract-placed
@@ -152,6 +154,46 @@ pnr-eco-layout:
 pnr-final:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# Revision 2 on revision 1's routed database, in metal alone: a plan from the
+# two syntheses puts the change on spare gates, laypnr makes the connections,
+# a scratch session from the DEF routes only the changed nets, and their
+# wiring joins the patched DEF, which the final stages take as the route.
+METAL_START ?= $(WORK)/results/asap7/$(LEVEL)/eco1
+METAL_OLD_NETLIST ?= $(PROJECT)/build/eco/syn/$(LEVEL)/synth.v
+METAL_NEW_NETLIST ?= $(PROJECT)/build/eco2/syn/$(LEVEL)/synth.v
+METAL_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+METAL_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(METAL_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(METAL_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(METAL_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(METAL_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(METAL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+.PHONY: pnr-metal-plan pnr-metal-edit pnr-metal-route pnr-metal-layout
+pnr-metal-plan:
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cp $(METAL_START)/6_final.odb $(RESULTS)/5_0_start.odb
+	cp $(METAL_START)/6_final.sdc $(RESULTS)/5_0_start.sdc
+	cp $(subst /results/,/reports/,$(METAL_START))/scan_chains.rpt $(REPORTS)/scan_chains.rpt
+	python3 $(PROJECT)/flow/eco/metal_patch.py --old $(METAL_OLD_NETLIST) --new $(METAL_NEW_NETLIST) \
+	  --layout $(METAL_START)/6_final.v --def $(METAL_START)/6_final.def $(addprefix --lib ,$(METAL_LIBS)) \
+	  --tcl $(RESULTS)/5_6_plan.tcl --report $(REPORTS)/5_6_plan.rpt
+
+pnr-metal-edit:
+	METAL_PATCH_PLAN=$(RESULTS)/5_6_plan.tcl \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/metal_edit.tcl RUN_LOG_NAME_STEM=5_6_metal_edit
+
+pnr-metal-route:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/metal_route.tcl RUN_LOG_NAME_STEM=5_6_metal_route
+	python3 $(PROJECT)/flow/eco/metal_splice.py --patched $(RESULTS)/5_6_patched.def \
+	  --routed $(RESULTS)/5_6_routed_scratch.def --nets $(RESULTS)/5_6_changed_nets.txt --out $(RESULTS)/5_6_spliced.def
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/metal_final.tcl RUN_LOG_NAME_STEM=5_6_metal_final
+	cp $(RESULTS)/5_6_metal.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_0_start.sdc $(RESULTS)/5_route.sdc
+
+pnr-metal-layout:
+	$(MAKE) -f $(PROJECT)/tools/pnr.mk LEVEL=$(LEVEL) VARIANT=$(VARIANT) pnr-metal-plan pnr-metal-edit pnr-metal-route pnr-final
 
 pnr-layout:
 	$(MAKE) -f $(PROJECT)/tools/pnr.mk LEVEL=$(LEVEL) pnr-cts pnr-grt pnr-route pnr-eco pnr-final

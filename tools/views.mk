@@ -14,16 +14,19 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Routed layouts of each revision. Revision 1 changes RCK
-# and the top, and keeps the base DCK.
+# and the top, and keeps the base DCK. Revision 2 changes only the top.
 VIEWS_FLOW_rck_0 := build/flow/rck/results/asap7/rck/base
 VIEWS_FLOW_dck_0 := build/flow/dck/results/asap7/dck/base
 VIEWS_FLOW_lsc_0 := build/flow/lsc/results/asap7/lsc/base
 VIEWS_FLOW_rck_1 := build/flow/rck/results/asap7/rck/eco1
 VIEWS_FLOW_dck_1 := build/flow/dck/results/asap7/dck/base
 VIEWS_FLOW_lsc_1 := build/flow/lsc/results/asap7/lsc/eco1
+VIEWS_FLOW_rck_2 := build/flow/rck/results/asap7/rck/eco1
+VIEWS_FLOW_dck_2 := build/flow/dck/results/asap7/dck/base
+VIEWS_FLOW_lsc_2 := build/flow/lsc/results/asap7/lsc/eco2
 
 ifeq ($(VIEWS_FLOW_rck_$(REVISION)),)
-$(error REVISION must be 0 or 1, not "$(REVISION)")
+$(error REVISION must be 0, 1 or 2, not "$(REVISION)")
 endif
 
 $(foreach level,$(VIEWS_LEVELS),$(eval VIEWS_FLOW_$(level) := $(VIEWS_FLOW_$(level)_$(REVISION))))
