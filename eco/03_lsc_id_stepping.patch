@@ -1,4 +1,4 @@
-Revision 2, top: the ID register reads stepping 0x02
+Revision 2, top: the ID register reads stepping 0x00
 
 diff -ruN a/rtl/common/lsc_pkg.sv b/rtl/common/lsc_pkg.sv
 --- a/rtl/common/lsc_pkg.sv
@@ -22,7 +22,7 @@ diff -ruN a/rtl/lsc/lsc_regs.sv b/rtl/lsc/lsc_regs.sv
  
 -  localparam logic [31:0] ID_VALUE = 32'h4C53_4301;
 +  // Block code and stepping. Revisions 0 and 1 both read stepping 0x01.
-+  localparam logic [31:0] ID_VALUE = lsc_pkg::REVISION >= 2 ? 32'h4C53_4302 : 32'h4C53_4301;
++  localparam logic [31:0] ID_VALUE = lsc_pkg::REVISION >= 2 ? 32'h4C53_4300 : 32'h4C53_4301;
  
    localparam logic [9:0]  WORD_ID = 10'h000;
    localparam logic [9:0]  WORD_CHIRPS = 10'h001;

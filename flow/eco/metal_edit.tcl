@@ -35,7 +35,9 @@ proc metal_patch_connect {inst_name pin net_name} {
   $iterm connect $net
   $inst setDoNotTouch $held
   dict set ::metal_patch_nets $net_name 1
+  lappend ::metal_patch_pins "$inst_name $pin"
 }
+set ::metal_patch_pins {}
 
 source $::env(METAL_PATCH_PLAN)
 
@@ -51,6 +53,9 @@ foreach name $changed {
 }
 set out [open $::env(RESULTS_DIR)/5_6_changed_nets.txt w]
 puts $out [join $changed "\n"]
+close $out
+set out [open $::env(RESULTS_DIR)/5_6_changed_pins.txt w]
+puts $out [join $::metal_patch_pins "\n"]
 close $out
 
 write_def $::env(RESULTS_DIR)/5_6_patched.def

@@ -23,9 +23,19 @@ BITS = 64 * WORDS
 MASK = (1 << BITS) - 1
 SEED = 20261227
 
-# The spare gates that carry a term, a set and a clear
+# The spare gates that carry a term and its registers' changes
 NAND2 = "NAND2x1_ASAP7_75t_R"
 INV = "INVx1_ASAP7_75t_R"
+XOR2 = "XOR2x1_ASAP7_75t_R"
+
+# Terms whose slack is asked for, and how deep an XOR may go into a cone
+TERM_CHOICES = 12
+INJECTION_DEPTH = 12
+
+# Rough delays of the x1 spares at the slow corner, for the plan's choice
+XOR_PS = 45.0
+TERM_PS = 60.0
+PS_PER_UM = 1.5
 
 
 def read_liberty(paths):
@@ -90,15 +100,19 @@ def read_verilog(path):
     instances = {}
     assigns = []
     inputs = []
+    outputs = []
     for statement in re.finditer(r"((?:\\\S+\s|[^;\\])+);", body):
         line = " ".join(statement.group(1).split())
         if not line:
             continue
         word = line.split()[0]
-        if word in ("wire", "output", "inout"):
+        if word in ("wire", "inout"):
             continue
         if word == "input":
             inputs.extend(expand_declaration(line))
+            continue
+        if word == "output":
+            outputs.extend(expand_declaration(line))
             continue
         if word == "assign":
             target, source = line[len("assign"):].split("=", 1)
@@ -113,12 +127,12 @@ def read_verilog(path):
             if net:
                 connections[pin] = normal(net)
         instances[normal(name)] = (master, connections)
-    return instances, assigns, inputs
+    return instances, assigns, inputs, outputs
 
 
 def expand_declaration(line):
     names = []
-    match = re.match(r"input\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(.*)$", line)
+    match = re.match(r"(?:input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(.*)$", line)
     high, low, rest = match.groups()
     for name in rest.split(","):
         name = normal(name.strip())
@@ -139,7 +153,8 @@ def normal(name):
 
 class Netlist:
     def __init__(self, path, library):
-        self.instances, self.assigns, self.inputs = read_verilog(path)
+        self.instances, self.assigns, self.inputs, outputs = read_verilog(path)
+        self.outputs = set(outputs)
         self.library = library
         self.driver = {}
         self.loads = {}
@@ -259,6 +274,50 @@ class Netlist:
         local[net] = value
         return value
 
+    def fanout_registers(self, net):
+        """The registers, partitions and ports that a net reaches."""
+        reached = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.outputs:
+                reached.add(("port", current))
+            for name, pin in self.loads.get(current, []):
+                master, pins = self.instances[name]
+                cell = self.library.get(master)
+                if cell is None:
+                    reached.add(("box", name))
+                elif cell["next"]:
+                    reached.add(name)
+                else:
+                    stack.extend(pins[p] for p in cell["outputs"] if p in pins)
+        return reached
+
+    def replaced(self, net, target, value, local):
+        """The net's value with another net's value replaced."""
+        if net == target:
+            return value
+        if net in local:
+            return local[net]
+        if net in self.values or (net not in self.alias and net not in self.driver):
+            return self.net(net)
+        if net in self.alias:
+            result = self.replaced(self.alias[net], target, value, local)
+        else:
+            name, pin = self.driver[net]
+            master, pins = self.instances[name]
+            cell = self.library.get(master)
+            if cell is None or cell["next"]:
+                return self.net(net)
+            inputs = {p: self.replaced(pins[p], target, value, local) for p in cell["inputs"] if p in pins}
+            result = evaluate(cell["outputs"][pin], inputs)
+        local[net] = result
+        return result
+
     def next_state(self, name):
         """The value that the D pin takes. Scan flops shift only with scan_en
         high, which the change never touches."""
@@ -322,7 +381,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the layout")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--spares", default="spare1_", help="prefix of the spare gates that may carry the change")
-    parser.add_argument("--tcl", required=True, help="the plan as Tcl for the layout stage")
+    parser.add_argument("--candidates", help="write the nets whose slack the plan needs, and stop")
+    parser.add_argument("--slacks", help="the worst setup slack through each of those nets, in ps")
+    parser.add_argument("--tcl", help="the plan as Tcl for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -406,6 +467,12 @@ def main():
             return None
         return min(abs(x - point[0]) + abs(y - point[1]) for x, y in points) + 1000 * len(points)
 
+    def nearest_pin(net, point):
+        points = [places[i][1:] for i, _ in def_nets.get(net, []) if i in places]
+        if not points:
+            return None
+        return min(points, key=lambda p: abs(p[0] - point[0]) + abs(p[1] - point[1]))
+
     supersets = {}
     for net in sorted(layout.driver):
         value = layout.net(net)
@@ -424,7 +491,7 @@ def main():
             valid[net] = all(layout.flipped(net, key, {}) == base for key in sorted(layout.support(net) - reads, key=str))
         return valid[net]
 
-    found = {}
+    term_choices = {}
     for delta, registers in terms.items():
         reads = set()
         for key, _, _, _ in registers:
@@ -458,12 +525,58 @@ def main():
         if not choices:
             names = ", ".join(key for key, _, _, _ in registers)
             sys.exit("metal_patch: no term of %s reads only what the change reads" % names)
-        found[delta] = choices[0][1]
-        report.append("term of %s: %d choices, nearest %s at %.1f um with pins" %
-                      (", ".join(key for key, _, _, _ in registers), len(choices), " & ".join(choices[0][1][1:]),
-                       choices[0][0] / 1000))
+        term_choices[delta] = choices[:TERM_CHOICES]
 
-    # Gates: the term once, then a set or a clear for each register
+    # Where each register takes its XOR: a net of its next state's cone that
+    # feeds that register alone, and where D xor term at the net gives the new
+    # next state. The plan takes the one with the most setup slack.
+    injections = {}
+    for delta, registers in terms.items():
+        for key, register, kind, d_net in registers:
+            after = new.net(new_d[key])
+            frontier = [(d_net, 0)]
+            seen = set()
+            found_here = []
+            while frontier:
+                net, depth = frontier.pop(0)
+                if net in seen or net not in layout.driver or depth > INJECTION_DEPTH:
+                    continue
+                seen.add(net)
+                name, pin = layout.driver[net]
+                master, pins = layout.instances[name]
+                cell = library.get(master)
+                if cell is None or cell["next"]:
+                    continue
+                if layout.fanout_registers(net) == {register} and net in def_nets \
+                        and layout.replaced(d_net, net, layout.net(net) ^ delta, {}) == after:
+                    found_here.append((depth, net))
+                frontier.extend((pins[p], depth + 1) for p in cell["inputs"] if p in pins)
+            if not found_here:
+                sys.exit("metal_patch: no net of the cone of %s takes the change" % key)
+            injections[key] = found_here
+
+    if args.candidates:
+        nets = set()
+        for choices in term_choices.values():
+            for _, how in choices:
+                nets.update(how[1:])
+        for found_here in injections.values():
+            nets.update(net for _, net in found_here)
+        Path(args.candidates).write_text("".join("%s\n" % net for net in sorted(nets)))
+        Path(args.report).write_text("\n".join(report) + "\n")
+        print("\n".join(report))
+        return
+    if not args.slacks or not args.tcl:
+        sys.exit("metal_patch: --slacks and --tcl are needed for the plan")
+    slacks = {}
+    arrivals = {}
+    for line in Path(args.slacks).read_text().split("\n"):
+        if line.strip():
+            net, slack, arrival = line.split()
+            slacks[net] = float(slack)
+            arrivals[net] = float(arrival)
+
+    # Free spares: every input on a tie net
     tie_nets = {net for net, pins in def_nets.items()
                 if any(places.get(i, ("",))[0].startswith("TIELO") for i, p in pins if p == "L")}
     # Repair buffered the tie nets; their buffers' outputs are ties too
@@ -488,18 +601,83 @@ def main():
             free.setdefault(master, []).append((instance, x, y))
     report.append("free spares: " + ", ".join("%s %d" % (m, len(v)) for m, v in sorted(free.items())))
 
-    def pin_place(net):
-        points = [places[i][1:] for i, _ in def_nets.get(net, []) if i in places]
-        if not points:
-            return None
+    # Each register's XOR and the term's gates, chosen by their estimated
+    # setup slack: the data path through the XOR, and the term's path from
+    # its two nets through its gates and the XOR to the rest of the cone
+    def distance(a, b):
+        return (abs(a[0] - b[0]) + abs(a[1] - b[1])) / 1000
+
+    def middle(points):
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def ends(net):
+        return [places[i][1:] for i, _ in def_nets[net] if i in places]
+
+    def nearest_free(master, point, taken):
+        options = [s for s in free.get(master, []) if s[0] not in taken]
+        if not options:
+            return None
+        return min(options, key=lambda s: (distance(point, s[1:]), s[0]))
+
+    def xor_for(net, taken):
+        points = ends(net)
+        spare = min([s for s in free.get(XOR2, []) if s[0] not in taken],
+                    key=lambda s: (sum(distance(p, s[1:]) for p in points), s[0]), default=None)
+        if spare is None:
+            return None
+        wire = sum(distance(p, spare[1:]) for p in points) - distance(points[0], points[-1])
+        return spare, wire
+
+    found = {}
+    plan_xors = {}
+    estimates = {}
+    for delta, choices in term_choices.items():
+        registers = terms[delta]
+        best = None
+        for _, how in choices:
+            taken = set()
+            picks = []
+            score = None
+            for key, register, kind, d_net in registers:
+                options = []
+                for depth, net in injections[key]:
+                    pick = xor_for(net, taken)
+                    if pick is None:
+                        continue
+                    spare, wire = pick
+                    data = slacks[net] - XOR_PS - PS_PER_UM * wire
+                    required = arrivals[net] + slacks[net]
+                    term_points = [min(ends(n), key=lambda p: distance(p, spare[1:])) for n in how[1:]]
+                    gate_point = middle(term_points + [spare[1:]])
+                    term_wire = sum(distance(p, gate_point) for p in term_points) + distance(gate_point, spare[1:])
+                    term_arrival = max(arrivals[n] for n in how[1:]) + TERM_PS + XOR_PS + PS_PER_UM * term_wire
+                    options.append((min(data, required - term_arrival), -depth, net, spare, gate_point))
+                if not options:
+                    sys.exit("metal_patch: no free XOR spare for %s" % key)
+                option = max(options, key=lambda o: (o[0], o[1], o[2]))
+                taken.add(option[3][0])
+                picks.append((key, option))
+                score = option[0] if score is None else min(score, option[0])
+            if best is None or score > best[0]:
+                best = (score, how, picks)
+        score, how, picks = best
+        found[delta] = how
+        report.append("term of %s: %d choices, %s" %
+                      (", ".join(key for key, _, _, _ in registers), len(choices), " & ".join(how[1:])))
+        for key, (estimate, depth, net, spare, gate_point) in picks:
+            plan_xors[key] = (net, spare[0])
+            estimates[key] = gate_point
+            report.append("%s: XOR %s at %s (depth %d, %.1f ps of slack before), %.1f ps estimated" %
+                          (key, spare[0], net, -depth, slacks[net], estimate))
+
+    # Gates: the term once, then an XOR for each register
 
     def take(master, near):
         if not free.get(master):
             sys.exit("metal_patch: no free %s spare is left" % master)
         choice = min(free[master], key=lambda s: (abs(s[1] - near[0]) + abs(s[2] - near[1]), s[0]))
         free[master].remove(choice)
-        return choice[0]
+        return choice[0], (choice[1], choice[2])
 
     commands = []
     connections = []
@@ -513,50 +691,56 @@ def main():
         commands.append("metal_patch_net %s" % tcl_word(name))
         return name
 
+    # The change is the term itself, D xor term, since the term is high only
+    # where the new next state differs from the old. Each register takes an
+    # XOR beside it, so that one gate is added to its path, and the term is
+    # made once between them.
     for number, (delta, registers) in enumerate(sorted(terms.items(), key=lambda item: item[1][0][0])):
         how = found[delta]
-        term_nets = [how[1]] if how[0] == "net" else [how[1], how[2]]
-        points = [pin_place(n) for n in term_nets + [r[3] for r in registers]]
-        points = [p for p in points if p]
-        near = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        xors = []
+        for key, register, kind, d_net in registers:
+            net, gate = plan_xors[key]
+            free[XOR2] = [s for s in free[XOR2] if s[0] != gate]
+            xors.append((key, register, kind, net, gate, places[gate][1:]))
+        near = middle([estimates[x[0]] for x in xors])
         if how[0] == "net":
-            inverse = new_net("metal_patch_term%d_n" % number)
-            gate = take(INV, near)
-            connect(gate, "A", how[1])
-            connect(gate, "Y", inverse)
+            term = how[1]
         else:
             inverse = new_net("metal_patch_term%d_n" % number)
-            gate = take(NAND2, near)
-            connect(gate, "A", how[1])
-            connect(gate, "B", how[2])
-            connect(gate, "Y", inverse)
-        count["gates"] += 1
-        report.append("term %d: %s -> %s on %s" % (number, " & ".join(term_nets), inverse, gate))
-        for key, register, kind, d_net in registers:
-            bit = re.sub(r"\W+", "_", key).strip("_")
-            middle = new_net("metal_patch_%s_m" % bit)
-            next_net = new_net("metal_patch_%s_d" % bit)
-            if kind == "set":
-                # D | term = NAND(!D, !term)
-                first = take(INV, near)
-                connect(first, "A", d_net)
-                connect(first, "Y", middle)
-                second = take(NAND2, near)
-                connect(second, "A", middle)
-                connect(second, "B", inverse)
-                connect(second, "Y", next_net)
-            else:
-                # D & !term = !NAND(D, !term)
-                first = take(NAND2, near)
-                connect(first, "A", d_net)
-                connect(first, "B", inverse)
-                connect(first, "Y", middle)
-                second = take(INV, near)
-                connect(second, "A", middle)
-                connect(second, "Y", next_net)
-            commands.append("metal_patch_connect %s D %s" % (tcl_word(register), tcl_word(next_net)))
+            term = new_net("metal_patch_term%d" % number)
+            first, _ = take(NAND2, near)
+            connect(first, "A", how[1])
+            connect(first, "B", how[2])
+            connect(first, "Y", inverse)
+            second, _ = take(INV, near)
+            connect(second, "A", inverse)
+            connect(second, "Y", term)
             count["gates"] += 2
-            report.append("%s: %s by %s and %s, D %s -> %s" % (key, kind, first, second, d_net, next_net))
+            report.append("term %d: %s & %s on %s and %s" % (number, how[1], how[2], first, second))
+        for key, register, kind, net, gate, place in xors:
+            bit = re.sub(r"\W+", "_", key).strip("_")
+            changed_net = new_net("metal_patch_%s" % bit)
+            for instance, pin in sorted(layout.loads.get(net, [])):
+                commands.append("metal_patch_connect %s %s %s" % (tcl_word(instance), pin, tcl_word(changed_net)))
+            connect(gate, "A", net)
+            connect(gate, "B", term)
+            connect(gate, "Y", changed_net)
+            count["gates"] += 1
+            report.append("%s: %s by %s at %s -> %s" % (key, kind, gate, net, changed_net))
+
+            # Hold repair put buffers in front of some registers. The XOR
+            # adds about as much delay to every path there, so the register
+            # takes the net ahead of them; they stay, with no load.
+            d_net = layout.instances[register][1]["D"]
+            ahead = d_net
+            while ahead in layout.driver and len(layout.loads.get(ahead, [])) == 1:
+                name, pin = layout.driver[ahead]
+                if not name.startswith("hold") or not layout.instances[name][0].startswith("BUF"):
+                    break
+                ahead = layout.instances[name][1]["A"]
+            if ahead != d_net and ahead != changed_net:
+                commands.append("metal_patch_connect %s D %s" % (tcl_word(register), tcl_word(ahead)))
+                report.append("%s: D from %s, ahead of the hold buffers on %s" % (key, ahead, d_net))
     report.append("spare gates used: %d" % count["gates"])
 
     Path(args.tcl).write_text("# Generated by flow/eco/metal_patch.py. Do not edit.\n" + "\n".join(commands) + "\n")

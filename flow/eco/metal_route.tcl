@@ -16,11 +16,63 @@ foreach name [split [string trim [read $input]] "\n"] {
 }
 close $input
 
+# Wires of other nets on M1 and M2 over a newly connected pin can shut it
+# in, so those nets are routed again too
+set pin_boxes {}
+set input [open $::env(RESULTS_DIR)/5_6_changed_pins.txt]
+foreach line [split [string trim [read $input]] "\n"] {
+  lassign $line inst_name pin
+  set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
+  lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+close $input
+set iterator [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
+set neighbours {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  odb::dbWireShapeItr_begin $iterator $wire
+  while {[odb::dbWireShapeItr_next $iterator $shape]} {
+    if {[odb::dbShape_isVia $shape]} {
+      set via [odb::dbShape_getTechVia $shape]
+      set layer [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+    } else {
+      set layer [[odb::dbShape_getTechLayer $shape] getName]
+    }
+    if {$layer ni {M1 M2}} {
+      continue
+    }
+    set box [odb::dbShape_getBox $shape]
+    foreach pin $pin_boxes {
+      lassign $pin x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        dict set neighbours [$net getName] 1
+        break
+      }
+    }
+    if {[dict exists $neighbours [$net getName]]} {
+      break
+    }
+  }
+}
+foreach name [dict keys $neighbours] {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+  dict set changed $name 1
+}
+puts "metal patch: [dict size $neighbours] nets over the changed pins routed again"
+set output [open $::env(RESULTS_DIR)/5_6_routed_nets.txt w]
+puts $output [join [lsort [dict keys $changed]] "\n"]
+close $output
+
 # Held nets
 set held 0
 set shapes 0
-set iterator [odb::new_dbWireShapeItr]
-set shape [odb::new_dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue

@@ -50,7 +50,8 @@ def main():
             sys.exit("metal splice: net %s is missing from %s" % (name, args.patched if key is None else args.routed))
         start, end = routed_blocks[key]
         text = routed[start:end + 1]
-        if not any("ROUTED" in line for line in text):
+        pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(text).split("+")[0])
+        if len(pins) > 1 and not any("ROUTED" in line for line in text):
             sys.exit("metal splice: the scratch session left net %s unrouted" % name)
         replace[patched_blocks[key][0]] = (patched_blocks[key][1], text)
 
