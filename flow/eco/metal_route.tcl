@@ -66,6 +66,34 @@ foreach name [dict keys $neighbours] {
   dict set changed $name 1
 }
 puts "metal patch: [dict size $neighbours] nets over the changed pins routed again"
+
+# Nets to move away from wires of the clock tree, and keep-outs along those
+# wires for this session alone
+if {[info exists ::env(METAL_REROUTE)] && $::env(METAL_REROUTE) ne ""} {
+  set input [open $::env(METAL_REROUTE)]
+  set moved 0
+  foreach name [split [string trim [read $input]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $changed $name]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed $name 1
+    incr moved
+  }
+  close $input
+  set input [open $::env(METAL_KEEPOUTS)]
+  set keepouts 0
+  foreach line [split [string trim [read $input]] "\n"] {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x1 $y1 $x2 $y2
+    incr keepouts
+  }
+  close $input
+  puts "metal patch: $moved nets moved away from the clock tree, $keepouts keep-outs"
+}
 set output [open $::env(RESULTS_DIR)/5_6_routed_nets.txt w]
 puts $output [join [lsort [dict keys $changed]] "\n"]
 close $output
