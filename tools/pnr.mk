@@ -160,6 +160,12 @@ pnr-final:
 # a scratch session from the DEF routes only the changed nets, and their
 # wiring joins the patched DEF, which the final stages take as the route.
 METAL_START ?= $(WORK)/results/asap7/$(LEVEL)/eco1
+# Where set, nets that revision 1 routed beside the wires of this clock's
+# tree are routed again, that many tracks away
+METAL_CLOCK ?=
+METAL_CLOCK_PITCHES ?= 3
+METAL_CLOCK_RISE_FF ?= 0.02
+METAL_PARTITIONS ?= u_rck u_dck
 METAL_OLD_NETLIST ?= $(PROJECT)/build/eco/syn/$(LEVEL)/synth.v
 METAL_NEW_NETLIST ?= $(PROJECT)/build/eco2/syn/$(LEVEL)/synth.v
 METAL_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -178,16 +184,31 @@ pnr-metal-plan:
 	cp $(subst /results/,/reports/,$(METAL_START))/scan_chains.rpt $(REPORTS)/scan_chains.rpt
 	python3 $(PROJECT)/flow/eco/metal_patch.py --old $(METAL_OLD_NETLIST) --new $(METAL_NEW_NETLIST) \
 	  --layout $(METAL_START)/6_final.v --def $(METAL_START)/6_final.def $(addprefix --lib ,$(METAL_LIBS)) \
-	  --tcl $(RESULTS)/5_6_plan.tcl --report $(REPORTS)/5_6_plan.rpt
+	  --candidates $(RESULTS)/5_6_candidates.txt --report $(REPORTS)/5_6_candidates.rpt
+	cd $(PROJECT) && PLACED=$(RESULTS)/5_0_start.odb SPEF=$(METAL_START)/6_final.spef SDC_FILE=$(SDC) \
+	  NETS_FILE=$(RESULTS)/5_6_candidates.txt SLACKS_FILE=$(RESULTS)/5_6_slacks.txt \
+	  LIB_FILES="$$($(ORFS) CORNER=WC print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/flow/eco/metal_slack.tcl > $(LOGS)/5_6_metal_slack.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_6_metal_slack.log; exit 1; }
+	python3 $(PROJECT)/flow/eco/metal_patch.py --old $(METAL_OLD_NETLIST) --new $(METAL_NEW_NETLIST) \
+	  --layout $(METAL_START)/6_final.v --def $(METAL_START)/6_final.def $(addprefix --lib ,$(METAL_LIBS)) \
+	  --slacks $(RESULTS)/5_6_slacks.txt --tcl $(RESULTS)/5_6_plan.tcl --report $(REPORTS)/5_6_plan.rpt
 
 pnr-metal-edit:
 	METAL_PATCH_PLAN=$(RESULTS)/5_6_plan.tcl \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/metal_edit.tcl RUN_LOG_NAME_STEM=5_6_metal_edit
 
 pnr-metal-route:
-	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/metal_route.tcl RUN_LOG_NAME_STEM=5_6_metal_route
+ifneq ($(METAL_CLOCK),)
+	python3 $(PROJECT)/flow/eco/trunk_neighbours.py --start $(METAL_START)/6_final.def --before $(BASE_RESULTS)/6_final.def \
+	  --spef-start $(METAL_START)/6_final.spef --spef-before $(BASE_RESULTS)/6_final.spef \
+	  --clock $(METAL_CLOCK) --pitches $(METAL_CLOCK_PITCHES) --rise-ff $(METAL_CLOCK_RISE_FF) $(addprefix --partition ,$(METAL_PARTITIONS)) \
+	  --nets $(RESULTS)/5_6_trunk_nets.txt --keepouts $(RESULTS)/5_6_trunk_keepouts.txt
+endif
+	$(if $(METAL_CLOCK),METAL_REROUTE=$(RESULTS)/5_6_trunk_nets.txt METAL_KEEPOUTS=$(RESULTS)/5_6_trunk_keepouts.txt) \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/metal_route.tcl RUN_LOG_NAME_STEM=5_6_metal_route
 	python3 $(PROJECT)/flow/eco/metal_splice.py --patched $(RESULTS)/5_6_patched.def \
-	  --routed $(RESULTS)/5_6_routed_scratch.def --nets $(RESULTS)/5_6_changed_nets.txt --out $(RESULTS)/5_6_spliced.def
+	  --routed $(RESULTS)/5_6_routed_scratch.def --nets $(RESULTS)/5_6_routed_nets.txt --out $(RESULTS)/5_6_spliced.def
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco/metal_final.tcl RUN_LOG_NAME_STEM=5_6_metal_final
 	cp $(RESULTS)/5_6_metal.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_0_start.sdc $(RESULTS)/5_route.sdc
