@@ -34,10 +34,16 @@ DEADLINE = 20
 FAIL_A = 1
 FAIL_B = 2
 
-# Revisions: 0 is the frozen base, 1 adds the Parseval floor and FIRST_FAIL
+# Revisions: 0 is the frozen base, 1 adds the Parseval floor and FIRST_FAIL,
+# and 2 keeps both and steps the ID register
 BASE_REVISION = 0
 ECO_REVISION = 1
+STEPPING_REVISION = 2
+REVISIONS = (BASE_REVISION, ECO_REVISION, STEPPING_REVISION)
 PARSEVAL_FLOOR = 0x001000
+
+# ID register: the block code "LSC" over the stepping
+ID_BLOCK = 0x4C5343
 
 # FIRST_FAIL fields
 FIRST_FAIL_SLICE = 12
@@ -386,10 +392,18 @@ def register_map(revision=BASE_REVISION):
     return dict(REGISTERS)
 
 
+def id_value(revision=BASE_REVISION):
+    """ID of a revision. Revisions 0 and 1 share stepping 1."""
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision} is not one of {REVISIONS}")
+    stepping = 0 if revision >= STEPPING_REVISION else 1
+    return (ID_BLOCK << 8) | stepping
+
+
 def reset_registers(sq_width, revision=BASE_REVISION):
     window = reset_window(sq_width)
     values = {
-        "ID": 0x4C534301,
+        "ID": id_value(revision),
         "CHIRPS": 256,
         "WINDOW": window | (window << 8),
         "DEADLINE": 0xFFFFFF,

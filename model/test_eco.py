@@ -1,4 +1,4 @@
-"""Tests of revision 1: the Parseval floor and FIRST_FAIL."""
+"""Tests of the later revisions: the Parseval floor and FIRST_FAIL, and the ID stepping."""
 
 import numpy as np
 import pytest
@@ -9,6 +9,7 @@ import gen_cases
 
 BASE = checker.BASE_REVISION
 ECO = checker.ECO_REVISION
+STEPPING = checker.STEPPING_REVISION
 FLOOR = checker.PARSEVAL_FLOOR
 
 
@@ -231,3 +232,46 @@ def test_checker_first_failure_across_frames():
     case = gen_cases.build("parseval", 16)
     model.range_frame(16, case.range_in[0], case.range_out[0])
     assert model.registers()["FIRST_FAIL"] == 0x1_0003
+
+
+# ID stepping
+
+@pytest.mark.parametrize("revision, value", [(BASE, 0x4C534301), (ECO, 0x4C534301), (STEPPING, 0x4C534300)])
+def test_id_by_revision(revision, value):
+    assert checker.id_value(revision) == value
+    assert checker.reset_registers(16, revision)["ID"] == value
+    assert checker.LockstepChecker(16, revision=revision).registers()["ID"] == value
+    assert (value >> 8).to_bytes(3, "big") == b"LSC"
+
+
+@pytest.mark.parametrize("revision", [-1, 3])
+def test_unknown_revision(revision):
+    with pytest.raises(ValueError):
+        checker.id_value(revision)
+    with pytest.raises(ValueError):
+        checker.reset_registers(16, revision)
+
+
+def test_stepping_keeps_revision_1():
+    assert checker.register_map(STEPPING) == checker.register_map(ECO)
+    eco_values = checker.reset_registers(16, ECO)
+    stepping_values = checker.reset_registers(16, STEPPING)
+    assert {name for name in eco_values if eco_values[name] != stepping_values[name]} == {"ID"}
+
+    # the floor: one below it passes, at it fails
+    energy_out = np.array([17024, 17024])
+    energy_in = 4 * energy_out - np.array([FLOOR - 1, FLOOR])
+    assert list(checker.parseval_fails(energy_in, energy_out, 6, STEPPING)) == [False, True]
+
+    in_words, out_words = quiet_frame(seed=11)
+    assert not checker.RangeSlice(16, 6, STEPPING).frame(16, in_words, out_words).parseval.any()
+
+    case = gen_cases.build("parseval", 16)
+    registers = {}
+    for revision in (ECO, STEPPING):
+        model = checker.LockstepChecker(16, revision=revision)
+        model.range_frame(16, case.range_in[0], case.range_out[0])
+        registers[revision] = model.registers()
+    assert registers[STEPPING]["FIRST_FAIL"] == 0x1_0003
+    assert {name: value for name, value in registers[STEPPING].items() if name != "ID"} == \
+        {name: value for name, value in registers[ECO].items() if name != "ID"}

@@ -318,6 +318,7 @@ module lsc_tb;
   // Bookkeeping
   int     errors;
   int     revision;
+  logic [31:0] id_expected;
   longint watchdog_limit;
   string  test_name;
 
@@ -380,6 +381,37 @@ module lsc_tb;
         fail($sformatf("flt_check is %b at edge %0d with no check fault expected", flt_check, core_cycle));
       end
     end
+  end
+
+  // Column 0 of each Doppler frame on copy A's taps, which DCK's frame
+  // trackers follow three cycles later. A tracker's beat count stops at 255
+  // only in a column 0 of 256 beats or more, and a column holds N/2 beats, so
+  // the bench fails where its own traffic makes one longer than 128.
+  localparam int COLUMN_LIMIT = MAX_CHIRPS / 2;
+  int first_column [2];
+  int longest_first_column;
+
+  function automatic void track_first_column(int side, string name, logic valid, logic sof, logic soc);
+    if (core_rst_n !== 1'b1) begin
+      first_column[side] = 0;
+    end else if (valid === 1'b1 && sof === 1'b1) begin
+      first_column[side] = 1;
+    end else if (valid === 1'b1 && soc === 1'b1) begin
+      first_column[side] = 0;
+    end else if (valid === 1'b1 && first_column[side] > 0) begin
+      first_column[side]++;
+    end
+    if (first_column[side] > longest_first_column) begin
+      longest_first_column = first_column[side];
+    end
+    if (first_column[side] == COLUMN_LIMIT + 1) begin
+      fail($sformatf("Doppler %s side: column 0 runs past %0d beats at edge %0d", name, COLUMN_LIMIT, core_cycle));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    track_first_column(SIDE_IN, "input", tap_d_a_in_valid, tap_d_a_in_sof, tap_d_a_in_soc);
+    track_first_column(SIDE_OUT, "output", tap_d_a_out_valid, tap_d_a_out_sof, tap_d_a_out_soc);
   end
 
   // Register access
@@ -1287,7 +1319,7 @@ module lsc_tb;
   task automatic expect_reset_values(string what);
     logic [31:0] window;
     window = 32'((sq_width - 10) * 257);
-    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID"});
+    expect_reg(REG_ID, 32'hFFFF_FFFF, id_expected, {what, ": ID"});
     expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd256, {what, ": CHIRPS"});
     expect_reg(REG_WINDOW, WINDOW_MASK, window, {what, ": WINDOW"});
     expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h00FF_FFFF, {what, ": DEADLINE"});
@@ -1910,7 +1942,7 @@ module lsc_tb;
     expect_reg(REG_DEADLINE, DEADLINE_MASK, 32'h00BB_3499, "DEADLINE after a write with no byte lane");
 
     // Address bits 1:0 are ignored
-    expect_reg(12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID at 0x003");
+    expect_reg(12'h003, 32'hFFFF_FFFF, id_expected, "ID at 0x003");
     write_reg(REG_CHIRPS + 12'h2, 32'd24);
     expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd24, "CHIRPS written at 0x006");
   endtask
@@ -1935,7 +1967,7 @@ module lsc_tb;
         write_expect(unmapped[i], 32'h1234_5678, 4'hF, RESP_SLVERR, "unmapped write");
       end
     end
-    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after refused writes");
+    expect_reg(REG_ID, 32'hFFFF_FFFF, id_expected, "ID after refused writes");
     expect_core_reset_values("after refused writes");
     expect_reg(REG_CHIRPS, CHIRPS_MASK, 32'd24, "CHIRPS after refused writes");
   endtask
@@ -2528,7 +2560,7 @@ module lsc_tb;
     end
     @(posedge cfg_clk);
     u_axi.read_at(REG_ID, value, response, accepted, dropped, 1'b1);
-    if (dropped || response !== RESP_OKAY || value !== ID_VALUE) begin
+    if (dropped || response !== RESP_OKAY || value !== id_expected) begin
       fail($sformatf("ID read in the first cycle after both resets: %b 0x%08h", response, value));
     end
     wait_core(16);
@@ -2557,10 +2589,12 @@ module lsc_tb;
     if (response !== RESP_OKAY) begin
       fail($sformatf("log read after a core reset answered %b", response));
     end
-    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a core reset under a log read");
+    expect_reg(REG_ID, 32'hFFFF_FFFF, id_expected, "ID after a core reset under a log read");
     u_doppler.stop();
     wait_core(60);
     settle_lockstep("core reset under a log read");
+
+    id_after_resets();
 
     // Each reset in each cycle of a register read's transfer
     for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
@@ -2737,7 +2771,7 @@ module lsc_tb;
     for (int i = 0; i < RW_REGISTERS; i++) begin
       expect_reg(rw_address[i], rw_mask[i], i == first ? rw_first[i] : rw_reset[i], {what, ", after it: ", rw_name[i]});
     end
-    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ", after it: ID"});
+    expect_reg(REG_ID, 32'hFFFF_FFFF, id_expected, {what, ", after it: ID"});
     expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, {what, ", after it: FAULT_STATUS"});
     expect_reg(REG_STATUS, STATUS_MASK, 32'h0, {what, ", after it: STATUS"});
   endtask
@@ -2766,6 +2800,82 @@ module lsc_tb;
     end
     $display("cfgreset: %0d resets, write accepted %0d and read %0d edges after the request", slot, accept_edges[0],
              accept_edges[1]);
+  endtask
+
+  // ID read in the first cycle after each reset at its minimum length. The
+  // pins rise 50 ps after a cfg_clk edge with the read presented in that
+  // cycle, and the lead counts core edges from that cfg_clk edge to the
+  // handshake. With both resets the core pin is held as long as the cfg pin,
+  // so that both rise on one edge.
+  task automatic id_after_release(int kind, longint idle_lead, output longint lead);
+    string what;
+    logic [31:0] value;
+    logic [1:0] response;
+    longint released;
+    longint accepted;
+    bit dropped;
+
+    case (kind)
+      RESET_CORE: what = "ID read in the first cycle after a core reset";
+      RESET_CFG:  what = "ID read in the first cycle after a register block reset";
+      default:    what = "ID read in the first cycle after both resets";
+    endcase
+    @(posedge cfg_clk);
+    #0.1;
+    if (kind != RESET_CFG) begin
+      core_rst_n = 1'b0;
+    end
+    if (kind != RESET_CORE) begin
+      cfg_rst_n = 1'b0;
+    end
+    if (kind == RESET_CORE) begin
+      wait_core(32);
+    end else begin
+      wait_cfg(CFG_RESET_CYCLES);
+    end
+    released = core_cycle;
+    #0.05;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    u_axi.read_at(REG_ID, value, response, accepted, dropped, 1'b1);
+    lead = accepted - released;
+
+    // A core reset leaves the register block running, so that read is taken
+    // as on an idle slave. After the cfg pin it waits for the internal reset.
+    if (dropped || response !== RESP_OKAY || value !== id_expected) begin
+      fail($sformatf("%s: answered %b with 0x%08h, expected 0x%08h (dropped %b)", what, response, value,
+                     id_expected, dropped));
+    end else if (kind == RESET_CORE ? lead != idle_lead : lead > 2 * CFG_RELEASE_EDGES + idle_lead) begin
+      fail($sformatf("%s: accepted %0d core edges after its cfg_clk edge, %0d on an idle slave", what, lead,
+                     idle_lead));
+    end
+    wait_core(16);
+  endtask
+
+  task automatic id_after_resets();
+    logic [31:0] value;
+    logic [1:0] response;
+    longint start;
+    longint accepted;
+    longint idle_lead;
+    longint lead [3];
+    bit dropped;
+
+    @(posedge cfg_clk);
+    start = core_cycle;
+    #0.05;
+    u_axi.read_at(REG_ID, value, response, accepted, dropped, 1'b1);
+    idle_lead = accepted - start;
+    if (dropped || response !== RESP_OKAY || value !== id_expected) begin
+      fail($sformatf("ID read on an idle slave: answered %b with 0x%08h, expected 0x%08h (dropped %b)", response,
+                     value, id_expected, dropped));
+    end
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      id_after_release(kind, idle_lead, lead[kind]);
+    end
+    $display("ID 0x%08h accepted %0d core edges after its cfg_clk edge on an idle slave", id_expected, idle_lead);
+    $display("ID accepted %0d, %0d and %0d core edges after a core, register block and both resets",
+             lead[RESET_CORE], lead[RESET_CFG], lead[RESET_BOTH]);
   endtask
 
   // Parseval floor of revision 1
@@ -3281,6 +3391,8 @@ module lsc_tb;
     check_before = 1'b0;
     lockstep_rise = 0;
     lockstep_fall = 0;
+    first_column = '{0, 0};
+    longest_first_column = 0;
     check_rises = 0;
     pin_reports = 0;
     mismatch_checks = 0;
@@ -3288,7 +3400,11 @@ module lsc_tb;
     bus_reserved = 1'b0;
     started = 1'b0;
     revision = lsc_tb_revision::design_revision();
-    $display("design revision %0d", revision);
+    id_expected = id_value(revision);
+    $display("design revision %0d, ID 0x%08h", revision, id_expected);
+    if (revision < 0 || revision > LAST_REVISION) begin
+      fail($sformatf("design revision %0d has no expectations in the bench", revision));
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "partition";
     end
@@ -3480,6 +3596,9 @@ module lsc_tb;
     int total;
     total = errors + u_axi.errors + u_pt.errors + u_range0.errors + u_range1.errors + u_range2.errors
             + u_range3.errors + u_doppler.errors;
+    if (longest_first_column > 0) begin
+      $display("Doppler column 0 at most %0d beats, limit %0d", longest_first_column, COLUMN_LIMIT);
+    end
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin

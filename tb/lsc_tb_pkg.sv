@@ -19,7 +19,7 @@ package lsc_tb_pkg;
   localparam logic [11:0] REG_D_COLUMN     = 12'h14C;
   localparam logic [11:0] LOG_BASE         = 12'h800;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4C53_4301;
+  localparam logic [23:0] ID_BLOCK      = 24'h4C_5343;
   localparam logic [31:0] CRC_RESET     = 32'hFFFF_FFFF;
   localparam logic [31:0] CHIRPS_MASK   = 32'h0000_01FF;
   localparam logic [31:0] WINDOW_MASK   = 32'h0000_1F1F;
@@ -35,6 +35,13 @@ package lsc_tb_pkg;
 
   // Parseval floor of revision 1
   localparam longint PARSEVAL_FLOOR = 4096;
+
+  // Revision 2 keeps revision 1 and changes the ID's stepping from 1 to 0
+  localparam int LAST_REVISION = 2;
+
+  function automatic logic [31:0] id_value(int revision);
+    return {ID_BLOCK, revision >= 2 ? 8'h00 : 8'h01};
+  endfunction
 
   // Fault bits, shared by status, mask and injection
   localparam logic [31:0] FAULT_BITS     = 32'h0013_FF1F;
