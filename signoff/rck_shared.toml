@@ -15,8 +15,13 @@ output_pct = [0, 40]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.30]           # a top register and the route from the top's region
-output_ns = [0.0, 0.28]          # the route to the top's region and its register
+input_ns = [0.0, 0.40]           # a top register, the strip from RCK3, pin skew and spare
+output_ns = [0.0, 0.41]          # the strip, the top's logic and register, pin skew and spare
+
+[[timing.port]]
+name = ["frame_*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.61]          # to DCK's registers, with no top register between
 
 [[timing.port]]
 name = ["*"]
