@@ -34,8 +34,11 @@ FOURSTATE_CELLS := tb/cells
 else ifeq ($(REVISION),2)
 VARIANT_rck := eco1
 VARIANT_lsc := eco2
-RUN_rck := rck_r1
+RUN_rck := rck_r2
+RUN_dck := dck_r2
 RUN_lsc := lsc_r2
+# RCK's revision 1 run too, on the same layout, for its port budgets
+EXTRA_RUNS := rck_r1
 ECO_DIR := build/eco2
 ECO_REVISION := 2
 ECO_SYN_DIR := build/eco2/syn
@@ -46,7 +49,7 @@ else
 $(error REVISION must be 0, 1 or 2, not "$(REVISION)")
 endif
 VARIANT_dck := base
-RUN_dck := dck
+RUN_dck ?= dck
 
 # Final layouts and sign-off runs of the revision
 FINAL_rck ?= build/flow/rck/results/asap7/rck/$(VARIANT_rck)
@@ -273,12 +276,12 @@ signoff-runs: $(LAYOUT_$(REVISION))
 	$(foreach revision,$(VIEWS_REVISIONS_$(REVISION)),$(MAKE) views REVISION=$(revision);)
 	mkdir -p build/signoff
 	status=0; \
-	for run in $(RUN_rck) $(RUN_dck); do \
+	for run in $(RUN_rck) $(RUN_dck) $(EXTRA_RUNS); do \
 	  { signoff run signoff/$$run.toml $(SIGNOFF_FLAGS) --out build/signoff/$$run -j 4 > build/signoff/$$run.log 2>&1; \
 	    echo $$? > build/signoff/$$run.status; } & \
 	done; \
 	wait; \
-	for run in $(RUN_rck) $(RUN_dck); do \
+	for run in $(RUN_rck) $(RUN_dck) $(EXTRA_RUNS); do \
 	  tail -n 1 build/signoff/$$run.log; \
 	  [ "$$(cat build/signoff/$$run.status)" = 0 ] || status=1; \
 	done; \

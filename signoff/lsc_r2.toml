@@ -13,6 +13,11 @@ synth = "build/eco2/syn/lsc/synth.v"
 def = "build/flow/lsc/results/asap7/lsc/eco2/6_final.def"
 gds = "build/flow/lsc/results/asap7/lsc/eco2/6_final.gds"
 
+# Power and static drop at the slow corner, where the hierarchy's drop is
+# larger than at the typical one
+[power]
+corner = "SS"
+
 # Revision 1's routed layout is the start
 [frozen]
 start = "build/flow/lsc/results/asap7/lsc/eco1/6_final.def"
@@ -29,19 +34,28 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# DCK's frame tracker stops its beat count at 255 only in a column 0 of 256
+# beats or more, and the bench asserts at the Doppler taps that no column 0
+# passes 128 beats
+[[coverage.exclude]]
+module = "dck_frame"
+text = ["if (index_next != 8'hFF)"]
+reason = "the count stops at 255 only in a column 0 of 256 beats or more, which the interface rules out with N/2 beats a column, at most 128 (Interface, Doppler engine beats); later columns count only up to column 0's length"
+
 # Hardened partitions
 [[macro]]
 name = "rck"
 lef = "$rck_views/rck.lef"
 gds = "$rck_views/6_final.gds"
 lib = { slow = "$rck_views/rck_wc.lib", typical = "$rck_views/rck_tc.lib", fast = "$rck_views/rck_bc.lib" }
-report = "build/signoff/rck_r1/report.json"
+report = "build/signoff/rck_r2/report.json"
 
 [[macro]]
 name = "dck"
 lef = "$dck_views/dck.lef"
 gds = "$dck_views/6_final.gds"
 lib = { slow = "$dck_views/dck_wc.lib", typical = "$dck_views/dck_tc.lib", fast = "$dck_views/dck_bc.lib" }
+report = "build/signoff/dck_r2/report.json"
 
 # Hand-off views, which make views builds and views/ holds
 [[rebuilt]]
