@@ -152,8 +152,14 @@ early: early-rck early-dck early-lsc
 function:
 	signoff run signoff/lsc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
+# Revision 2's bench, which runs every test of revision 1 as well
+.PHONY: function-r2
+function-r2:
+	$(MAKE) eco-rtl REVISION=2
+	signoff run signoff/lsc_r2.toml --only bench -j $(THREADS) --out build/signoff/function_r2
+
 # Continuous integration: the README's test command
-CI_STEPS := model-test fourstate function place-rck place-checks floorplan-check eq-rck early-rck early-dck early-lsc
+CI_STEPS := model-test fourstate function function-r2 place-rck place-checks floorplan-check eq-rck early-rck early-dck early-lsc
 test ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
