@@ -341,6 +341,14 @@ signoff:
 	done; \
 	exit $$status
 
+# SHA-256 of the revision's final DEF and GDS at every level, into
+# build/hashes; HASHES_AGAINST names another build's file, which they must equal
+.PHONY: layout-hashes
+layout-hashes:
+	mkdir -p build/hashes
+	python3 scripts/layout_hashes.py $(foreach level,$(LEVELS),--layout $(level)=$(FINAL_$(level))) \
+	  $(if $(HASHES_AGAINST),--against $(HASHES_AGAINST)) | tee build/hashes/r$(REVISION).txt
+
 # Hand-off views of one revision (REVISION=0 or 1): build/views holds them
 # all, views/ the part that is committed
 include tools/views.mk
