@@ -484,3 +484,93 @@ and ``test=firstfail`` after its own frames, so they count at a release too.
      - A core reset clears it; a register-block reset alone keeps it.
      - ``test=firstfail``, each reset alone, with a read in the first cycle
        after
+
+Revision 2
+----------
+
+Revision 2 (release 1.1) settles the items below. Each names the case that
+failed or could fail, the fix, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Revisions 0 and 1 both read 0x4C53_4301 in ``ID``, so software cannot
+       tell whether ``FIRST_FAIL`` and the Parseval floor are there.
+     - ``eco/03`` sets ``ID`` by ``REVISION``; revision 2 reads
+       0x4C53_4300, which no earlier revision reads. The Interface document
+       gives every revision's value and says that revision 1 cannot be told
+       from revision 0 by it.
+     - the model's tests of each revision's ``ID``; every bench run of each
+       revision reads ``ID``
+   * - S2
+     - An ``ID`` read right after a reset ends answers a stale or reset
+       value, or is not taken.
+     - None needed; the register block answers the constant once the read
+       is accepted.
+     - the minreset run: a read in the first ``cfg_clk`` cycle after the
+       core reset alone, the register block reset alone and both, each
+       judged on value, response and latency
+   * - S3
+     - A metal-only change that moves or adds a cell, or touches a net
+       other than the changed ones.
+     - The stage connects spares only, and a scratch session holds every
+       other net as special wiring; only the changed nets' wires are
+       spliced back.
+     - the sign-off command's frozen check (base layers, outline, pins, pin
+       order, clock tree; 0 cells added and 0 moved) in the release run of
+       revision 2
+   * - S4
+     - Random simulation matches a data net of the read multiplexer as part
+       of the ID decode; the first layout of the change was not equivalent
+       (``s_axil_rdata[0]``).
+     - A term may read only the sources that the change reads.
+     - the project's proof of the top's revision 2 netlist against its RTL
+       (``make eq-metal``), and the sign-off command's equiv and rtl checks
+   * - S5
+     - A spare wired to the wrong ID bit goes unseen.
+     - A planted fault swaps the D nets of ``s_axil_rdata`` bits 0 and 1
+       behind the spare.
+     - ``make eq-metal``: the proof ends in exit 1 on that copy
+   * - S6
+     - The spare's delay breaks setup on the read path: with bit 1 set the
+       first layout missed by 69 ps.
+     - Stepping 0x00, the only bit that fits; the XOR sits four gates back
+       where 76 ps were spare, and the register takes its data ahead of two
+       hold buffers.
+     - the release run's slack check, flat timing at SS and FF
+   * - S7
+     - Revision 1's clock arrival report: RCK3 30.1 ps before the top's
+       registers at SS, against 30.
+     - 11 of revision 1's nets routed again away from the top's own
+       ``core_clk`` branches (three attempts, the run record of revision 2).
+     - the clock arrival report of revision 2's ``make signoff``
+   * - S8
+     - RCK's sign-off port budgets (0.30 ns in, 0.28 ns out) lie below the
+       derived 400, 410 and 610 ps, so a constraint edit down to them would
+       pass.
+     - The sign-off entries carry the derived budgets, with ``frame_*`` in
+       an entry of its own.
+     - RCK's release runs of revisions 0 and 1 (sdc check)
+   * - S9
+     - Power and drop figures stated at the typical corner, while the
+       targets stand at SS, 0.63 V, 100 C.
+     - Every level measured at the slow corner too; the drop across the
+       hierarchy is larger there (2.65% against 2.35%), so revision 2's
+       runs take the slow corner, and every figure names its corner.
+     - the measurement runs of revisions 0 and 1 and the release runs of
+       revision 2 (release record)
+   * - S10
+     - The top's bench never reaches the else branch of DCK's frame counter
+       (99.7% of branches).
+     - It needs a column 0 of 256 beats or more, which the Interface
+       document rules out (at most 128); revision 2's coverage leaves the
+       line out with that reason.
+     - a bench check at the Doppler taps that fails any column 0 past 128
+       beats
+

@@ -295,8 +295,9 @@ chirp set a ``FAULT_STATUS`` bit of 8 to 15. ``FAULT_MASK`` does not hide a
 failure from it. A write with ``wstrb[2]`` set and bit 16 at 1 clears it,
 and the clear acts 5 core edges after the write's handshake, like a
 ``FAULT_STATUS`` clear. In revision 0, 0x024 is a free address and answers
-SLVERR. ``ID`` reads 0x4C53_4301 in both revisions, so software can tell
-revision 1 by a read of 0x024 that answers OKAY.
+SLVERR. ``ID`` reads 0x4C53_4301 in revisions 0 and 1, so software can tell
+revision 1 from revision 0 only by a read of 0x024 that answers OKAY.
+Revision 2 reads 0x4C53_4300 and has revision 1's registers otherwise.
 
 Hand-off views
 --------------
@@ -325,7 +326,8 @@ clock-to-output. Its constraints are read without ``set_driving_cell``,
 because a driving cell on a clock port would be counted into every arc of the
 model. The SoC's timing then counts its own drivers.
 
-The committed views stand under ``views/r0/LEVEL/`` and ``views/r1/LEVEL/``.
+The committed views stand under ``views/r0/LEVEL/``, ``views/r1/LEVEL/`` and
+``views/r2/LEVEL/``.
 The sign-off runs of each revision check that they equal the views just
 built (Liberty values to within 1% or 0.5 ps), so a layout change that moves
 a view fails sign-off until the view is committed again. GDS, netlists and
@@ -336,33 +338,47 @@ SPEF with it.
 Differences between the revisions
 ---------------------------------
 
-============================== ================================ ================================
-Item                           Revision 0                       Revision 1
-============================== ================================ ================================
-RCK's Parseval compare         window only                      window and a 24-bit floor: a
-                                                                chirp fails only if its
-                                                                difference is also at least
-                                                                4,096 (Specification, section
-                                                                Parseval floor)
-top's register block           0x024 free, answers SLVERR       ``FIRST_FAIL`` at 0x024, on
-                                                                ``core_clk``
-cells added, synthesis         none, the base                   14 in each RCK's two compares,
-                                                                103 in ``u_regs`` (19 flops)
-cells added and moved, layout  none, the base                   see the run record of
-                                                                revision 1 (at most 200 and
-                                                                400 per level)
-outline, pins and pin order    198.00 x 277.20 um, as under     the same
-                               Pins and budgets
-port budgets and constraints   as under Pins and budgets        the same
-memory placement, clock trees  revision 0's routed layouts      kept
-views                          ``views/r0/``                    ``views/r1/``, where ``rck``
-                                                                and ``lsc`` change and ``dck``
-                                                                equals revision 0's
-============================== ================================ ================================
+============================== ======================== ======================== ========================
+Item                           Revision 0               Revision 1               Revision 2
+============================== ======================== ======================== ========================
+``ID``                         0x4C53_4301              0x4C53_4301, as          0x4C53_4300
+                                                        revision 0
+RCK's Parseval compare         window only              window and a 24-bit      as revision 1
+                                                        floor: a chirp fails
+                                                        only if its difference
+                                                        is also at least 4,096
+                                                        (Specification,
+                                                        section Parseval floor)
+top's register block           0x024 free, answers      ``FIRST_FAIL`` at        as revision 1
+                               SLVERR                   0x024, on ``core_clk``
+cells added, synthesis         none, the base           14 in each RCK's two     none; three of the top's
+                                                        compares, 103 in         spare gates carry the
+                                                        ``u_regs`` (19 flops)    change
+cells added and moved, layout  none, the base           RCK 22 and 0, top 194    0 and 0
+                                                        and 76
+changed masks                  all                      all, at RCK and the top  the top's M1 to M7 and
+                                                                                 vias (29 nets); every
+                                                                                 mask below M1 held; RCK
+                                                                                 and DCK unchanged
+outline, pins and pin order    198.00 x 277.20 um, as   the same                 the same
+                               under Pins and budgets
+port budgets and constraints   as under Pins and        the same                 the same
+                               budgets
+memory placement, clock trees  revision 0's routed      kept                     revision 1's, kept
+                               layouts
+views                          ``views/r0/``            ``views/r1/``, where     ``views/r2/``: ``rck``
+                                                        ``rck`` and ``lsc``      and ``dck`` equal
+                                                        change and ``dck``       revision 1's; ``lsc``
+                                                        equals revision 0's      has revision 1's pins
+                                                                                 and timing arcs, with
+                                                                                 new values
+============================== ======================== ======================== ========================
 
 The top's new register takes RCK's ``verdict_chirp`` outputs, which revision
 0 leaves unread, up the east strip on spare repeaters that revision 0 already
-places. RCK's pins are the same in both revisions. Since the outline, the
+places. RCK's pins are the same in every revision. Since the outline, the
 pins and the budgets do not change, a SoC floorplan made for revision 0 takes
-revision 1 as it is, with the new timing models, netlists, SPEF and GDS of
-``rck`` and ``lsc``.
+revisions 1 and 2 as they are, with the new timing models, netlists, SPEF and
+GDS of ``rck`` and ``lsc`` (revision 1) or of ``lsc`` alone (revision 2).
+Revision 2's LEF of the top lists the same pins and shapes as revision 1's,
+with the supply pins first.

@@ -123,7 +123,8 @@ Registers
 ============ ============================= ====== ============================== =====================================
 Offset       Name                          Access Reset                          Contents
 ============ ============================= ====== ============================== =====================================
-0x000        ``ID``                        RO     0x4C53_4301                    block identifier and revision
+0x000        ``ID``                        RO     per revision, below            ``[31:8]`` block code, ``[7:0]``
+                                                                                 stepping
 0x004        ``CHIRPS``                    RW     256                            ``[8:0]`` chirps in the next range frame
 0x008        ``WINDOW``                    RW     ``SQ_WIDTH-10`` in each field  ``[4:0]`` Parseval window shift,
                                                                                  ``[12:8]`` Doppler window shift
@@ -136,8 +137,8 @@ Offset       Name                          Access Reset                         
                                                                                  (engine 0, copy A, input side)
 0x020        ``STATUS``                    RO     0                              ``[1:0]`` set ready, ``[3:2]`` deadline
                                                                                  timer running, ``[4]`` core in reset
-0x024        ``FIRST_FAIL``                RO/W1C 0                              revision 1 only: the first failing
-                                                                                 chirp, below
+0x024        ``FIRST_FAIL``                RO/W1C 0                              revision 1 and later: the first
+                                                                                 failing chirp, below
 0x100+16k    ``R<k>_CRC_A``                RO     0xFFFF_FFFF                    slice ``k``'s copy A cube-write CRC
 0x104+16k    ``R<k>_CRC_B``                RO     0xFFFF_FFFF                    copy B
 0x108+16k    ``R<k>_CHECKED``              RO     0                              ``[15:0]`` checked chirps, wraps
@@ -150,6 +151,25 @@ Offset       Name                          Access Reset                         
 0x800+8w     ``LOG_LO[w]``                 RO     --                             signatures of chirps ``4w``, ``4w+1``
 0x804+8w     ``LOG_HI[w]``                 RO     --                             signatures of chirps ``4w+2``, ``4w+3``
 ============ ============================= ====== ============================== =====================================
+
+The block code is 0x4C5343, "LSC" in ASCII. The stepping tells the masks
+apart:
+
+======== =============== ====================================================
+Revision ``ID``          Notes
+======== =============== ====================================================
+0        0x4C53_4301     the frozen base
+1        0x4C53_4301     the same value as revision 0, so software cannot tell
+                         revision 1 from revision 0 by its ``ID``
+2        0x4C53_4300     metal-only change of revision 1; no earlier revision
+                         reads this value
+======== =============== ====================================================
+
+The stepping is a code, not a count, so software compares the whole word.
+Revision 2 could change only bit 0 within the timing of revision 1's read
+path, which is why its stepping is 0x00 (see the specification, Revision 2).
+Software that has to tell revision 0 from revision 1 can read 0x024, which
+revision 0 answers with SLVERR and revision 1 with OKAY.
 
 ``k`` runs from 0 to 3 and ``w`` from 0 to 63. A CRC register holds the CRC of
 the last completed frame, and 0xFFFF_FFFF until one completes. The log window

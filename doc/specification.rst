@@ -613,7 +613,8 @@ Revision 1
 The two changes make up revision 1. The frozen RTL is left as it is, and
 each change is a patch that is applied to a copy of it. The patched copy
 has the package parameter ``REVISION`` in ``lsc_pkg``: at 0 it behaves as
-the base revision, and at 1 it has both changes.
+the base revision, and at 1 it has both changes (revision 2 below adds one
+more patch).
 
 Parseval floor
 ~~~~~~~~~~~~~~
@@ -712,6 +713,87 @@ counted as the top places them, a ``BUFx16f`` beside each pin and one every
 taken from the top's spare repeaters in the east strip. ``flt_parseval_a``
 and ``flt_parseval_b`` already reach the fault register at the east end of
 the top's region.
+
+Revision 2
+~~~~~~~~~~
+
+Revisions 0 and 1 both read 0x4C53_4301 in ``ID``, so the safety island's
+software cannot tell whether the stepping in front of it has ``FIRST_FAIL``
+and the Parseval floor. Revision 2 gives ``ID`` a stepping of its own and
+changes nothing else. We made it a metal-only change of revision 1's routed
+top: the cells, their places and the masks below the first metal stay, only
+wires and vias change, and RCK (revision 1's) and DCK (the base's) are not
+touched. A new base layer would have cost a full set of masks for one
+constant.
+
+The third patch, ``eco/03_lsc_id_stepping.patch``, sets ``ID`` by
+``REVISION``, and revision 2's RTL is revision 1's with it applied. In the
+netlist the ID's bits are not separate cells. Each is folded into the read
+multiplexer in front of its ``s_axil_rdata`` register, so a changed bit means
+changed logic in that register's cone, and the change has to come from the
+spare gates beside ``u_regs``.
+
+The stage on revision 1's routed top (``flow/eco/metal_*``) compares the
+syntheses of revisions 1 and 2. It simulates both, and the routed netlist,
+on weighted random words, finds the registers whose next state differs, and
+writes each difference as a term of existing nets that is high exactly where
+the old and the new next state differ. A candidate term may read only the
+sources that the change itself reads, so a data net of the multiplexer
+cannot pass for part of the ID decode. The change is then ``D xor term`` at
+any net of the register's cone that feeds that register alone and carries
+the change, and the stage picks the net and the spares by the setup slack
+of revision 1's layout and the distance to the spares.
+
+Only one bit could be changed in time. Every bit of the stepping byte has
+12 to 38 ps of setup slack in revision 1 (SS, the flow's extraction), and an
+x1 spare XOR with its wire costs about 45 ps. Bit 0 has a branch four gates
+back with 76 ps to spare next to the spares; bit 1, which a stepping of 0x02
+needs, has none within reach, and its best estimate was -33 ps (a layout
+with bit 1 set missed by 69 ps). Bit 2 was estimated at -41 ps. So revision
+2's stepping is 0x00 and its ``ID`` 0x4C53_4300, which no earlier revision
+reads.
+
+======================== ================================================
+Part of the change       Cells and nets
+======================== ================================================
+term: the read of ``ID`` ``spare1_4`` (NAND2) and ``spare1_18`` (INV) on
+                         ``net8847`` and ``u_regs._0254_``
+bit 0 of the read data   ``spare1_33`` (XOR2) at ``u_regs._0326_``, the
+                         output of an inverter four gates before
+                         ``s_axil_rdata[0]``
+hold buffers             ``s_axil_rdata[0]`` takes its data ahead of the two
+                         hold buffers of revision 1 (``hold18639`` and
+                         ``hold18640``), which stay in place with no load,
+                         since the XOR adds about their delay to every path
+                         there
+ties                     the three spares' inputs leave the tie nets
+                         ``spare1_low`` and ``net18387``; 37 spare gates and
+                         the tie cell stay free
+======================== ================================================
+
+The stage connects the spares on revision 1's database and removes the
+wires of every net that gained or lost a pin. A scratch session reads that
+layout from DEF, makes every other net special with its wires as special
+wires, and routes only the changed nets, with the nets whose wires shut a
+new pin in. Their wiring alone is spliced back into the DEF, so every other
+net's wires are revision 1's, and the final stages report, extract and
+stream the result. 29 nets change: the 10 of the change, 8 over its pins
+and 11 moved for the clock tree (below). Their old and new wires use every
+routing layer, M1 to M7 with the vias between, because the spares' tie net
+spans the spare field on M4 to M7; so every metal and via mask changes and
+every mask below M1 is held.
+
+Revision 1 missed the clock arrival bound by 0.1 ps (RCK3's mean
+``core_clk`` arrival 30.1 ps before the top's registers at SS). Its stage
+had routed nets beside the branches of the top's tree that reach only the
+top's registers, which delayed them. Revision 2 routes the nets whose
+coupling to those branches rose by more than 0.02 fF from the base (11
+nets, 1.9 fF in the flow's extraction) again, with keep-outs three tracks
+wide along every wire of the tree on M4 to M7 for the scratch session. That
+gives 29.8 ps at SS and 19.7 ps at FF. Two earlier attempts, which moved the
+130 nets that ran within three tracks of those branches, gave 32.7 and
+30.7 ps, because the moved nets ran beside branches that the partitions
+share (``runs/2026-12-27-revision2.rst``).
 
 Partition ports
 ---------------

@@ -62,3 +62,9 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-26-eco-top long nets M6-M7,lsc,GDS,-328.0,,10.1,not rerun (incremental),0,,bec339a+
 2026-12-26-eco-top long nets M5-M7,lsc,GDS,-325.0,,10.1,not rerun (incremental),0,,bec339a+
 2026-12-26-release make signoff revision 1,lsc,GDS,3.3,0.0,1.5,not rerun (incremental),0,2072,bec339a
+2026-12-27-revision2 stepping 0x02 first plan,lsc,GDS,-104.1,,,not rerun (metal only),,,da0d1e9+
+2026-12-27-revision2 stepping 0x02 one XOR a bit,lsc,GDS,-68.9,,,not rerun (metal only),,,da0d1e9+
+2026-12-27-revision2 stepping 0x00,lsc,GDS,39.3 (rdata[0]),,27.9 (rdata[0]),not rerun (metal only),0,,e07c7cd
+2026-12-27-revision2 clock attempt 1,lsc,GDS,-1.5,-1.5,,not rerun (metal only),0,,e07c7cd+
+2026-12-27-revision2 clock attempt 2,lsc,GDS,0.1,0.0,2.4,not rerun (metal only),0,,e07c7cd+
+2026-12-27-revision2 clock attempt 3,lsc,GDS,2.6,0.0,2.8,not rerun (metal only),0,,206618a
