@@ -12,6 +12,19 @@ dck,setup_slack_ns,0.032194
 dck,synth_cells,12975
 dck,timed_endpoints,16590
 dck,wire_length_um,86118.7
+dck-r2,bench_chirp_cycles,512
+dck-r2,cell_area_um2,2333.27
+dck-r2,core_area_um2,7744.9
+dck-r2,die_area_um2,8030.66
+dck-r2,excepted_endpoints,0
+dck-r2,exceptions,1
+dck-r2,hold_slack_ns,0.011504
+dck-r2,period_ns,0.888889
+dck-r2,power_mw,20.2311
+dck-r2,setup_slack_ns,0.032194
+dck-r2,synth_cells,12975
+dck-r2,timed_endpoints,16590
+dck-r2,wire_length_um,86118.7
 lsc,bench_chirp_cycles,512
 lsc,cell_area_um2,2048.37
 lsc,core_area_um2,53225
@@ -40,6 +53,20 @@ lsc-r1,setup_slack_ns,0.003256
 lsc-r1,synth_cells,5634
 lsc-r1,timed_endpoints,18150
 lsc-r1,wire_length_um,330531
+lsc-r2,bench_chirp_cycles,512
+lsc-r2,cell_area_um2,2072.37
+lsc-r2,core_area_um2,53225
+lsc-r2,die_area_um2,54885.6
+lsc-r2,excepted_endpoints,2970
+lsc-r2,exceptions,8
+lsc-r2,hold_slack_ns,0.002784
+lsc-r2,max_delays_ns,12.6667
+lsc-r2,period_ns,0.888889
+lsc-r2,power_mw,195.949
+lsc-r2,setup_slack_ns,0.002642
+lsc-r2,synth_cells,5616
+lsc-r2,timed_endpoints,18152
+lsc-r2,wire_length_um,330584
 rck,bench_chirp_cycles,512
 rck,cell_area_um2,2977.57
 rck,core_area_um2,8211.46
@@ -66,3 +93,16 @@ rck-r1,setup_slack_ns,0.016815
 rck-r1,synth_cells,15766
 rck-r1,timed_endpoints,21426
 rck-r1,wire_length_um,186268
+rck-r2,bench_chirp_cycles,512
+rck-r2,cell_area_um2,2979.89
+rck-r2,core_area_um2,8211.46
+rck-r2,die_area_um2,8503.06
+rck-r2,excepted_endpoints,0
+rck-r2,exceptions,1
+rck-r2,hold_slack_ns,0.014044
+rck-r2,period_ns,0.888889
+rck-r2,power_mw,42.6411
+rck-r2,setup_slack_ns,0.016815
+rck-r2,synth_cells,15766
+rck-r2,timed_endpoints,21426
+rck-r2,wire_length_um,186268
