@@ -247,8 +247,8 @@ clocks are stopped.
 Power
 -----
 
-The block has one supply, VDD at the kit's 0.7 V, with VSS as ground, and no
-power domains. Its supply pins are M7 straps over the full height of the
+The block has one supply, VDD at the kit's 0.7 V nominal (0.63 V at the slow
+corner), with VSS as ground, and no power domains. Its supply pins are M7 straps over the full height of the
 block, 12 of VDD and 12 of VSS, 0.544 um wide at a pitch of 10.8 um. They
 stand six pairs on each side of the pass-through corridor and none over it
 (between 59.1 and 133.5 um). The SoC's grid must reach them from M8.
@@ -258,21 +258,29 @@ are their supply pins. The top adds M6 and M7 straps at 10.8 um, and over the
 partitions M6 straps of 0.576 um every 2.7 um, which alone feed the
 partitions' middles under the corridor.
 
-The static IR drop from our M7 pins to any cell may be 3% of VDD (21 mV) per
-rail. The top's grid takes 2% of it, down to the partitions' M5 straps, and
-each partition's own grid 1%. The drop of the SoC grid to our pins comes on
-top of this. Revision 0 draws 206.8 mW on the workload, about 0.3 A.
+The static IR drop from our M7 pins to any cell may be 3% of VDD per rail.
+The top's grid takes 2% of it, down to the partitions' M5 straps, and each
+partition's own grid 1%. The drop of the SoC grid to our pins comes on top
+of this. The sign-off command measures at the typical corner (TT, 0.70 V)
+unless told otherwise, while the targets stand at the slow corner (SS,
+0.63 V, 100 C), where the block draws less power but the top's grid drops a
+larger share. Revisions 0 and 1 were signed off at TT and measured at SS
+too; revision 2 is signed off at SS. Revision 0 draws 206.8 mW on the
+workload at TT (about 0.3 A) and 196.4 mW at SS.
 
-========================= ================ ==================================
-Level                     Share of VDD     Revision 0
-========================= ================ ==================================
-RCK (each)                1%, 7 mV         0.66%
-DCK                       1%, 7 mV         0.38%
-top grid                  2%, 14 mV        1.69% (VDD), 1.32% (VSS)
-across the hierarchy      3%, 21 mV        2.35% at RCK (VDD)
-========================= ================ ==================================
+========================= ========== ================== ================== ==================
+Level                     Share      Revision 0, TT     Revision 0, SS     Revision 2, SS
+========================= ========== ================== ================== ==================
+RCK (each)                1%         0.66%              0.66%              0.66%
+DCK                       1%         0.38%              0.37%              0.37%
+top grid                  2%         1.69%              1.99%              1.98%
+across the hierarchy      3%         2.35% at RCK       2.65% at RCK       2.64% at RCK
+                                     (VDD)              (VDD)              (VDD)
+========================= ========== ================== ================== ==================
 
-For the figures of revision 1 see the run record of revision 1.
+The shares are of the corner's own supply. The TT figures are those of
+release 1.0's runs and the SS figures of revisions 0 and 1 those of the
+measurement runs, in the release records under ``runs/``.
 
 Registers
 ---------

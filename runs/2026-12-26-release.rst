@@ -21,7 +21,11 @@ DCK release run              SIGNOFF PASS, 29 checks: setup +32.2 ps, hold
 top release run              SIGNOFF PASS, 31 checks: setup +15.7 ps, hold
                              +7.6 ps, IR 1.69%, 206.8 mW with its partitions
 four-state check             pass, 3,875 samples, none unknown
-scan shift simulation        pass, 48 chains
+scan shift simulation        pass, 48 simulations: the chip's 36
+                             chains (six in each partition; three
+                             ``core_clk``, one ``cfg_clk`` and two
+                             ``dsp_clk`` chains in the top) and RCK's and
+                             DCK's six alone, 179 to 572 flops
 flat timing                  pass in func, capture and shift at SS and FF:
                              setup +15.4 ps at SS, hold +1.3 ps at FF
 clock arrival report         pass: skew RCK 35.3, DCK 10.2, top 10.5 ps;
@@ -64,8 +68,9 @@ top revision 1 release run   SIGNOFF PASS, 32 checks: setup +3.3 ps, hold
                              ``runs/signoff.csv``
 four-state check             pass on the patched RTL, 3,875 samples, none
                              unknown
-scan shift simulation        pass, 48 chains (the top's 32 and 33 longer by
-                             18 and 1 flops)
+scan shift simulation        pass, 48 simulations of the same chains, 180
+                             to 572 flops (the top's chains 32 and 33 longer
+                             by 18 and 1 flops)
 flat timing                  pass in func, capture and shift at SS and FF:
                              setup +2.9 ps at SS, hold +0.8 ps at FF
 clock arrival report         fail: RCK3's mean core_clk arrival 30.1 ps before
@@ -91,3 +96,13 @@ both ``--release`` and ``--record``, which the sign-off command refuses, a
 second on DCK's ``[[rebuilt]]`` check (fixed in 250a8bf), a third on the
 top's ``port_buffers`` item (fixed in 312d83c), and a fourth (993efb1)
 still in the top's sign-off when that session ended.
+
+The scan rows above were corrected on 2026-12-27: they had counted 48
+chains, where the chip has 36 and the 48 count each partition's six alone
+too. The chain lengths were read again from ``make scan-shift`` of revisions
+0 and 1 on layouts byte for byte those of these runs (``runs/2026-12-27-release.rst``).
+
+Every power and IR figure above is at the typical corner (TT, 0.70 V), the
+sign-off command's default; the same layouts' figures at the slow corner
+(SS, 0.63 V, 100 C) are in ``runs/2026-12-27-release.rst``.
+
