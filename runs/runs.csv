@@ -68,3 +68,4 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-27-revision2 clock attempt 1,lsc,GDS,-1.5,-1.5,,not rerun (metal only),0,,e07c7cd+
 2026-12-27-revision2 clock attempt 2,lsc,GDS,0.1,0.0,2.4,not rerun (metal only),0,,e07c7cd+
 2026-12-27-revision2 clock attempt 3,lsc,GDS,2.6,0.0,2.8,not rerun (metal only),0,,206618a
+2026-12-27-release make signoff revision 2,lsc,GDS,2.6,0.0,2.8,not rerun (metal only),0,2072,889a21d
