@@ -4,6 +4,7 @@
 #   make -f tools/equiv.mk eq-rck EQ_REVISION=1   revision 1's routed RCK against its patched RTL
 #   make -f tools/equiv.mk eq-lsc EQ_REVISION=1   the top's routed netlist against its RTL (1 or 2)
 #   make -f tools/equiv.mk eq-lsc-fault EQ_REVISION=2   the top with one spare miswired, which must fail
+#   make -f tools/equiv.mk eq-rck EQ_REVISION=3   revision 3's placed RCK (EQ_STAGE=6_final for the routed one)
 
 EQ_REVISION ?= 0
 ifeq ($(EQ_REVISION),1)
@@ -22,6 +23,14 @@ EQ_SYN_DIR := build/eco2/syn
 EQ_DESIGN_rck := build/eco2/designs/rck.json
 EQ_DESIGN_dck := build/eco2/designs/dck.json
 EQ_DESIGN_lsc := build/eco2/design.json
+else ifeq ($(EQ_REVISION),3)
+EQ_DIR ?= build/eq/r3
+EQ_VARIANT := r3
+EQ_STAGE ?= 3_3_place_gp
+EQ_SYN_DIR := build/eco3/syn
+EQ_DESIGN_rck := build/eco3/designs/rck.json
+EQ_DESIGN_dck := build/eco3/designs/dck.json
+EQ_DESIGN_lsc := build/eco3/design.json
 else
 EQ_DIR ?= build/eq
 EQ_VARIANT := base

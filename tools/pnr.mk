@@ -11,6 +11,15 @@ LEVEL ?= rck
 # base, or eco1 for revision 1's layout on the base's routed database
 VARIANT ?= base
 
+# Revision 3 lays out every level afresh, with settings and hooks of its own
+# (flow/r3) that the earlier revisions never read
+ifeq ($(VARIANT),r3)
+CONFIG_DIR := $(PROJECT)/flow/r3
+NETLIST ?= $(PROJECT)/build/eco3/syn/$(LEVEL)/synth.v
+STAGE_RULES := $(PROJECT)/flow/stages.mk $(PROJECT)/flow/r3/stages.mk
+endif
+CONFIG_DIR ?= $(PROJECT)/flow
+STAGE_RULES ?= $(PROJECT)/flow/stages.mk
 NETLIST ?= $(PROJECT)/build/syn/$(LEVEL)/synth.v
 SDC ?= $(PROJECT)/constraints/$(LEVEL)_func.sdc
 COMMON_SDC := $(PROJECT)/constraints/$(LEVEL)_common.sdc
@@ -23,15 +32,16 @@ IMAGE_SUFFIX := $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLACED := $(RESULTS)/3_6_place_repair_timing.odb
 FINAL := $(RESULTS)/6_final.odb
-BLOCK_LEFS_lsc := $(PROJECT)/build/flow/rck/results/asap7/rck/base/rck.lef \
-  $(PROJECT)/build/flow/dck/results/asap7/dck/base/dck.lef
+BLOCK_VARIANT := $(if $(filter r3,$(VARIANT)),r3,base)
+BLOCK_LEFS_lsc := $(PROJECT)/build/flow/rck/results/asap7/rck/$(BLOCK_VARIANT)/rck.lef \
+  $(PROJECT)/build/flow/dck/results/asap7/dck/$(BLOCK_VARIANT)/dck.lef
 
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing \
   4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_final
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/stages.mk \
-  DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(addprefix -f ,$(STAGE_RULES)) \
+  DESIGN_CONFIG=$(CONFIG_DIR)/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=$(VARIANT) \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) $(LEVEL_SETTINGS_$(LEVEL)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -41,6 +51,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT)/flow/
 # Revision 2's top keeps revision 1's RCK.
 RCK_VARIANT_eco2 := eco1
 LEVEL_SETTINGS_lsc = LAYER_PARASITICS_FILE=$(PROJECT)/tools/pass_through.tcl RCK_VARIANT=$(or $(RCK_VARIANT_$(VARIANT)),$(VARIANT))
+# Revision 3 holds the tie nets of the spares and the ID cells to M2 and M3 at
+# every level
+ifeq ($(VARIANT),r3)
+LEVEL_SETTINGS_$(LEVEL) = LAYER_PARASITICS_FILE=$(PROJECT)/tools/tie_nets.tcl
+endif
 
 .PHONY: pnr-eco-reference pnr-eco-update pnr-eco-layout pnr-floorplan pnr-place pnr-timing pnr-congestion pnr-def pnr-image pnr-check pnr-abstract pnr-restart \
   pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-layout pnr-routed-timing pnr-routed-image pnr-abstract-placed
@@ -87,14 +102,15 @@ $(RESULTS)/placed.def: $(PLACED)
 	$(LAYPNR) -threads $(THREADS) -exit $(WORK)/write_def.tcl
 
 pnr-image: $(RESULTS)/placed.def
-	cd $(PROJECT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/placed.def IMAGE=$(PROJECT)/doc/img/$(LEVEL)_placed.png \
+	cd $(PROJECT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/placed.def IMAGE=$(PROJECT)/doc/img/$(LEVEL)$(IMAGE_SUFFIX)_placed.png \
 	  LEF_FILES="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')" \
 	  $(OPENROAD) -no_init -exit $(PROJECT)/flow/draw.tcl
 
 pnr-check: $(RESULTS)/placed.def
 	cd $(PROJECT) && python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/placed.def \
 	  --floorplan-def $(RESULTS)/floorplan.def --chains $(REPORTS)/scan_chains.rpt \
-	  --screens $(REPORTS)/screens.rpt $(foreach lef,$(BLOCK_LEFS_$(LEVEL)),--lef $(lef))
+	  --screens $(REPORTS)/screens.rpt $(foreach lef,$(BLOCK_LEFS_$(LEVEL)),--lef $(lef)) \
+	  $(if $(filter r3,$(VARIANT)),--revision-dir $(CONFIG_DIR))
 
 # Floorplan DEF, for the starting utilization
 $(RESULTS)/floorplan.def: $(RESULTS)/2_1_floorplan.odb
