@@ -1,0 +1,8 @@
+// Behavioural stand-in for the kit's tie cell in our own simulations
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
