@@ -45,10 +45,23 @@ ECO_SYN_DIR := build/eco2/syn
 RTL_DIR := build/eco2/rtl
 FOURSTATE_SRC := build/eco2
 FOURSTATE_CELLS := tb/cells
+else ifeq ($(REVISION),3)
+VARIANT_rck := r3
+VARIANT_dck := r3
+VARIANT_lsc := r3
+RUN_rck := rck_r3
+RUN_dck := dck_r3
+RUN_lsc := lsc_r3
+ECO_DIR := build/eco3
+ECO_REVISION := 3
+ECO_SYN_DIR := build/eco3/syn
+RTL_DIR := build/eco3/rtl
+FOURSTATE_SRC := build/eco3
+FOURSTATE_CELLS := tb/cells
 else
-$(error REVISION must be 0, 1 or 2, not "$(REVISION)")
+$(error REVISION must be 0, 1, 2 or 3, not "$(REVISION)")
 endif
-VARIANT_dck := base
+VARIANT_dck ?= base
 RUN_dck ?= dck
 
 # Final layouts and sign-off runs of the revision
@@ -85,6 +98,7 @@ include tools/equiv.mk
 include tests/fourstate/fourstate.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/power.mk
 
 .PHONY: all test ci model-test cases lock function place-rck place-dck place-lsc \
   place-checks floorplan-check early early-rck early-dck early-lsc signoff \
@@ -113,7 +127,8 @@ place-lsc: place-rck place-dck syn-lsc
 
 # Placed design: legal macros, connected supplies, constrained endpoints
 PLACE_LEVEL ?= rck
-PLACE_DEF = build/flow/$(PLACE_LEVEL)/results/asap7/$(PLACE_LEVEL)/base/placed.def
+PLACE_VARIANT ?= base
+PLACE_DEF = build/flow/$(PLACE_LEVEL)/results/asap7/$(PLACE_LEVEL)/$(PLACE_VARIANT)/placed.def
 SS_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
   $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
   $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
@@ -131,7 +146,7 @@ place-checks:
 	grep "PLACE CHECKS" build/ci_place_checks_$(PLACE_LEVEL).log
 
 floorplan-check:
-	$(MAKE) -f tools/pnr.mk pnr-check LEVEL=$(PLACE_LEVEL) THREADS=$(THREADS)
+	$(MAKE) -f tools/pnr.mk pnr-check LEVEL=$(PLACE_LEVEL) VARIANT=$(PLACE_VARIANT) THREADS=$(THREADS)
 
 # Sign-off command: constraints before routing, and the function checks
 early-rck: place-rck
@@ -158,8 +173,66 @@ function-r2:
 	$(MAKE) eco-rtl REVISION=2
 	signoff run signoff/lsc_r2.toml --only bench -j $(THREADS) --out build/signoff/function_r2
 
-# Continuous integration: the README's test command
-CI_STEPS := model-test fourstate function function-r2 place-rck place-checks floorplan-check eq-rck early-rck early-dck early-lsc
+# Revision 3's bench, which runs every test of revisions 1 and 2 as well
+.PHONY: function-r3
+function-r3:
+	$(MAKE) eco-rtl REVISION=3
+	signoff run signoff/lsc_r3.toml --only bench -j $(THREADS) --out build/signoff/function_r3
+
+# Revision 3 through placement at every level. The partitions' placed views
+# time the top's synthesis and placement here; the layout replaces them with
+# the routed ones.
+place-r3-rck place-r3-dck: place-r3-%:
+	$(MAKE) syn-eco-$* REVISION=3
+	$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=$* VARIANT=r3 THREADS=$(THREADS)
+
+place-r3-lsc: place-r3-rck place-r3-dck
+	$(MAKE) -f tools/pnr.mk pnr-abstract-placed LEVEL=rck VARIANT=r3 THREADS=$(THREADS)
+	$(MAKE) -f tools/pnr.mk pnr-abstract-placed LEVEL=dck VARIANT=r3 THREADS=$(THREADS)
+	$(MAKE) syn-eco-lsc REVISION=3
+	$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=lsc VARIANT=r3 THREADS=$(THREADS)
+
+.PHONY: checks-r3 pins-r3 pins-r3-bad eq-r3 early-r3
+checks-r3:
+	$(MAKE) place-checks floorplan-check PLACE_LEVEL=rck PLACE_VARIANT=r3
+	$(MAKE) place-checks floorplan-check PLACE_LEVEL=dck PLACE_VARIANT=r3
+	$(MAKE) floorplan-check PLACE_LEVEL=lsc PLACE_VARIANT=r3
+
+# Revision 3 drops in for revision 2: every placed pin, signal and supply, is
+# the one that revision 2's layout gave pins/, and the top's pins keep
+# revision 2's committed order
+R3_PLACED = build/flow/$(1)/results/asap7/$(1)/r3/placed.def
+pins-r3:
+	status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/pins_from_def.py --def $(call R3_PLACED,$(level)) --source x \
+	  | tail -n +2 | diff -q - <(tail -n +2 flow/r3/pins/$(level).txt) > /dev/null \
+	  && echo "PASS  $(level): every pin as in flow/r3/pins/$(level).txt" \
+	  || { echo "FAIL  $(level): pins differ from flow/r3/pins/$(level).txt"; status=1; };) \
+	python3 scripts/pin_order.py check --def $(call R3_PLACED,lsc) --order views/r2/lsc/lsc.pins || status=1; \
+	exit $$status
+
+# One north pin of a copy of the placed top moved by a track
+pins-r3-bad:
+	mkdir -p build/checks/bad
+	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && $$2 == "s_axil_wstrb[3]" { moved = 1 } moved && /PLACED|FIXED/ { $$4 += 144; moved = 0 } 1' \
+	  $(call R3_PLACED,lsc) > build/checks/bad/r3_pins.def
+	python3 scripts/pin_order.py check --def build/checks/bad/r3_pins.def --order views/r2/lsc/lsc.pins \
+	  > build/checks/bad/r3_pins.txt && exit 1 || cat build/checks/bad/r3_pins.txt
+	grep -q 's_axil_wstrb\[3\]' build/checks/bad/r3_pins.txt
+
+eq-r3:
+	$(MAKE) -f tools/equiv.mk eq-rck EQ_REVISION=3
+
+early-r3:
+	signoff run signoff/rck_r3.toml --early $(call R3_PLACED,rck) --out build/signoff/early_rck_r3
+	signoff run signoff/dck_r3.toml --early $(call R3_PLACED,dck) --out build/signoff/early_dck_r3
+	signoff run signoff/lsc_r3.toml --early $(call R3_PLACED,lsc) --out build/signoff/early_lsc_r3
+
+# Continuous integration: the README's test command. The flow, the proof and
+# the early checks run on revision 3; revision 0's bench keeps its mutants
+# and coverage.
+CI_STEPS := model-test fourstate function function-r3 place-r3-lsc checks-r3 pins-r3 eq-r3 early-r3
 test ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -195,9 +268,21 @@ layout-metal-lsc:
 	$(MAKE) syn-eco-lsc REVISION=2
 	$(MAKE) -f tools/pnr.mk pnr-metal-layout pnr-routed-image LEVEL=lsc VARIANT=eco2 METAL_CLOCK=core_clk THREADS=$(THREADS)
 
+# Revision 3: every level laid out afresh from its own RTL and settings
+# (flow/r3), RCK and DCK first, since their views time and hold the top
+.PHONY: layout-r3-rck layout-r3-dck layout-r3-lsc place-r3-rck place-r3-dck place-r3-lsc
+layout-r3-rck layout-r3-dck: layout-r3-%:
+	$(MAKE) syn-eco-$* REVISION=3
+	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-abstract pnr-routed-image LEVEL=$* VARIANT=r3 THREADS=$(THREADS)
+
+layout-r3-lsc: layout-r3-rck layout-r3-dck
+	$(MAKE) syn-eco-lsc REVISION=3
+	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-routed-image LEVEL=lsc VARIANT=r3 THREADS=$(THREADS)
+
 LAYOUT_0 := layout-lsc
 LAYOUT_1 := layout-eco-lsc
 LAYOUT_2 := layout-metal-lsc
+LAYOUT_3 := layout-r3-lsc
 
 # Layout checks of the final layouts that the sign-off command does not make
 BLOCK_NETLISTS = --block rck=$(FINAL_rck)/6_final.v --block dck=$(FINAL_dck)/6_final.v
@@ -277,6 +362,7 @@ layout-checks-bad:
 VIEWS_REVISIONS_0 := 0
 VIEWS_REVISIONS_1 := 0 1
 VIEWS_REVISIONS_2 := 0 1 2
+VIEWS_REVISIONS_3 :=
 
 signoff-runs: $(LAYOUT_$(REVISION))
 	$(foreach revision,$(VIEWS_REVISIONS_$(REVISION)),$(MAKE) views REVISION=$(revision);)
@@ -331,15 +417,71 @@ eq-metal: eco-rtl
 SIGNOFF_SCRIPTS_0 := fourstate scan-shift flat-timing clock-tree-report layout-checks pin-order-check
 SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros eq-eco
 SIGNOFF_SCRIPTS_2 := $(SIGNOFF_SCRIPTS_0) eq-metal
+SIGNOFF_SCRIPTS_3 := $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check
 SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
+
+# Revision 3 first rebuilds revisions 0 to 2 and holds them to release 1.1,
+# and runs nothing of its own where they differ
+SIGNOFF_FIRST_3 := release-guard
 
 signoff:
 	status=0; \
+	$(if $(SIGNOFF_FIRST_$(REVISION)),$(MAKE) $(SIGNOFF_FIRST_$(REVISION)) THREADS=$(THREADS) || \
+	  { echo "signoff: $(SIGNOFF_FIRST_$(REVISION)) failed, so no check of revision $(REVISION) was run"; exit 1; };) \
 	$(MAKE) signoff-runs THREADS=$(THREADS) || status=1; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$step THREADS=$(THREADS) || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	exit $$status
+
+# Revisions 0 to 2 as released: their layouts rebuilt (revision 2's make
+# lays out all three), then every level's final DEF and GDS against release
+# 1.1's record, and revision 3's pin files against revision 2's layouts
+RELEASE_RECORD := runs/2026-12-27-release.rst
+RELEASED := 0:rck:base 0:dck:base 0:lsc:base 1:rck:eco1 1:dck:base 1:lsc:eco1 2:rck:eco1 2:dck:base 2:lsc:eco2
+R3_PINS_FROM := rck:eco1 dck:base lsc:eco2
+
+.PHONY: release-guard release-hashes r3-pins r3-pins-check
+release-guard:
+	$(MAKE) $(LAYOUT_2) REVISION=2 THREADS=$(THREADS)
+	$(MAKE) release-hashes r3-pins-check
+
+release-hashes:
+	python3 scripts/release_hashes.py --record $(RELEASE_RECORD) \
+	  $(foreach item,$(RELEASED),--layout $(word 1,$(subst :, ,$(item))):$(word 2,$(subst :, ,$(item)))=$\
+	  build/flow/$(word 2,$(subst :, ,$(item)))/results/asap7/$(word 2,$(subst :, ,$(item)))/$(word 3,$(subst :, ,$(item))))
+
+# Revision 3's floorplan reads every pin from these files
+r3-pins:
+	$(foreach item,$(R3_PINS_FROM),python3 scripts/pins_from_def.py \
+	  --def build/flow/$(word 1,$(subst :, ,$(item)))/results/asap7/$(word 1,$(subst :, ,$(item)))/$(word 2,$(subst :, ,$(item)))/6_final.def \
+	  --source "revision 2's final $(word 1,$(subst :, ,$(item))) layout (make r3-pins)" > flow/r3/pins/$(word 1,$(subst :, ,$(item))).txt;)
+
+r3-pins-check:
+	status=0; \
+	$(foreach item,$(R3_PINS_FROM),python3 scripts/pins_from_def.py \
+	  --def build/flow/$(word 1,$(subst :, ,$(item)))/results/asap7/$(word 1,$(subst :, ,$(item)))/$(word 2,$(subst :, ,$(item)))/6_final.def \
+	  --source "revision 2's final $(word 1,$(subst :, ,$(item))) layout (make r3-pins)" \
+	  | cmp -s - flow/r3/pins/$(word 1,$(subst :, ,$(item))).txt \
+	  && echo "PASS  flow/r3/pins/$(word 1,$(subst :, ,$(item))).txt is revision 2's" \
+	  || { echo "FAIL  flow/r3/pins/$(word 1,$(subst :, ,$(item))).txt differs from revision 2's layout"; status=1; };) \
+	exit $$status
+
+# Revision 3: the tie nets of spares and ID cells keep to M1 to M3
+.PHONY: tie-nets-check tie-nets-check-bad
+tie-nets-check:
+	status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/check_tie_nets.py --def $(FINAL_$(level))/6_final.def \
+	  $(if $(filter lsc,$(level)),--expect-id 16) || status=1;) \
+	exit $$status
+
+# One M3 wire of a spare's tie net lifted to M4 in a copy of RCK's layout
+tie-nets-check-bad:
+	mkdir -p $(BAD)
+	awk '$$1 == "-" { net = $$2 } net == "spare1_low1" && $$1 == "NEW" && $$2 == "M3" && !done { $$2 = "M4"; done = 1 } 1' \
+	  $(FINAL_rck)/6_final.def > $(BAD)/tie_nets.def
+	python3 scripts/check_tie_nets.py --def $(BAD)/tie_nets.def > $(BAD)/tie_nets.txt && exit 1 || \
+	  grep '^FAIL  spare1_low1 (from spare1_tie1): on M4' $(BAD)/tie_nets.txt
 
 # SHA-256 of the revision's final DEF and GDS at every level, into
 # build/hashes; HASHES_AGAINST names another build's file, which they must equal
@@ -360,10 +502,12 @@ views-commit: views
 	$(foreach level,$(VIEWS_LEVELS),mkdir -p views/r$(REVISION)/$(level); \
 	  cp $(VIEWS_COMMITTED_$(level)) views/r$(REVISION)/$(level)/;)
 
+# Revision 3 keeps revision 2's pin order, whose views are committed
+PIN_ORDER_REVISION := $(if $(filter 3,$(REVISION)),2,$(REVISION))
 pin-order-check:
 	status=0; \
 	$(foreach level,$(VIEWS_LEVELS),python3 scripts/pin_order.py check --def $(VIEWS_DEF_$(level)) \
-	  --order views/r$(REVISION)/$(level)/$(level).pins || status=1;) \
+	  --order views/r$(PIN_ORDER_REVISION)/$(level)/$(level).pins || status=1;) \
 	exit $$status
 
 # Two of RCK's west pins swapped in a copy of its DEF

@@ -24,14 +24,21 @@ SIDE_OF = {"PIN_WEST": "west", "PIN_EAST": "east", "PIN_NORTH": "north", "PIN_SO
 
 # Settings
 
-def read_settings(level):
-    """Variables of flow/floorplan.mk, flow/common.mk and flow/LEVEL/config.mk, expanded."""
+def read_settings(level, revision_dir=None):
+    """Variables of flow/floorplan.mk, flow/common.mk and flow/LEVEL/config.mk, expanded, then
+    those of a later revision's own common.mk and LEVEL/config.mk."""
     values = {"DESIGN_NAME": level}
     files = [ROOT / "flow" / "floorplan.mk", ROOT / "flow" / "common.mk", ROOT / "flow" / level / "config.mk"]
+    if revision_dir:
+        files += [Path(revision_dir) / "common.mk", Path(revision_dir) / level / "config.mk"]
     for path in files:
         text = path.read_text().replace("\\\n", " ")
         for line in text.splitlines():
             line = line.split("#", 1)[0].strip()
+            unexported = re.match(r"^unexport\s+([A-Z_0-9]+)$", line)
+            if unexported:
+                values.pop(unexported.group(1), None)
+                continue
             match = re.match(r"^(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*(\?=|:=|=)\s*(.*)$", line)
             if not match:
                 continue
@@ -459,6 +466,14 @@ def check_chains(report, settings, design, masters, chain_report):
 
 def check_screens(report, settings, design, screen_report):
     spares = [n for n in design["components"] if re.match(r"spare\d+_\d+$", n)]
+    if "SPARE_INSTANCES" in settings or "SPARE_SPREAD" in settings:
+        clusters = settings.get("SPARE_INSTANCES", "").split()
+        ties = [n for n in design["components"] if re.match(r"spare\d+_tie\d+$", n)]
+        minimum = int(settings.get("SPARE_MINIMUM", "1"))
+        report.rule("screens and spares", len(spares) >= minimum and len(ties) > 0,
+                    f"{len(spares)} spare cells and {len(ties)} tie cells, at least {minimum}; "
+                    f"clusters beside {', '.join(clusters) or 'nothing'}")
+        return
     expected = settings.get("SCREEN_INSTANCES", "").split()
     screens = []
     if expected:
@@ -476,11 +491,12 @@ def main():
     parser.add_argument("--chains", help="scan chain report of the flow")
     parser.add_argument("--screens", help="density screen report of the flow")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a partition, for the top")
+    parser.add_argument("--revision-dir", help="a later revision's settings folder, such as flow/r3")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(args.level)
+        settings = read_settings(args.level, args.revision_dir)
         lefs = sorted((PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
         lefs += [PLATFORM / "lef" / "fakeregfile_128x64.lef", PLATFORM / "lef" / "fakeram_256x64.lef"]
         masters = read_lef(lefs + [Path(p) for p in args.lef])

@@ -22,7 +22,7 @@ corner = "SS"
 [frozen]
 start = "build/flow/lsc/results/asap7/lsc/eco1/6_final.def"
 keep = ["base_layers", "outline", "pins", "pin_order", "clock_tree"]
-reason = "revision 2 changes only wires and vias: the ID register's two changed bits are carried by spare gates that revision 1's layout already holds beside u_regs"
+reason = "revision 2 changes only wires and vias: the ID register's one changed bit (bit 0 of the stepping) is carried by spare gates that revision 1's layout already holds beside u_regs"
 
 # A metal-only change adds no cell: the spare gates carry the new logic
 [[goal]]

@@ -1,0 +1,32 @@
+# Top level, revision 3: revision 2's function over revision 3's partitions,
+# as a drop-in for revision 2
+
+include $(dir $(DESIGN_CONFIG))../../lsc/config.mk
+
+# Partition views of revision 3
+export ADDITIONAL_LEFS = $(PARTITIONS)/rck/results/asap7/rck/r3/rck.lef \
+  $(PARTITIONS)/dck/results/asap7/dck/r3/dck.lef
+export ADDITIONAL_LIBS = $(PARTITIONS)/rck/results/asap7/rck/r3/rck_wc.lib \
+  $(PARTITIONS)/dck/results/asap7/dck/r3/dck_wc.lib
+export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/r3/6_final.gds \
+  $(PARTITIONS)/dck/results/asap7/dck/r3/6_final.gds
+
+# Floorplan
+# The grid keeps revision 2's M7 straps, which are the supply pins. Over the
+# corridor, where M7 is the pass-through's, M6 alone carries the current
+# across to the straps at its edges, and revision 2 dropped 1.98% at SS under
+# RCK0's middle. M6 over the partitions carries no signal, so its straps come
+# twice as dense.
+export PDN_PARTITION_M6_PITCH = 1.35
+export POST_PDN_TCL = $(R3_DIR)/hooks/top_blockages.tcl
+export ID_CELLS = 16
+
+# Placement
+unexport SCREEN_INSTANCES
+export SPARE_INSTANCES = u_regs
+export SPARE_MINIMUM = 40
+export SPARE_SPREAD = 8 1
+export POST_GLOBAL_PLACE_TCL = $(R3_DIR)/hooks/top_after_place.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(R3_DIR)/hooks/top_before_grt.tcl

@@ -1,0 +1,49 @@
+# Top level, revision 3: revision 2's function with stepping 0x03 from ID
+# cells, laid out afresh over revision 3's partitions as a drop-in for
+# revision 2
+include = ["signoff/lsc.limits.toml", "signoff/lsc_shared.toml"]
+name = "lsc-r3"
+design = "build/eco3/design.json"
+
+[vars]
+rck_views = "build/flow/rck/results/asap7/rck/r3"
+dck_views = "build/flow/dck/results/asap7/dck/r3"
+
+[files]
+synth = "build/eco3/syn/lsc/synth.v"
+def = "build/flow/lsc/results/asap7/lsc/r3/6_final.def"
+gds = "build/flow/lsc/results/asap7/lsc/r3/6_final.gds"
+
+# Power and static drop at the slow corner, where the hierarchy's drop is
+# larger than at the typical one
+[power]
+corner = "SS"
+
+# Revision 2's routed top is the start: the SoC lands on the same pins
+[frozen]
+start = "build/flow/lsc/results/asap7/lsc/eco2/6_final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "revision 3 is a new mask set that drops in for revision 2: every signal and supply pin, and the outline, are revision 2's"
+
+# DCK's frame tracker stops its beat count at 255 only in a column 0 of 256
+# beats or more, and the bench asserts at the Doppler taps that no column 0
+# passes 128 beats
+[[coverage.exclude]]
+module = "dck_frame"
+text = ["if (index_next != 8'hFF)"]
+reason = "the count stops at 255 only in a column 0 of 256 beats or more, which the interface rules out with N/2 beats a column, at most 128 (Interface, Doppler engine beats); later columns count only up to column 0's length"
+
+# Hardened partitions
+[[macro]]
+name = "rck"
+lef = "$rck_views/rck.lef"
+gds = "$rck_views/6_final.gds"
+lib = { slow = "$rck_views/rck_wc.lib", typical = "$rck_views/rck_tc.lib", fast = "$rck_views/rck_bc.lib" }
+report = "build/signoff/rck_r3/report.json"
+
+[[macro]]
+name = "dck"
+lef = "$dck_views/dck.lef"
+gds = "$dck_views/6_final.gds"
+lib = { slow = "$dck_views/dck_wc.lib", typical = "$dck_views/dck_tc.lib", fast = "$dck_views/dck_bc.lib" }
+report = "build/signoff/dck_r3/report.json"

@@ -1,0 +1,21 @@
+# Range checker in revision 3: revision 1's function laid out afresh with
+# revision 3's pins, spares and tie routing; power and static drop judged at
+# the slow corner
+include = ["signoff/rck.limits.toml", "signoff/rck_shared.toml"]
+name = "rck-r3"
+design = "build/eco3/designs/rck.json"
+
+[files]
+synth = "build/eco3/syn/rck/synth.v"
+def = "build/flow/rck/results/asap7/rck/r3/6_final.def"
+gds = "build/flow/rck/results/asap7/rck/r3/6_final.gds"
+
+[power]
+corner = "SS"
+
+# Revision 2's layout is the start: the top's drop-in keeps RCK's outline and
+# pins
+[frozen]
+start = "build/flow/rck/results/asap7/rck/eco1/6_final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "revision 3 lays RCK out afresh inside revision 2's outline, with every pin where revision 2 has it; no pin has a reason to move, so none does"
