@@ -35,15 +35,24 @@ FAIL_A = 1
 FAIL_B = 2
 
 # Revisions: 0 is the frozen base, 1 adds the Parseval floor and FIRST_FAIL,
-# and 2 keeps both and steps the ID register
+# 2 keeps both and steps the ID register, and 3 is a new mask set with
+# revision 2's function and a stepping of its own
 BASE_REVISION = 0
 ECO_REVISION = 1
 STEPPING_REVISION = 2
-REVISIONS = (BASE_REVISION, ECO_REVISION, STEPPING_REVISION)
+MASK_SET_REVISION = 3
+REVISIONS = (BASE_REVISION, ECO_REVISION, STEPPING_REVISION, MASK_SET_REVISION)
 PARSEVAL_FLOOR = 0x001000
 
-# ID register: the block code "LSC" over the stepping
+# ID register: the block code "LSC" over the stepping. The stepping is a code,
+# not a count, so each revision names its own.
 ID_BLOCK = 0x4C5343
+ID_STEPPING = {
+    BASE_REVISION: 0x01,
+    ECO_REVISION: 0x01,
+    STEPPING_REVISION: 0x00,
+    MASK_SET_REVISION: 0x03,
+}
 
 # FIRST_FAIL fields
 FIRST_FAIL_SLICE = 12
@@ -393,11 +402,11 @@ def register_map(revision=BASE_REVISION):
 
 
 def id_value(revision=BASE_REVISION):
-    """ID of a revision. Revisions 0 and 1 share stepping 1."""
+    """ID of a revision. Revisions 0 and 1 share stepping 1, revision 2 reads
+    stepping 0 and revision 3 stepping 3."""
     if revision not in REVISIONS:
         raise ValueError(f"revision {revision} is not one of {REVISIONS}")
-    stepping = 0 if revision >= STEPPING_REVISION else 1
-    return (ID_BLOCK << 8) | stepping
+    return (ID_BLOCK << 8) | ID_STEPPING[revision]
 
 
 def reset_registers(sq_width, revision=BASE_REVISION):
@@ -422,6 +431,44 @@ def reset_registers(sq_width, revision=BASE_REVISION):
     if revision >= ECO_REVISION:
         values["FIRST_FAIL"] = 0
     return values
+
+
+# ID read in the first cfg_clk cycle after a reset pin rises
+
+RESP_OKAY = 0b00
+RESP_SLVERR = 0b10
+
+# cfg_clk cycles of the register block's internal reset after cfg_rst_n rises
+CFG_RELEASE_CYCLES = 4
+
+RESET_CORE = "core"
+RESET_CFG = "cfg"
+RESET_BOTH = "both"
+RESETS = (RESET_CORE, RESET_CFG, RESET_BOTH)
+
+
+@dataclass(frozen=True)
+class IdRead:
+    """Answer to an ID read, and how many cfg_clk cycles its address handshake
+    may come later than on an idle slave (fewest and most)."""
+    value: int
+    response: int
+    extra_cycles: tuple
+
+
+def id_read_after_reset(revision, reset):
+    """ID read presented in the first cfg_clk cycle after the core reset alone,
+    the register block reset alone or both together are released.
+
+    ID is a constant of the revision, so every read answers OKAY with it. A core
+    reset leaves the register block running, so the read is taken as on an idle
+    slave. After cfg_rst_n the ready outputs stay low until the internal reset
+    ends, so the read may wait that long and no longer.
+    """
+    if reset not in RESETS:
+        raise ValueError(f"reset {reset!r} is not one of {RESETS}")
+    wait = (0, 0) if reset == RESET_CORE else (0, CFG_RELEASE_CYCLES)
+    return IdRead(id_value(revision), RESP_OKAY, wait)
 
 
 class FirstFail:

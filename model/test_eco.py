@@ -1,4 +1,5 @@
-"""Tests of the later revisions: the Parseval floor and FIRST_FAIL, and the ID stepping."""
+"""Tests of the later revisions: the Parseval floor and FIRST_FAIL (revision 1), the
+ID stepping (revision 2) and the new mask set's stepping (revision 3)."""
 
 import numpy as np
 import pytest
@@ -10,6 +11,8 @@ import gen_cases
 BASE = checker.BASE_REVISION
 ECO = checker.ECO_REVISION
 STEPPING = checker.STEPPING_REVISION
+MASK_SET = checker.MASK_SET_REVISION
+LATER = (ECO, STEPPING, MASK_SET)
 FLOOR = checker.PARSEVAL_FLOOR
 
 
@@ -41,8 +44,9 @@ def test_floor_value():
     assert FLOOR < 1 << 24
 
 
+@pytest.mark.parametrize("later", LATER)
 @pytest.mark.parametrize("sign", [1, -1])
-def test_chirps_at_the_floor(sign):
+def test_chirps_at_the_floor(sign, later):
     # E_in near 64,000 gives a tolerance of about 1,000 at window 6, well under the floor
     energy_out = 17024 if sign > 0 else 16001
     pairs = []
@@ -53,7 +57,7 @@ def test_chirps_at_the_floor(sign):
         assert energy_in >> 6 < FLOOR - 1
 
     energy_in, energy_out = np.array(pairs).T
-    assert list(checker.parseval_fails(energy_in, energy_out, 6, ECO)) == [False, True, True]
+    assert list(checker.parseval_fails(energy_in, energy_out, 6, later)) == [False, True, True]
     assert list(checker.parseval_fails(energy_in, energy_out, 6, BASE)) == [True, True, True]
 
 
@@ -62,7 +66,7 @@ def test_window_still_rules_above_the_floor():
     energy_in = np.array([1 << 20, 1 << 20, (1 << 20) + 3])
     energy_out = np.array([(1 << 18) + 4096, (1 << 18) - 4096, (1 << 18) + 4097])
     assert list(np.abs(difference(energy_in, energy_out))) == [16384, 16384, 16385]
-    for revision in (BASE, ECO):
+    for revision in checker.REVISIONS:
         assert list(checker.parseval_fails(energy_in, energy_out, 6, revision)) == [False, False, True]
 
 
@@ -74,7 +78,7 @@ def test_single_lsb_chirp():
     assert not spectrum.any()
     in_words, out_words = checker.pack(samples), checker.pack(spectrum)
 
-    for revision, verdict in ((BASE, checker.FAIL_A | checker.FAIL_B), (ECO, 0)):
+    for revision, verdict in ((BASE, checker.FAIL_A | checker.FAIL_B), *((later, 0) for later in LATER)):
         result = checker.RangeSlice(16, 6, revision).frame(1, in_words, out_words)
         assert list(result.energy_in[0]) == [1]
         assert list(result.energy_out[0]) == [0]
@@ -141,10 +145,11 @@ def test_wrong_scale_fails_in_both():
 
 # FIRST_FAIL
 
-def test_first_fail_reset_value_and_map():
-    assert checker.register_map(ECO)["FIRST_FAIL"] == 0x024
+@pytest.mark.parametrize("later", LATER)
+def test_first_fail_reset_value_and_map(later):
+    assert checker.register_map(later)["FIRST_FAIL"] == 0x024
     assert 0x024 not in checker.REGISTERS.values()
-    assert checker.reset_registers(16, ECO)["FIRST_FAIL"] == 0
+    assert checker.reset_registers(16, later)["FIRST_FAIL"] == 0
     assert checker.FirstFail().word == 0
 
 
@@ -219,13 +224,14 @@ def test_checker_reports_first_failure():
     assert checker.LockstepChecker(16).registers().keys() == checker.REGISTERS.keys()
 
 
-def test_checker_first_failure_across_frames():
+@pytest.mark.parametrize("later", LATER)
+def test_checker_first_failure_across_frames(later):
     in_words, out_words = quiet_frame(seed=5)
     frame_in = [in_words] * 4
     frame_out = [out_words] * 4
 
-    # revision 1 passes the quiet frame, so the first failure is in the next one
-    model = checker.LockstepChecker(16, revision=ECO)
+    # revisions 1 to 3 pass the quiet frame, so the first failure is in the next one
+    model = checker.LockstepChecker(16, revision=later)
     model.range_frame(16, frame_in, frame_out)
     assert model.registers()["FIRST_FAIL"] == 0
 
@@ -236,7 +242,8 @@ def test_checker_first_failure_across_frames():
 
 # ID stepping
 
-@pytest.mark.parametrize("revision, value", [(BASE, 0x4C534301), (ECO, 0x4C534301), (STEPPING, 0x4C534300)])
+@pytest.mark.parametrize("revision, value", [(BASE, 0x4C534301), (ECO, 0x4C534301), (STEPPING, 0x4C534300),
+                                             (MASK_SET, 0x4C534303)])
 def test_id_by_revision(revision, value):
     assert checker.id_value(revision) == value
     assert checker.reset_registers(16, revision)["ID"] == value
@@ -244,34 +251,91 @@ def test_id_by_revision(revision, value):
     assert (value >> 8).to_bytes(3, "big") == b"LSC"
 
 
-@pytest.mark.parametrize("revision", [-1, 3])
+@pytest.mark.parametrize("revision", [-1, 4])
 def test_unknown_revision(revision):
     with pytest.raises(ValueError):
         checker.id_value(revision)
     with pytest.raises(ValueError):
         checker.reset_registers(16, revision)
+    with pytest.raises(ValueError):
+        checker.id_read_after_reset(revision, checker.RESET_CORE)
 
 
-def test_stepping_keeps_revision_1():
-    assert checker.register_map(STEPPING) == checker.register_map(ECO)
+def test_id_tells_later_revisions_apart():
+    # revisions 0 and 1 share their ID; every later one reads a value of its own
+    assert checker.REVISIONS == (BASE, ECO, STEPPING, MASK_SET)
+    assert checker.id_value(BASE) == checker.id_value(ECO)
+    later = [checker.id_value(revision) for revision in LATER]
+    assert len(set(later)) == len(later)
+    assert checker.id_value(MASK_SET) & 0xFF == 0x03
+
+
+@pytest.mark.parametrize("revision", [STEPPING, MASK_SET])
+def test_later_revisions_keep_revision_1(revision):
+    assert checker.register_map(revision) == checker.register_map(ECO)
     eco_values = checker.reset_registers(16, ECO)
-    stepping_values = checker.reset_registers(16, STEPPING)
-    assert {name for name in eco_values if eco_values[name] != stepping_values[name]} == {"ID"}
+    later_values = checker.reset_registers(16, revision)
+    assert {name for name in eco_values if eco_values[name] != later_values[name]} == {"ID"}
 
     # the floor: one below it passes, at it fails
     energy_out = np.array([17024, 17024])
     energy_in = 4 * energy_out - np.array([FLOOR - 1, FLOOR])
-    assert list(checker.parseval_fails(energy_in, energy_out, 6, STEPPING)) == [False, True]
+    assert list(checker.parseval_fails(energy_in, energy_out, 6, revision)) == [False, True]
 
     in_words, out_words = quiet_frame(seed=11)
-    assert not checker.RangeSlice(16, 6, STEPPING).frame(16, in_words, out_words).parseval.any()
+    assert not checker.RangeSlice(16, 6, revision).frame(16, in_words, out_words).parseval.any()
 
     case = gen_cases.build("parseval", 16)
     registers = {}
-    for revision in (ECO, STEPPING):
+    for each in (ECO, revision):
+        model = checker.LockstepChecker(16, revision=each)
+        model.range_frame(16, case.range_in[0], case.range_out[0])
+        registers[each] = model.registers()
+    assert registers[revision]["FIRST_FAIL"] == 0x1_0003
+    assert {name: value for name, value in registers[revision].items() if name != "ID"} == \
+        {name: value for name, value in registers[ECO].items() if name != "ID"}
+
+
+def test_mask_set_keeps_revision_2():
+    # revision 3 differs from revision 2 in its ID alone
+    assert checker.register_map(MASK_SET) == checker.register_map(STEPPING)
+    stepping_values = checker.reset_registers(16, STEPPING)
+    mask_set_values = checker.reset_registers(16, MASK_SET)
+    assert {name for name in stepping_values if stepping_values[name] != mask_set_values[name]} == {"ID"}
+
+    in_words, out_words = quiet_frame(seed=5)
+    case = gen_cases.build("parseval", 16)
+    registers = {}
+    for revision in (STEPPING, MASK_SET):
         model = checker.LockstepChecker(16, revision=revision)
+        model.range_frame(16, [in_words] * 4, [out_words] * 4)
         model.range_frame(16, case.range_in[0], case.range_out[0])
         registers[revision] = model.registers()
-    assert registers[STEPPING]["FIRST_FAIL"] == 0x1_0003
-    assert {name: value for name, value in registers[STEPPING].items() if name != "ID"} == \
-        {name: value for name, value in registers[ECO].items() if name != "ID"}
+    assert registers[MASK_SET]["ID"] == 0x4C534303
+    assert registers[MASK_SET]["FIRST_FAIL"] == 0x1_0003
+    assert {name: value for name, value in registers[MASK_SET].items() if name != "ID"} == \
+        {name: value for name, value in registers[STEPPING].items() if name != "ID"}
+
+
+# ID read in the first cfg_clk cycle after each reset, as the minreset run reads it
+
+@pytest.mark.parametrize("revision", checker.REVISIONS)
+@pytest.mark.parametrize("reset, extra", [(checker.RESET_CORE, (0, 0)),
+                                          (checker.RESET_CFG, (0, checker.CFG_RELEASE_CYCLES)),
+                                          (checker.RESET_BOTH, (0, checker.CFG_RELEASE_CYCLES))])
+def test_id_read_after_reset(revision, reset, extra):
+    answer = checker.id_read_after_reset(revision, reset)
+    assert answer.value == checker.id_value(revision)
+    assert answer.response == checker.RESP_OKAY
+    assert answer.extra_cycles == extra
+
+
+def test_id_read_after_reset_of_revision_3():
+    answers = {reset: checker.id_read_after_reset(MASK_SET, reset) for reset in checker.RESETS}
+    assert {answer.value for answer in answers.values()} == {0x4C534303}
+    assert checker.CFG_RELEASE_CYCLES == 4
+
+
+def test_unknown_reset():
+    with pytest.raises(ValueError):
+        checker.id_read_after_reset(MASK_SET, "dsp")

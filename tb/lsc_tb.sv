@@ -3425,9 +3425,9 @@ module lsc_tb;
   // back to back, with both resets between them, because a partition signed
   // off in place is simulated with that one run.
   //
-  // The floor frames join the partition run in revision 1 only. Revision 0's
-  // partition run gives the signed-off RCK and DCK their power, so it stays
-  // as it was.
+  // The floor frames join the partition run from revision 1 on (revisions 1,
+  // 2 and 3). Revision 0's partition run gives the signed-off RCK and DCK
+  // their power, so it stays as it was.
   initial begin
     wait (started);
     if (test_name == "partition") begin

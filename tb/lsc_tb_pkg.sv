@@ -36,11 +36,24 @@ package lsc_tb_pkg;
   // Parseval floor of revision 1
   localparam longint PARSEVAL_FLOOR = 4096;
 
-  // Revision 2 keeps revision 1 and changes the ID's stepping from 1 to 0
-  localparam int LAST_REVISION = 2;
+  // Revision 2 keeps revision 1 and changes the ID's stepping from 1 to 0.
+  // Revision 3 is a new mask set with revision 2's function and stepping 3.
+  localparam int LAST_REVISION = 3;
+
+  // Stepping by revision. The stepping is a code, not a count, so each
+  // revision names its own. A revision outside 0 to LAST_REVISION has none,
+  // and the bench fails it at time 0.
+  function automatic logic [7:0] id_stepping(int revision);
+    case (revision)
+      0, 1:    return 8'h01;
+      2:       return 8'h00;
+      3:       return 8'h03;
+      default: return 8'hXX;
+    endcase
+  endfunction
 
   function automatic logic [31:0] id_value(int revision);
-    return {ID_BLOCK, revision >= 2 ? 8'h00 : 8'h01};
+    return {ID_BLOCK, id_stepping(revision)};
   endfunction
 
   // Fault bits, shared by status, mask and injection
