@@ -137,7 +137,63 @@ def miswire_spare(text, spares):
     return text, note
 
 
-FAULTS = {"swap": swap_pins, "inverter": drop_inverter, "spare": miswire_spare}
+ID_CELL = re.compile(r"\.g_bit\[(\d+)\]\.g_(one|zero)\.u_(tie|other)$")
+TIE_OUTPUTS = ("H", "L")
+DECLARATION = re.compile(r"^\s*wire\b", re.MULTILINE)
+
+
+def miswire_id_bit(text):
+    """The load of the lowest stepping bit read from its u_other goes back to the bit's u_tie."""
+    cells = {}
+    loads = {}
+    for match in NAMED_INSTANCE.finditer(text):
+        master, name, body = match.groups()
+        pins = dict(PIN.findall(body))
+        cell = ID_CELL.search(bare(name))
+        if cell:
+            cells[int(cell[1]), cell[3]] = (match, pins)
+            continue
+        for pin, net in pins.items():
+            if net.strip() and "{" not in net:
+                loads.setdefault(bare(net), []).append((match, pin))
+
+    def output(key):
+        match, pins = cells[key]
+        pin = next((pin for pin in TIE_OUTPUTS if pin in pins), None)
+        if pin is None:
+            sys.exit(f"{bare(match.group(2))} has no tie output")
+        return match, pin, bare(pins[pin])
+
+    for bit in range(8):
+        if (bit, "tie") not in cells or (bit, "other") not in cells:
+            sys.exit(f"stepping bit {bit} has no u_tie and u_other pair")
+        _, _, other_net = output((bit, "other"))
+        if other_net and loads.get(other_net):
+            break
+    else:
+        sys.exit("no stepping bit is read from its u_other")
+
+    load, load_pin = loads[other_net][0]
+    tie, tie_pin, tie_net = output((bit, "tie"))
+    edits = [(load, load_pin, tie_net or "trial_fault_tie")]
+    if not tie_net:
+        edits.append((tie, tie_pin, "trial_fault_tie"))
+
+    # The later instance is edited first, so that the earlier one keeps its place
+    for match, pin_name, net in sorted(edits, key=lambda edit: edit[0].start(), reverse=True):
+        body = PIN.sub(lambda pin: f".{pin[1]}(\\{net} )" if pin[1] == pin_name else pin[0], match.group(3))
+        start, end = match.span(3)
+        text = text[:start] + body + text[end:]
+    if not tie_net:
+        declaration = DECLARATION.search(text)
+        if declaration is None:
+            sys.exit("no wire declaration to add the tie net after")
+        text = text[:declaration.start()] + " wire trial_fault_tie;\n" + text[declaration.start():]
+    note = f"{bare(load.group(2))}/{load_pin} of stepping bit {bit} moved from {other_net} back to {tie_net or 'its u_tie'}"
+    return text, note
+
+
+FAULTS = {"swap": swap_pins, "inverter": drop_inverter, "spare": miswire_spare, "id_bit": miswire_id_bit}
 
 
 def main():

@@ -5,6 +5,7 @@
 #   make -f tools/equiv.mk eq-lsc EQ_REVISION=1   the top's routed netlist against its RTL (1 or 2)
 #   make -f tools/equiv.mk eq-lsc-fault EQ_REVISION=2   the top with one spare miswired, which must fail
 #   make -f tools/equiv.mk eq-rck EQ_REVISION=3   revision 3's placed RCK (EQ_STAGE=6_final for the routed one)
+#   make -f tools/equiv.mk eq-lsc eq-lsc-fault EQ_REVISION=3t   the trial flip of revision 3's stepping
 
 EQ_REVISION ?= 0
 ifeq ($(EQ_REVISION),1)
@@ -31,6 +32,14 @@ EQ_SYN_DIR := build/eco3/syn
 EQ_DESIGN_rck := build/eco3/designs/rck.json
 EQ_DESIGN_dck := build/eco3/designs/dck.json
 EQ_DESIGN_lsc := build/eco3/design.json
+else ifeq ($(EQ_REVISION),3t)
+EQ_DIR ?= build/eq/r3t
+EQ_VARIANT := r3trial
+EQ_STAGE ?= 6_final
+EQ_SYN_DIR := build/eco3/syn
+EQ_DESIGN_rck := build/eco3/designs/rck.json
+EQ_DESIGN_dck := build/eco3/designs/dck.json
+EQ_DESIGN_lsc := build/eco3t/design.json
 else
 EQ_DIR ?= build/eq
 EQ_VARIANT := base
@@ -61,6 +70,13 @@ EQ_FAULTS_lsc := spare
 EQ_SPARES ?= build/flow/lsc/results/asap7/lsc/$(EQ_VARIANT)/5_6_spares.txt
 EQ_FAULT_OPTIONS_lsc := --spares $(abspath $(EQ_SPARES))
 EQ_FAULT_INPUTS_lsc := $(EQ_SPARES)
+# The trial has no synthesis of its own, so revision 3's stages guide its
+# proof. Its fault puts the load of one flipped bit back on the bit's u_tie.
+ifeq ($(EQ_REVISION),3t)
+EQ_FAULTS_lsc := id_bit
+EQ_FAULT_OPTIONS_lsc :=
+EQ_FAULT_INPUTS_lsc :=
+endif
 
 eq_json = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1) 2>/dev/null)
 eq_files = $(call eq_json,$(1),d["files"])
