@@ -99,6 +99,7 @@ include tests/fourstate/fourstate.mk
 include tools/scan.mk
 include tools/flat.mk
 include tools/power.mk
+include tools/trial.mk
 
 .PHONY: all test ci model-test cases lock function place-rck place-dck place-lsc \
   place-checks floorplan-check early early-rck early-dck early-lsc signoff \
@@ -198,25 +199,30 @@ checks-r3:
 	$(MAKE) place-checks floorplan-check PLACE_LEVEL=dck PLACE_VARIANT=r3
 	$(MAKE) floorplan-check PLACE_LEVEL=lsc PLACE_VARIANT=r3
 
-# Revision 3 drops in for revision 2: every placed pin, signal and supply, is
-# the one that revision 2's layout gave pins/, and the top's pins keep
-# revision 2's committed order
+# Revision 3 drops in for revision 2: every placed pin, signal and supply,
+# has the layer and box that revision 2's layout gave pins/ (revision 3 fixes
+# them all, so the status is left out), and the top's pins keep revision 2's
+# committed order
 R3_PLACED = build/flow/$(1)/results/asap7/$(1)/r3/placed.def
 pins-r3:
 	status=0; \
 	$(foreach level,$(LEVELS),python3 scripts/pins_from_def.py --def $(call R3_PLACED,$(level)) --source x \
-	  | tail -n +2 | diff -q - <(tail -n +2 flow/r3/pins/$(level).txt) > /dev/null \
+	  | tail -n +2 | cut -d ' ' -f 1-7 | diff -q - <(tail -n +2 flow/r3/pins/$(level).txt | cut -d ' ' -f 1-7) > /dev/null \
 	  && echo "PASS  $(level): every pin as in flow/r3/pins/$(level).txt" \
 	  || { echo "FAIL  $(level): pins differ from flow/r3/pins/$(level).txt"; status=1; };) \
 	python3 scripts/pin_order.py check --def $(call R3_PLACED,lsc) --order views/r2/lsc/lsc.pins || status=1; \
 	exit $$status
 
-# One north pin of a copy of the placed top moved by a track
+# One north pin of a copy of the placed top moved 20 um east, past its
+# neighbours: both the box and the order must fail
 pins-r3-bad:
 	mkdir -p build/checks/bad
 	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
-	  pins && $$2 == "s_axil_wstrb[3]" { moved = 1 } moved && /PLACED|FIXED/ { $$4 += 144; moved = 0 } 1' \
+	  pins && $$2 == "s_axil_wstrb[3]" { moved = 1 } moved && /PLACED|FIXED/ { $$4 += 20000; moved = 0 } 1' \
 	  $(call R3_PLACED,lsc) > build/checks/bad/r3_pins.def
+	python3 scripts/pins_from_def.py --def build/checks/bad/r3_pins.def --source x | tail -n +2 | cut -d ' ' -f 1-7 \
+	  | diff - <(tail -n +2 flow/r3/pins/lsc.txt | cut -d ' ' -f 1-7) > build/checks/bad/r3_boxes.txt && exit 1 || \
+	  grep '^> s_axil_wstrb\[3\] SIGNAL M5 768 ' build/checks/bad/r3_boxes.txt
 	python3 scripts/pin_order.py check --def build/checks/bad/r3_pins.def --order views/r2/lsc/lsc.pins \
 	  > build/checks/bad/r3_pins.txt && exit 1 || cat build/checks/bad/r3_pins.txt
 	grep -q 's_axil_wstrb\[3\]' build/checks/bad/r3_pins.txt

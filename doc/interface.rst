@@ -163,6 +163,9 @@ Revision ``ID``          Notes
                          revision 1 from revision 0 by its ``ID``
 2        0x4C53_4300     metal-only change of revision 1; no earlier revision
                          reads this value
+3        0x4C53_4303     new mask set with revision 2's function; each
+                         stepping bit comes from an ID cell, so a later
+                         stepping can be a change of the lowest metals
 ======== =============== ====================================================
 
 The stepping is a code, not a count, so software compares the whole word.

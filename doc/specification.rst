@@ -795,6 +795,65 @@ gives 29.8 ps at SS and 19.7 ps at FF. Two earlier attempts, which moved the
 30.7 ps, because the moved nets ran beside branches that the partitions
 share (``runs/2026-12-27-revision2.rst``).
 
+Revision 3
+~~~~~~~~~~
+
+Revision 3 has revision 2's function and ``ID`` 0x4C53_4303, a stepping
+that no earlier revision reads. It is a new mask set, laid out afresh at
+every level as a drop-in for revision 2, because revision 2 showed that the
+base was not ready for the next change in metal. Its stepping bits were
+constants folded into the read multiplexer, so only bit 0 could change, the
+spares' inputs hung on one tie net that ran on M1 to M7, so three gates
+changed every metal and via mask, and the register block's spares stood
+where its placement screen had been, away from where ``u_regs`` ended. A
+metal-only revision 3 would have inherited all three.
+
+The fifth patch, ``eco/04_lsc_id_cells.patch``, drives each bit of the
+stepping from a kit tie cell instantiated in the RTL
+(``u_regs.g_id.g_bit[i].g_one.u_tie`` for a 1, ``g_zero.u_tie`` for a 0),
+with a tie cell of the other value (``u_other``) beside it. Both carry the
+RTL's keep, so synthesis keeps all 16, and every bit enters the read
+multiplexer as a net of its own. The layout sets dont_touch on both ahead
+of the flow's tie repair and its dead-logic sweep, places each pair next to
+the first cell that reads the bit, and holds the bit's net to M2 and M3.
+The timer sees a tie output as a constant, so the ID's read path is timed
+with today's values only. A flipped value is timed only in a layout that
+makes it, such as the trial below.
+
+What changed in the layout, against revisions 0 to 2:
+
+======================== =================================================
+Item                     Revision 3
+======================== =================================================
+pins                     every pin of every level, signal and supply, read
+                         from revision 2's final layouts
+                         (``flow/r3/pins``) and fixed; the top's M7
+                         straps, which are its supply pins, are revision
+                         2's
+spares                   clusters of 40 with a tie cell for each 10, at
+                         the median of the Parseval compares' and
+                         ``u_regs``' cells after the main placement, and
+                         small groups of 5 spread over the rest of each
+                         level; every tie net stays on M2 and M3
+ID cells                 8 pairs beside their loads, nets on M2 and M3
+top's grid               M6 straps over the partitions 0.864 um wide in
+                         place of 0.576, at the same 2.7 um pitch, since
+                         over the corridor M6 alone carries the current to
+                         the M7 straps at its edges
+corridor's M7            no capacity cut for global routing; the cut over
+                         each partition left the gcells at its edges short
+                         of tracks for the pass-through, and the
+                         partitions' obstructions and the interface nets'
+                         layer ranges keep other nets off M6 and M7 there
+======================== =================================================
+
+A later stepping is meant to touch M1 to M3 and the vias V1 and V2 only:
+it moves each flipped bit's loads from ``u_tie`` to ``u_other`` with a
+short stub, and a change on spares connects them to nets next to their
+cluster, whose tie net is local. Every mask from M4 up, and every base
+layer, stays. A trial stage that flips every bit at once shows it (the run
+record of the trial).
+
 Partition ports
 ---------------
 

@@ -13,13 +13,14 @@ if {[info exists ::env(LSC_BLOCKS)]} {
 }
 
 # Signal pins
-# Each keeps revision 2's layer, box and status. The supply pins are the
+# Each keeps revision 2's layer and box, and is fixed, since the placement's
+# pin step places every pin again that is only placed. The supply pins are the
 # grid's own straps, which the grid stage checks against the same file.
 set file [open $::env(R3_PINS)]
 set placed 0
 foreach line [split [read $file] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} { continue }
-  lassign $line name use layer x0 y0 x1 y1 status
+  lassign $line name use layer x0 y0 x1 y1
   if {$use in {POWER GROUND}} { continue }
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -30,8 +31,7 @@ foreach line [split [read $file] "\n"] {
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  # The database calls DEF's FIXED firm
-  $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+  $bpin setPlacementStatus FIRM
   incr placed
 }
 close $file
