@@ -143,7 +143,7 @@ DECLARATION = re.compile(r"^\s*wire\b", re.MULTILINE)
 
 
 def miswire_id_bit(text):
-    """The load of the lowest stepping bit read from its u_other goes back to the bit's u_tie."""
+    """The loads of the lowest stepping bit read from its u_other go back to the bit's u_tie."""
     cells = {}
     loads = {}
     for match in NAMED_INSTANCE.finditer(text):
@@ -173,15 +173,18 @@ def miswire_id_bit(text):
     else:
         sys.exit("no stepping bit is read from its u_other")
 
-    load, load_pin = loads[other_net][0]
+    # Every pin that reads the bit goes back, since a gate may take it on two
+    # pins (an AO332 on B2 and B3), where one pin alone changes nothing
     tie, tie_pin, tie_net = output((bit, "tie"))
-    edits = [(load, load_pin, tie_net or "trial_fault_tie")]
+    edits = {}
+    for load, load_pin in loads[other_net]:
+        edits.setdefault(load.start(), (load, {}))[1][load_pin] = tie_net or "trial_fault_tie"
     if not tie_net:
-        edits.append((tie, tie_pin, "trial_fault_tie"))
+        edits.setdefault(tie.start(), (tie, {}))[1][tie_pin] = "trial_fault_tie"
 
     # The later instance is edited first, so that the earlier one keeps its place
-    for match, pin_name, net in sorted(edits, key=lambda edit: edit[0].start(), reverse=True):
-        body = PIN.sub(lambda pin: f".{pin[1]}(\\{net} )" if pin[1] == pin_name else pin[0], match.group(3))
+    for _, (match, moved) in sorted(edits.items(), reverse=True):
+        body = PIN.sub(lambda pin: f".{pin[1]}(\\{moved[pin[1]]} )" if pin[1] in moved else pin[0], match.group(3))
         start, end = match.span(3)
         text = text[:start] + body + text[end:]
     if not tie_net:
@@ -189,7 +192,8 @@ def miswire_id_bit(text):
         if declaration is None:
             sys.exit("no wire declaration to add the tie net after")
         text = text[:declaration.start()] + " wire trial_fault_tie;\n" + text[declaration.start():]
-    note = f"{bare(load.group(2))}/{load_pin} of stepping bit {bit} moved from {other_net} back to {tie_net or 'its u_tie'}"
+    pins = ", ".join(f"{bare(load.group(2))}/{load_pin}" for load, load_pin in loads[other_net])
+    note = f"{pins} of stepping bit {bit} moved from {other_net} back to {tie_net or 'its u_tie'}"
     return text, note
 
 
