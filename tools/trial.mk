@@ -80,7 +80,8 @@ trial-id-flip:
 	$(MAKE) -f tools/pnr.mk pnr-final VARIANT=r3trial $(TRIAL_SETTINGS)
 
 # The trial's patched layout with keep-outs on M2 and M3 over the first load
-# that the flip moved
+# that the flip moved. The stage must stop, at the global route (GRT-0116) or
+# at its own count of markers.
 TRIAL_BAD := $(call trial_results,r3trial_bad)
 trial-id-flip-bad:
 	rm -rf $(TRIAL_BAD)
@@ -90,8 +91,7 @@ trial-id-flip-bad:
 	  $(call trial_orfs,r3trial_bad) run RUN_SCRIPT=$(CURDIR)/flow/eco/trial_route.tcl RUN_LOG_NAME_STEM=5_6_trial_route \
 	  > $(TRIAL_BAD)/route.out 2>&1 && exit 1 || true
 	grep -a '^trial flip: .* shut in' $(TRIAL_BAD)/route.out
-	grep -a -E '^trial flip: [0-9]+ markers' $(TRIAL_BAD)/route.out
-	grep -a -q 'trial flip: stopped' $(TRIAL_BAD)/route.out
+	grep -a -E '^trial flip: stopped|ERROR GRT-0116' $(TRIAL_BAD)/route.out
 
 # Masks that the trial changes, from the final DEF and GDS of both layouts
 .PHONY: trial-masks
