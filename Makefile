@@ -193,11 +193,26 @@ place-r3-lsc: place-r3-rck place-r3-dck
 	$(MAKE) syn-eco-lsc REVISION=3
 	$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=lsc VARIANT=r3 THREADS=$(THREADS)
 
-.PHONY: checks-r3 pins-r3 pins-r3-bad eq-r3 early-r3
+.PHONY: checks-r3 pins-r3 pins-r3-bad eq-r3 early-r3 id-cells-check id-cells-check-bad
 checks-r3:
 	$(MAKE) place-checks floorplan-check PLACE_LEVEL=rck PLACE_VARIANT=r3
 	$(MAKE) place-checks floorplan-check PLACE_LEVEL=dck PLACE_VARIANT=r3
 	$(MAKE) floorplan-check PLACE_LEVEL=lsc PLACE_VARIANT=r3
+	$(MAKE) id-cells-check
+
+# Every stepping bit of revision 3 reaches the read path from its tie cell,
+# with the tie cell of the other value beside it, in the synthesized top and
+# in its routed netlist where that exists
+ID_CELL_NETLISTS = build/eco3/syn/lsc/synth.v $(wildcard build/flow/lsc/results/asap7/lsc/r3/6_final.v)
+id-cells-check:
+	$(foreach netlist,$(ID_CELL_NETLISTS),python3 scripts/check_id_cells.py $(netlist) | tail -n 1;)
+
+# Bit 3's other tie cell renamed away in a copy of the synthesized top
+id-cells-check-bad:
+	mkdir -p build/checks/bad
+	sed 's/u_regs.g_id.g_bit\[3\].g_zero.u_other/u_regs.g_id_gone/' build/eco3/syn/lsc/synth.v > build/checks/bad/id_cells.v
+	python3 scripts/check_id_cells.py build/checks/bad/id_cells.v > build/checks/bad/id_cells.txt && exit 1 || \
+	  grep '^FAIL  bit 3: u_other missing' build/checks/bad/id_cells.txt
 
 # Revision 3 drops in for revision 2: every placed pin, signal and supply,
 # has the layer and box that revision 2's layout gave pins/ (revision 3 fixes
@@ -423,7 +438,7 @@ eq-metal: eco-rtl
 SIGNOFF_SCRIPTS_0 := fourstate scan-shift flat-timing clock-tree-report layout-checks pin-order-check
 SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros eq-eco
 SIGNOFF_SCRIPTS_2 := $(SIGNOFF_SCRIPTS_0) eq-metal
-SIGNOFF_SCRIPTS_3 := $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check
+SIGNOFF_SCRIPTS_3 := $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check id-cells-check
 SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
 
 # Revision 3 first rebuilds revisions 0 to 2 and holds them to release 1.1,

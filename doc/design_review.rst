@@ -574,3 +574,82 @@ failed or could fail, the fix, and the test or run that covers it.
      - a bench check at the Doppler taps that fails any column 0 past 128
        beats
 
+
+Revision 3
+----------
+
+Revision 3 is a new mask set with revision 2's function. Its first job
+(function, testbench, flow and a first full layout of every level, not
+released) settles the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - Revision 3's flow changes land in files that revisions 0 to 2 build
+       from (a level's configuration, the generated floorplan include, the
+       shared hooks), so revision 0 is laid out anew from its floorplan,
+       revisions 1 and 2 follow, their sums leave the release record, and
+       the drop-in start (revision 2's top) is no longer the released one.
+     - Everything new sits in ``flow/r3``, ``flow/r3/pins`` and settings
+       that ``tools/`` takes only for ``VARIANT=r3``. ``make signoff
+       REVISION=3`` first rebuilds revisions 0 to 2 and compares every
+       level's final DEF and GDS with release 1.1's record
+       (``make release-guard``), and runs nothing of revision 3 if one
+       differs.
+     - ``make release-guard``; seen failing in a scratch copy with DCK's
+       ``MACRO_PASSAGE_DENSITY`` at 32 (12 of 18 sums equal, DCK's six
+       differ)
+   * - G2
+     - The full flow places the top's pins again and its supply pins are
+       the grid's M7 straps, so a partition outline or grid change moves
+       pins that the SoC lands on, and only ``[frozen]`` at the end of a
+       long run would say so.
+     - Every pin of every level, signal and supply, is read from revision
+       2's final layouts into ``flow/r3/pins`` and fixed; the placement's
+       pin step, which places every pin that is only placed, then leaves
+       them. The grid stage compares the supply pins with the same file
+       and stops the floorplan on a difference. The grid target is reached
+       below M7.
+     - ``make pins-r3`` in CI (every placed pin's box, and the top's order
+       against ``views/r2/lsc/lsc.pins``), seen failing on a pin moved
+       20 um; ``[frozen]`` outline, pins and pin order of all three
+       levels against revision 2
+   * - G3
+     - The metal stage reroutes whole nets and their neighbours on M2 to
+       M7, the tie repair replaces an ID tie cell that is not dont_touch,
+       an unloaded partner tie is swept or lands anywhere, and a spare
+       cluster's tie net spans the level.
+     - The ID cells are dont_touch before the tie repair and placed by
+       script beside their loads. The tie nets of the ID cells and of
+       every spare group (a tie cell for each 10 spares) are held to M2
+       and M3. The trial routes only the changed nets, on M2 and M3, with
+       every other net held, and stops otherwise. Its own sign-off
+       configuration keeps the base layers and every layer from V3 up.
+     - ``make tie-nets-check`` on every level, seen failing on a lifted
+       wire; the trial's run record, its proof on the flipped RTL and on
+       a planted miswiring
+   * - G4
+     - A release of revision 3 followed by a power recovery "on the same
+       stepping" would leave released views and sums that do not describe
+       the masks, and a trial on a layout that is not taped out.
+     - Two jobs and one release. This job takes revision 3 to SIGNOFF
+       PASS unreleased, with no ``views/r3`` and no release run; the
+       testbench is then frozen, and the power recovery becomes a stage
+       of revision 3's flow ahead of the release runs.
+     - release 1.2's clean ``make signoff REVISION=3`` (to come)
+   * - G5
+     - CI placed and proved revision 0's RCK and ran revision 0's early
+       checks, so a landing that broke revision 3's floorplan or placement
+       would pass CI.
+     - CI runs revision 3's bench (every test of revisions 1 and 2 too),
+       places all three levels of revision 3, holds them to the placement,
+       floorplan and pin checks, proves the placed RCK and runs the early
+       check on each level. Revision 0's bench keeps its mutants and
+       coverage, and G1's comparison guards revisions 0 to 2.
+     - CI on the first landing of revision 3's flow
