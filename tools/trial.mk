@@ -19,11 +19,9 @@ TRIAL_PATCH := eco/trial_id_flip.patch
 .PHONY: trial-rtl
 trial-rtl: $(TRIAL_RTL_DIR)/rtl/lsc/lsc_regs.sv $(TRIAL_RTL_DIR)/design.json
 
-# Revision 3's copy is taken as it stands: remaking it here would date its
-# synthesis and layout
-$(TRIAL_RTL_FROM)/rtl/lsc/lsc_regs.sv $(TRIAL_RTL_FROM)/design.json:
-	@echo "no $@: make eco-rtl REVISION=3 writes it"
-	@exit 1
+# Revision 3's copy is taken as it stands (make eco-rtl REVISION=3 writes
+# it): remaking it here would date its synthesis and layout. No rule of
+# this file may name it, or it would take the place of eco.mk's.
 
 $(TRIAL_RTL_DIR)/rtl/lsc/lsc_regs.sv: $(TRIAL_RTL_FROM)/rtl/lsc/lsc_regs.sv $(TRIAL_PATCH) tools/trial.mk
 	rm -rf $(TRIAL_RTL_DIR)/rtl
