@@ -836,7 +836,7 @@ spares                   clusters of 40 with a tie cell for each 10, at
                          small groups of 5 spread over the rest of each
                          level; every tie net stays on M2 and M3
 ID cells                 8 pairs beside their loads, nets on M2 and M3
-top's grid               M6 straps over the partitions 0.864 um wide in
+top's grid               M6 straps over the partitions 1.0 um wide in
                          place of 0.576, at the same 2.7 um pitch, since
                          over the corridor M6 alone carries the current to
                          the M7 straps at its edges

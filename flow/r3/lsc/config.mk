@@ -16,11 +16,11 @@ export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/r3/6_final.gds \
 # corridor, where M7 is the pass-through's, M6 alone carries the current
 # across to the straps at its edges, and revision 2 dropped 1.98% at SS under
 # RCK0's middle. M6 over the partitions carries no signal, so its straps are
-# half as wide again, 0.864 um at the same pitch. At twice the density the
-# last pair crossed DCK's north edge, where the taps come in, and the route
-# left 57 faults there. The offset keeps 0.58 um between that pair and the
-# edge.
-export PDN_PARTITION_M6_WIDTH = 0.864
+# 1.0 um wide at the same pitch. At twice the density the last pair crossed
+# DCK's north edge, where the taps come in, and the route left 57 faults
+# there; 0.864 um straps gave 1.8005%. The offset keeps 0.3 um between the
+# last pair and the edge.
+export PDN_PARTITION_M6_WIDTH = 1.0
 export PDN_PARTITION_M6_OFFSET = 0.3
 export POST_PDN_TCL = $(R3_DIR)/hooks/top_blockages.tcl
 export ID_CELLS = 16
