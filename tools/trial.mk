@@ -89,7 +89,7 @@ trial-id-flip-bad:
 	  $(call trial_orfs,r3trial_bad) run RUN_SCRIPT=$(CURDIR)/flow/eco/trial_route.tcl RUN_LOG_NAME_STEM=5_6_trial_route \
 	  > $(TRIAL_BAD)/route.out 2>&1 && exit 1 || true
 	grep -a '^trial flip: .* shut in' $(TRIAL_BAD)/route.out
-	grep -a -E '^trial flip: stopped|ERROR GRT-0116' $(TRIAL_BAD)/route.out
+	grep -a -E 'trial flip: stopped|ERROR GRT-0116' $(TRIAL_BAD)/route.out
 
 # Masks that the trial changes, from the final DEF and GDS of both layouts
 .PHONY: trial-masks
