@@ -25,6 +25,14 @@ export PDN_PARTITION_M6_OFFSET = 0.3
 export POST_PDN_TCL = $(R3_DIR)/hooks/top_blockages.tcl
 export ID_CELLS = 16
 
+# Hold
+# Flat timing counts the top's input budgets from the mean core_clk arrival
+# over every register, the partitions' included, which comes up to 30 ps
+# before the top's own. With the shared 10 ps the routed top met hold at FF
+# by 10.1 ps on its views, and flat timing found the scan_in[30] path into
+# the top's first chain flop 2.1 ps short. The top keeps 15 ps, as RCK does.
+export HOLD_SLACK_MARGIN = 15
+
 # Placement
 unexport SCREEN_INSTANCES
 export SPARE_INSTANCES = u_regs
