@@ -840,6 +840,9 @@ top's grid               M6 straps over the partitions 1.0 um wide in
                          place of 0.576, at the same 2.7 um pitch, since
                          over the corridor M6 alone carries the current to
                          the M7 straps at its edges
+clock                    a delay cell in front of every RCK's clock pin,
+                         so that RCK's registers stay within 30 ps of the
+                         top's; a hold margin of 15 ps at the top
 corridor's M7            no capacity cut for global routing; the cut over
                          each partition left the gcells at its edges short
                          of tracks for the pass-through, and the

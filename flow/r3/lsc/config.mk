@@ -33,6 +33,16 @@ export ID_CELLS = 16
 # the top's first chain flop 2.1 ps short. The top keeps 15 ps, as RCK does.
 export HOLD_SLACK_MARGIN = 15
 
+# Clock tree
+# One delay cell in front of every RCK's clock pin. Without them RCK0 and
+# RCK3's registers came 35.4 and 38.0 ps before the top's at SS, against
+# 30; with cells at those two alone RCK2 came 33.3 ps before, since the
+# partitions' arrivals move by up to 10 ps from one layout to the next
+# (hooks/top_after_cts.tcl).
+export POST_CTS_TCL = $(R3_DIR)/hooks/top_after_cts.tcl
+export PARTITION_CLOCK_DELAY = u_rck0 1 u_rck1 1 u_rck2 1 u_rck3 1
+export PARTITION_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+
 # Placement
 unexport SCREEN_INSTANCES
 export SPARE_INSTANCES = u_regs
