@@ -836,18 +836,17 @@ spares                   clusters of 40 with a tie cell for each 10, at
                          small groups of 5 spread over the rest of each
                          level; every tie net stays on M2 and M3
 ID cells                 8 pairs beside their loads, nets on M2 and M3
-top's grid               M6 straps over the partitions 1.0 um wide in
-                         place of 0.576, at the same 2.7 um pitch, since
-                         over the corridor M6 alone carries the current to
-                         the M7 straps at its edges
+top's grid               two M6 straps a net over the partitions in every
+                         2.7 um (0.544 and 0.416 um wide) in place of one
+                         of 0.576 um, since over the corridor M6 alone
+                         carries the current to the M7 straps at its edges
 clock                    a delay cell in front of every RCK's clock pin,
                          so that RCK's registers stay within 30 ps of the
                          top's; a hold margin of 15 ps at the top
-corridor's M7            no capacity cut for global routing; the cut over
-                         each partition left the gcells at its edges short
-                         of tracks for the pass-through, and the
-                         partitions' obstructions and the interface nets'
-                         layer ranges keep other nets off M6 and M7 there
+corridor's M7            one capacity cut for global routing from the
+                         die's bottom edge to its top, in place of one over
+                         each partition, whose top edges left a row of
+                         gcells short of tracks for the pass-through
 ======================== =================================================
 
 A later stepping is meant to touch M1 to M3 and the vias V1 and V2 only:

@@ -15,13 +15,15 @@ export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/r3/6_final.gds \
 # The grid keeps revision 2's M7 straps, which are the supply pins. Over the
 # corridor, where M7 is the pass-through's, M6 alone carries the current
 # across to the straps at its edges, and revision 2 dropped 1.98% at SS under
-# RCK0's middle. M6 over the partitions carries no signal, so its straps are
-# 1.0 um wide at the same pitch. At twice the density the last pair crossed
-# DCK's north edge, where the taps come in, and the route left 57 faults
-# there; 0.864 um straps gave 1.8005%. The offset keeps 0.3 um between the
-# last pair and the edge.
-export PDN_PARTITION_M6_WIDTH = 1.0
-export PDN_PARTITION_M6_OFFSET = 0.3
+# RCK0's middle. M6 over the partitions carries no signal, so each net gets
+# two straps in every 2.7 um, 0.544 and 0.416 um wide (widths of M6's
+# table), beside each other. M6 may be at most 0.64 um wide: 1.0 um straps
+# gave 1.63% and broke that rule, 0.864 um gave 1.8005%. Twice as many
+# single straps put the last pair across DCK's north edge, where the taps
+# come in, and the route left 57 faults there. The last strap ends 0.24 um
+# below that edge.
+export PDN_TCL = $(R3_DIR)/hooks/pdn.tcl
+export PDN_PARTITION_M6_STRAPS = VDD 0.544 0.25 VDD 0.416 0.89 VSS 0.544 1.402 VSS 0.416 2.042
 export POST_PDN_TCL = $(R3_DIR)/hooks/top_blockages.tcl
 export ID_CELLS = 16
 
