@@ -69,3 +69,11 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-27-revision2 clock attempt 2,lsc,GDS,0.1,0.0,2.4,not rerun (metal only),0,,e07c7cd+
 2026-12-27-revision2 clock attempt 3,lsc,GDS,2.6,0.0,2.8,not rerun (metal only),0,,206618a
 2026-12-27-release make signoff revision 2,lsc,GDS,2.6,0.0,2.8,not rerun (metal only),0,2072,889a21d
+2026-12-27-r3-layout rck,rck,GDS,27.9,0.0,16.2,29 tracks on 27 gcell edges,0,2959,97b473b
+2026-12-27-r3-layout dck,dck,GDS,27.8,0.0,12.1,0,0,2343,97b473b
+2026-12-27-r3-layout top pins placed again,lsc,grt,,,,"7,604 tracks over",not routed,,93abfee+
+2026-12-27-r3-layout top M6 every 1.35 um,lsc,GDS,,,,0,57 (extraction stopped),,f57e805+
+2026-12-27-r3-layout top M6 0.864 um,lsc,GDS,,,,348 tracks over,0,,3746d29-
+2026-12-27-r3-layout top M6 1.0 um,lsc,GDS,35.8,0.0,14.2,3 tracks over,0 (sign-off DRC M6.W.2 failed),2108,c773baa
+2026-12-27-r3-layout top kept,lsc,GDS,26.9,0.0,13.4,0,0,2052,97b473b
+2026-12-27-r3-trial first run,lsc,GDS,26.9,0.0,13.3,not rerun (metal only),0,2052,97b473b

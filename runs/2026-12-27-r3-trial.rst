@@ -1,0 +1,90 @@
+Revision 3: trial flip of the stepping in metal
+================================================
+
+The trial flips every stepping bit of revision 3 at once, from 0x03 to 0xFC
+(``ID`` 0x4C53_43FC, which no revision reads), as a metal-only stage on
+revision 3's routed top (``make trial-id-flip``, folder ``r3trial``). It is
+not a release. It shows that a later stepping touches only the lowest
+metals: each flipped bit's loads move from the bit's ``u_tie`` to the
+``u_other`` beside it, and only those nets are routed.
+
+This is the first run, on revision 3's first layout (commit 97b473b's
+settings). The recorded run belongs to the final
+layout, after the power recovery.
+
+Stage
+-----
+
+``trial_flip.tcl`` moves the loads of each bit (bits 0, 1, 5, 6 and 7 enter
+an AO332 on B2 and B3, bits 2 to 4 on C2) onto the output net of its
+``u_other``, which had no load. No cell is added, moved or resized.
+``trial_route.tcl`` reads the patched layout from DEF in a scratch session,
+holds all 16,146 other nets as special wiring, and routes the 16 changed
+nets (8 gaining their loads, 8 losing them) on M2 and M3 only. It stops if
+any marker remains on a changed net, a pin is not reached or a shape lies
+off M2 and M3:
+
+::
+
+    trial flip: 16146 nets held, 16 to route
+    trial flip: 0 markers on the changed nets, 0 pins unreached, 0 shapes off M2 and M3
+    trial flip: 8 of 8 stepping bits flipped
+
+With M2 and M3 shut over the first moved pin (``make trial-id-flip-bad``)
+the stage stops, as it must: on this layout at its global route
+(``GRT-0116``), on an earlier layout of the top on its own count (3
+markers on ``u_regs._1089_``).
+
+Masks
+-----
+
+``make trial-masks`` compares the trial's final DEF and GDS with revision
+3's, layer by layer:
+
+========= ============================ =============================
+Layer     DEF shapes removed / added   GDS shapes removed / added
+========= ============================ =============================
+M1        none                         9 / 9
+V1        21 / 21                      9 / 9
+M2        15 / 23                      28 / 50
+V2        4 / 18                       4 / 18
+M3        2 / 9                        6 / 27
+========= ============================ =============================
+
+Components, pins, special nets, rows and tracks are unchanged, and no shape
+changes on V3 or above. The masks that the flip changes are M1 (the
+enclosures of the moved V1 vias), V1, M2, V2 and M3.
+
+Sign-off and proof
+------------------
+
+``signoff run signoff/lsc_r3_trial.toml --only slack,frozen,goals``
+(``build/signoff/trial_r3``, excerpt in ``runs/signoff/lsc_r3_trial_first.txt``):
+
+================================ ========================================
+Check                            Result
+================================ ========================================
+frozen                           PASS, 18 of 18: base layers, outline,
+                                 pins, pin order, clock tree, and V3, M4
+                                 and every layer above unchanged
+slack                            PASS: setup +26.9 ps (SS), hold +13.3 ps
+                                 (FF), every mode
+cells added, moved, resized      0, 0, 0 (16 nets rerouted)
+goals                            ERROR, 2 of 4 items passed: the
+                                 trial's own goals (cells_added and
+                                 cells_moved at most 0) are met; the
+                                 limits' goals ask for figures that
+                                 only a full run measures
+                                 (bench_chirp_cycles, die area)
+================================ ========================================
+
+The whole sign-off of the trial was not run: it belongs to the recorded
+run on the final layout.
+
+The project's proof (``make trial-eq``, ``EQ_REVISION=3t``) finds the
+trial's routed netlist equal to the flipped RTL (``eco/trial_id_flip.patch``,
+exit 0 in 33 s). The planted miswiring puts bit 0's loads back on its old
+tie cell and ends in exit 1 (NOT-EQUIVALENT, 7 s). Its first version moved
+only pin B2 of the AO332, which reads the bit on B2 and B3 as well; that
+copy is functionally unchanged and the proof rightly found it equal, so the
+fault now moves every pin that reads the bit.
