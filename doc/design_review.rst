@@ -602,9 +602,10 @@ released) settles the items below.
        level's final DEF and GDS with release 1.1's record
        (``make release-guard``), and runs nothing of revision 3 if one
        differs.
-     - ``make release-guard``; seen failing in a scratch copy with DCK's
-       ``MACRO_PASSAGE_DENSITY`` at 32 (12 of 18 sums equal, DCK's six
-       differ)
+     - ``make release-guard`` in a clean clone of 51006a2 (15 minutes, 18
+       of 18 sums equal, the pin files equal revision 2's layouts); seen
+       failing in a scratch copy with DCK's ``MACRO_PASSAGE_DENSITY`` at 32
+       (12 of 18 sums equal, DCK's six differ)
    * - G2
      - The full flow places the top's pins again and its supply pins are
        the grid's M7 straps, so a partition outline or grid change moves
@@ -631,9 +632,11 @@ released) settles the items below.
        and M3. The trial routes only the changed nets, on M2 and M3, with
        every other net held, and stops otherwise. Its own sign-off
        configuration keeps the base layers and every layer from V3 up.
-     - ``make tie-nets-check`` on every level, seen failing on a lifted
-       wire; the trial's run record, its proof on the flipped RTL and on
-       a planted miswiring
+     - ``make tie-nets-check`` on every level (16, 8 and 28 tie nets,
+       none above M3), seen failing on a lifted wire; ``make
+       id-cells-check``; the trial's run record (masks M1, V1, M2, V2 and
+       M3 only, frozen and slack checks passing), its proof on the
+       flipped RTL and on a planted miswiring
    * - G4
      - A release of revision 3 followed by a power recovery "on the same
        stepping" would leave released views and sums that do not describe
