@@ -836,10 +836,12 @@ spares                   clusters of 40 with a tie cell for each 10, at
                          small groups of 5 spread over the rest of each
                          level; every tie net stays on M2 and M3
 ID cells                 8 pairs beside their loads, nets on M2 and M3
-top's grid               two M6 straps a net over the partitions in every
-                         2.7 um (0.544 and 0.416 um wide) in place of one
-                         of 0.576 um, since over the corridor M6 alone
-                         carries the current to the M7 straps at its edges
+top's grid               M6 over the partitions in every 2.7 um: VDD
+                         straps of 0.544 and 0.416 um, VSS one of
+                         0.416 um (the grid tool left out its wider one),
+                         in place of one of 0.576 um a net, since over the
+                         corridor M6 alone carries the current to the M7
+                         straps at its edges
 clock                    a delay cell in front of every RCK's clock pin,
                          so that RCK's registers stay within 30 ps of the
                          top's; a hold margin of 15 ps at the top

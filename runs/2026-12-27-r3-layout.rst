@@ -30,7 +30,7 @@ the 2% share. The sign-off drop check reads each partition as one sink at
 its middle, and the worst point was the middle of every RCK, under the
 corridor, where no M7 strap runs and M6 alone carries the current across
 33 um to the straps at the corridor's edges. The M7 straps are the supply
-pins and stay, so four grids below M7 were tried:
+pins and stay, so grids below M7 were tried:
 
 =============================================== =============================
 M6 over the partitions                          Result
@@ -52,8 +52,8 @@ M6 over the partitions                          Result
                                                 deck's M6.W.2 (M6 at most
                                                 0.64 um wide) failed at 144
                                                 places
-two straps a net every 2.7 um, 0.544 and 0.416  VDD 1.23%, VSS 1.82% at SS;
-um wide                                         kept
+two straps a net every 2.7 um, 0.544 and        VDD 1.23%, VSS 1.82% at SS
+0.416 um wide (VSS's wide one left out)         (VSS has one strap); kept
 =============================================== =============================
 
 The grid tool takes only the widths of M6's table for a strap of one net
@@ -65,13 +65,17 @@ power. The 1.8% aimed at leaves a tenth of the top's 2% share as margin.
 
 The kept grid misses 1.8% on VSS by 0.02%, with VDD at 1.23%. The worst
 VSS point is the middle of every RCK again (11.5 mV), while VDD's worst
-moved to the top's own region. Under the corridor over RCK0 the grid tool
-put 420 vias between M6 and M5 on VDD's two straps but 216 on VSS's: the
-second VSS strap, 0.416 um wide at 2.042 um in each pitch, has vias at 12
-crossings only, against 216 for VDD's strap of the same width. Its cause
-was not found in this job, and the item stays open with 1.82% as the best
-figure of a grid that meets the deck (1.63% with 1.0 um straps broke
-M6.W.2).
+moved to the top's own region. The grid tool takes each strap's offset as
+its centre line, not its lower edge, so VSS's 0.544 um strap (centre 1.402
+um) came 0.032 um from VDD's 0.416 um strap, and the tool left it out. VSS
+has the 0.416 um strap alone in each pitch, less than revision 2's 0.576,
+and still drops less than there; VDD has both. A fifth grid with the
+offsets as centre lines (0.522, 1.098, 1.674 and 2.25 um) left out both
+0.416 um straps instead, which came 0.096 um from a strap of their own net,
+so it was not signed off. The item stays open with 1.82% as the best figure
+of a grid that meets the deck (1.63% with 1.0 um straps broke M6.W.2); two
+straps a net at least 0.16 um apart, which the tool keeps, are the next
+step.
 
 Corridor cut
 ------------

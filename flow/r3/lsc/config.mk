@@ -20,8 +20,10 @@ export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/r3/6_final.gds \
 # table), beside each other. M6 may be at most 0.64 um wide: 1.0 um straps
 # gave 1.63% and broke that rule, 0.864 um gave 1.8005%. Twice as many
 # single straps put the last pair across DCK's north edge, where the taps
-# come in, and the route left 57 faults there. The last strap ends 0.24 um
-# below that edge.
+# come in, and the route left 57 faults there. The grid tool takes each
+# offset as the strap's centre line, so VSS's wide strap here comes 0.032 um
+# from VDD's narrow one and is left out: VSS has the 0.416 um strap alone
+# and drops 1.82% at SS, VDD 1.23%.
 export PDN_TCL = $(R3_DIR)/hooks/pdn.tcl
 export PDN_PARTITION_M6_STRAPS = VDD 0.544 0.25 VDD 0.416 0.89 VSS 0.544 1.402 VSS 0.416 2.042
 export POST_PDN_TCL = $(R3_DIR)/hooks/top_blockages.tcl
