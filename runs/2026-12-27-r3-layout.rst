@@ -93,7 +93,7 @@ the same, y ends on gcell boundaries            955 to 1,845
 the same, corridor edges on gcell boundaries    2,818 to
                                                 3,258
 one region down the corridor, to the die's top  2 and 8      348 (column at x = 132)
-edge                                                         and 3 (kept)
+edge                                                         and 0 and 3 (kept)
 the same, corridor edges on gcell boundaries                 611 and 1,077 (the edge
                                                              column)
 the whole die                                                299
@@ -108,10 +108,10 @@ the die's origin), the cut's edges only moved the short row or column.
 Without any cut nothing was over, but the detailed route then ran
 ``strip_net14040`` 46 um down the corridor over DCK on M7, which the layout
 check of top nets over a partition fails. Revision 3 keeps one cut from
-the die's bottom edge to its top. Its global route ends 3 tracks over on
-3 gcell edges: one on M7 in the corridor in the row of RCK0's top edge and
-two horizontal ones in the channel above RCK0, all carrying pass-through
-nets. The detailed route is clean.
+the die's bottom edge to its top. With the 1.0 um straps its global route
+ended 3 tracks over on 3 gcell edges (one on M7 in the corridor in the row
+of RCK0's top edge, two horizontal in the channel above RCK0); the kept
+layout, with the final grid, ends with none. The detailed route is clean.
 
 Hold across the hierarchy
 -------------------------
@@ -171,7 +171,7 @@ RCK              1,291 tracks on 894 edges   29 tracks on 27 edges
                  (the base layout, which
                  revisions 1 and 2 keep)
 DCK              0                           0
-top              1,077 tracks on 574 edges   3 tracks on 3 edges
+top              1,077 tracks on 574 edges   0
 ================ =========================== ==============================
 
 RCK's overflow, 1,300 tracks over the adjusted capacity over the odd banks
