@@ -73,9 +73,17 @@ and still drops less than there; VDD has both. A fifth grid with the
 offsets as centre lines (0.522, 1.098, 1.674 and 2.25 um) left out both
 0.416 um straps instead, which came 0.096 um from a strap of their own net,
 so it was not signed off. The item stays open with 1.82% as the best figure
-of a grid that meets the deck (1.63% with 1.0 um straps broke M6.W.2); two
-straps a net at least 0.16 um apart, which the tool keeps, are the next
-step.
+of a signed-off grid (1.63% with 1.0 um straps broke M6.W.2).
+
+The next step was tried once, outside the kept flow: the same four straps
+with every gap 0.16 um (centre lines 0.422, 1.062, 1.702 and 2.342 um,
+0.15 um from DCK's north edge), in a scratch variant ``r3g`` laid out at 6
+threads with ``PDN_PARTITION_M6_STRAPS`` on the command line. The tool kept
+all four straps, global routing ended with no edge over, detailed routing
+with 0 markers, and a sign-off run of the power and drop checks alone
+(``build/signoff/r3g_ir``, a scratch configuration) gave VDD 1.24% and VSS
+1.28% at SS (194.11 mW). Nothing else of that layout was checked (no DRC,
+timing or own checks), so it is not revision 3's layout yet.
 
 Corridor cut
 ------------
