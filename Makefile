@@ -199,6 +199,7 @@ checks-r3:
 	$(MAKE) place-checks floorplan-check PLACE_LEVEL=dck PLACE_VARIANT=r3
 	$(MAKE) floorplan-check PLACE_LEVEL=lsc PLACE_VARIANT=r3
 	$(MAKE) id-cells-check
+	$(MAKE) memory-gates-check
 
 # Every stepping bit of revision 3 reaches the read path from its tie cell,
 # with the tie cell of the other value beside it, in the synthesized top and
@@ -213,6 +214,28 @@ id-cells-check-bad:
 	sed 's/u_regs.g_id.g_bit\[3\].g_zero.u_other/u_regs.g_id_gone/' build/eco3/syn/lsc/synth.v > build/checks/bad/id_cells.v
 	python3 scripts/check_id_cells.py build/checks/bad/id_cells.v > build/checks/bad/id_cells.txt && exit 1 || \
 	  grep '^FAIL  bit 3: u_other missing' build/checks/bad/id_cells.txt
+
+# Every memory clock pin of revision 3 has a clock gate of its own beside it,
+# in the placed layout and in the final one, whichever exist
+MEMORY_LEF_DIR := $(PLATFORM_DIR)/lef
+MEMORY_GATES_rck := 8
+MEMORY_GATES_dck := 2
+memory_gate_defs = $(or $(wildcard $(call R3_PLACED,$(1)) build/flow/$(1)/results/asap7/$(1)/r3/6_final.def),$(call R3_PLACED,$(1)))
+.PHONY: memory-gates-check memory-gates-check-bad
+memory-gates-check:
+	$(foreach level,rck dck,$(foreach def,$(call memory_gate_defs,$(level)), \
+	  python3 scripts/check_memory_gates.py --def $(def) --expect $(MEMORY_GATES_$(level)) \
+	    $(foreach memory,$(MACRO_VIEWS_$(level)),--lef $(MEMORY_LEF_DIR)/$(memory).lef) | tail -n 1;))
+
+# One bank's read clock gate moved 20 um north in a copy of the placed RCK
+memory-gates-check-bad:
+	mkdir -p build/checks/bad
+	awk '$$2 == "u_energy.u_bank_odd1.u_gate_read.u_cell" { moved = 1 } \
+	  moved && /PLACED|FIXED/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) += 20000; break }; moved = 0 } 1' \
+	  $(call R3_PLACED,rck) > build/checks/bad/memory_gates.def
+	python3 scripts/check_memory_gates.py --def build/checks/bad/memory_gates.def --expect 8 \
+	  --lef $(MEMORY_LEF_DIR)/fakeregfile_128x64.lef > build/checks/bad/memory_gates.txt && exit 1 || \
+	  grep '^FAIL  u_energy.u_bank_odd1.u_macro/rclk: gate .* um away' build/checks/bad/memory_gates.txt
 
 # Revision 3 drops in for revision 2: every placed pin, signal and supply,
 # has the layer and box that revision 2's layout gave pins/ (revision 3 fixes
@@ -438,7 +461,7 @@ eq-metal: eco-rtl
 SIGNOFF_SCRIPTS_0 := fourstate scan-shift flat-timing clock-tree-report layout-checks pin-order-check
 SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros eq-eco
 SIGNOFF_SCRIPTS_2 := $(SIGNOFF_SCRIPTS_0) eq-metal
-SIGNOFF_SCRIPTS_3 := $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check id-cells-check
+SIGNOFF_SCRIPTS_3 := $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check id-cells-check memory-gates-check
 SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
 
 # Revision 3 first rebuilds revisions 0 to 2 and holds them to release 1.1,

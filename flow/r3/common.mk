@@ -22,3 +22,11 @@ export POST_GLOBAL_PLACE_TCL = $(R3_DIR)/hooks/after_place.tcl
 export SPARE_TIE_LOADS = 10
 export SPARE_SPREAD_CELLS = NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 1 \
   AOI22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+
+# Memory clock gates
+# Each memory clock pin has a clock gate of its own (the memory wrappers),
+# placed beside the pin after the main placement (hooks/memory_gates.tcl).
+# The gates, not the pins, come off the clock net while the tree is built,
+# and the shared after_cts.tcl hangs them on the register tree.
+export PRE_CTS_TCL = $(R3_DIR)/hooks/before_cts.tcl
+export MEMORY_GATE_CELL = ICGx5_ASAP7_75t_R
