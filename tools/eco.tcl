@@ -16,7 +16,12 @@ set skew_args {}
 if {[info exists ::env(ROUTED_CLOCK_MAX_SKEW)]} {
   set skew_args [list -max_skew $::env(ROUTED_CLOCK_MAX_SKEW)]
 }
-repair_clock_tree -max_slew $::env(CLOCK_MAX_SLEW) {*}$skew_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# A level whose clock arrivals across a boundary were set by hand after the
+# tree (the top's partition clock pins) sets KEEP_ROUTED_CLOCK_TREE, since
+# the routed rounds balance those offsets away
+if {![info exists ::env(KEEP_ROUTED_CLOCK_TREE)]} {
+  repair_clock_tree -max_slew $::env(CLOCK_MAX_SLEW) {*}$skew_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
+}
 
 repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \

@@ -232,8 +232,18 @@ endif
 pnr-metal-layout:
 	$(MAKE) -f $(PROJECT)/tools/pnr.mk LEVEL=$(LEVEL) VARIANT=$(VARIANT) pnr-metal-plan pnr-metal-edit pnr-metal-route pnr-final
 
+# Revision 3's top: SLVT cells with slack to spare become LVT or RVT on the
+# routed database (flow/r3/vt_swap.tcl), ahead of the final stages
+VT_SWAP := $(if $(and $(filter r3,$(VARIANT)),$(filter lsc,$(LEVEL))),pnr-vt-swap)
+
+.PHONY: pnr-vt-swap
+pnr-vt-swap:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/r3/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_swap
+	cp $(RESULTS)/5_5_vt_swap.odb $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/5_5_vt_swap.spef
+
 pnr-layout:
-	$(MAKE) -f $(PROJECT)/tools/pnr.mk LEVEL=$(LEVEL) pnr-cts pnr-grt pnr-route pnr-eco pnr-final
+	$(MAKE) -f $(PROJECT)/tools/pnr.mk LEVEL=$(LEVEL) pnr-cts pnr-grt pnr-route pnr-eco $(VT_SWAP) pnr-final
 
 # Routed timing by mode and corner, from the final SPEF
 pnr-routed-timing: $(FINAL)
