@@ -17,15 +17,13 @@ export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/r3/6_final.gds \
 # across to the straps at its edges, and revision 2 dropped 1.98% at SS under
 # RCK0's middle. M6 over the partitions carries no signal, so each net gets
 # two straps in every 2.7 um, 0.544 and 0.416 um wide (widths of M6's
-# table), beside each other. M6 may be at most 0.64 um wide: 1.0 um straps
-# gave 1.63% and broke that rule, 0.864 um gave 1.8005%. Twice as many
-# single straps put the last pair across DCK's north edge, where the taps
-# come in, and the route left 57 faults there. The grid tool takes each
-# offset as the strap's centre line, so VSS's wide strap here comes 0.032 um
-# from VDD's narrow one and is left out: VSS has the 0.416 um strap alone
-# and drops 1.82% at SS, VDD 1.23%.
+# table). M6 may be at most 0.64 um wide: 1.0 um straps broke that rule.
+# The grid tool takes each offset as the strap's centre line and leaves out
+# a strap that comes too close to another: with 0.032 um between VSS's wide
+# strap and VDD's narrow one, VSS kept one strap and dropped 1.82% at SS.
+# The straps stand 0.16 um apart, the last 0.15 um from DCK's north edge.
 export PDN_TCL = $(R3_DIR)/hooks/pdn.tcl
-export PDN_PARTITION_M6_STRAPS = VDD 0.544 0.25 VDD 0.416 0.89 VSS 0.544 1.402 VSS 0.416 2.042
+export PDN_PARTITION_M6_STRAPS = VDD 0.544 0.422 VDD 0.416 1.062 VSS 0.544 1.702 VSS 0.416 2.342
 export POST_PDN_TCL = $(R3_DIR)/hooks/top_blockages.tcl
 export ID_CELLS = 16
 
@@ -40,12 +38,25 @@ export HOLD_SLACK_MARGIN = 15
 # Clock tree
 # One delay cell in front of every RCK's clock pin. Without them RCK0 and
 # RCK3's registers came 35.4 and 38.0 ps before the top's at SS, against
-# 30; with cells at those two alone RCK2 came 33.3 ps before, since the
-# partitions' arrivals move by up to 10 ps from one layout to the next
-# (hooks/top_after_cts.tcl).
+# 30, because the tree reaches each partition's pin by its view's latest
+# register (hooks/top_after_cts.tcl).
 export POST_CTS_TCL = $(R3_DIR)/hooks/top_after_cts.tcl
 export PARTITION_CLOCK_DELAY = u_rck0 1 u_rck1 1 u_rck2 1 u_rck3 1
 export PARTITION_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+
+# The routed repair leaves the top's tree as the tree stage left it. Its
+# clock rounds resized the trunk's buffers towards the partitions, which
+# moved RCK's mean arrival by up to 20 ps from one layout to the next, and
+# lengthened core_clk's branches after cfg_clk had been matched to them
+# (cfg_clk 27.7 ps early at FF). Held to zero useful skew, they balanced the
+# delay cells away (RCK 49 to 54 ps early at SS). cfg_clk keeps the lead of
+# revisions 0 to 2 (CFG_CLK_LEAD, 40 ps): a lead of 10 gave one buffer more
+# and cfg_clk came 51.3 ps after core_clk at SS.
+export KEEP_ROUTED_CLOCK_TREE = 1
+
+# Flow-only hold margin on the top's own scan inputs (lsc/clock_tree.sdc)
+export CLOCK_TREE_SDC = $(R3_DIR)/lsc/clock_tree.sdc
+export CLOCK_TREE_BASE_SDC = $(SDC_FILE)
 
 # Placement
 unexport SCREEN_INSTANCES
@@ -56,3 +67,9 @@ export POST_GLOBAL_PLACE_TCL = $(R3_DIR)/hooks/top_after_place.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(R3_DIR)/hooks/top_before_grt.tcl
+
+# Leakage recovery after the route
+# SLVT cells keep at least this much setup slack (ps) at SS when they go to
+# LVT or RVT (vt_swap.tcl), which leaves room for a later metal change and
+# for the few ps between the router's timing and sign-off's.
+export VT_SWAP_SETUP_MARGIN = 20
