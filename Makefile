@@ -406,7 +406,7 @@ layout-checks-bad:
 VIEWS_REVISIONS_0 := 0
 VIEWS_REVISIONS_1 := 0 1
 VIEWS_REVISIONS_2 := 0 1 2
-VIEWS_REVISIONS_3 :=
+VIEWS_REVISIONS_3 := 3
 
 signoff-runs: $(LAYOUT_$(REVISION))
 	$(foreach revision,$(VIEWS_REVISIONS_$(REVISION)),$(MAKE) views REVISION=$(revision);)
