@@ -144,19 +144,20 @@ $(foreach level,$(VIEWS_LEVELS), \
     $(eval $(call views_timing,$(level),$(corner)))) \
   $(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(level),$(mode)))))
 
-# Revision 3 commits its layout, netlist and parasitics too, compressed
-# without names or dates so that they repeat. One SPEF serves every corner.
+# Revision 3 commits its layout, netlist and parasitics too, compressed so
+# that they repeat (scripts/view_archive.py). One SPEF serves every corner.
+views_refuse = --refuse '$(CURDIR)' --refuse '$(or $(realpath build),$(CURDIR)/build)'
 define views_packed
-$(VIEWS_DIR)/$(1)/$(1).gds.gz: $(VIEWS_DIR)/$(1)/$(1).gds
-	gzip -n -9 -c $$< > $$@.part
+$(VIEWS_DIR)/$(1)/$(1).gds.gz: $(VIEWS_DIR)/$(1)/$(1).gds scripts/view_archive.py
+	python3 scripts/view_archive.py gds $$< $$@.part
 	mv $$@.part $$@
 
-$(VIEWS_DIR)/$(1)/$(1).v.gz: $(VIEWS_DIR)/$(1)/$(1).v
-	gzip -n -9 -c $$< > $$@.part
+$(VIEWS_DIR)/$(1)/$(1).v.gz: $(VIEWS_DIR)/$(1)/$(1).v scripts/view_archive.py
+	python3 scripts/view_archive.py verilog $$< $$@.part $(views_refuse)
 	mv $$@.part $$@
 
-$(VIEWS_DIR)/$(1)/$(1).spef.gz: $(VIEWS_DIR)/$(1)/$(1)_SS.spef
-	gzip -n -9 -c $$< > $$@.part
+$(VIEWS_DIR)/$(1)/$(1).spef.gz: $(VIEWS_DIR)/$(1)/$(1)_SS.spef scripts/view_archive.py
+	python3 scripts/view_archive.py spef $$< $$@.part $(views_refuse)
 	mv $$@.part $$@
 endef
 ifeq ($(REVISION),3)
