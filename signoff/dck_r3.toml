@@ -12,6 +12,13 @@ synth = "build/eco3/syn/dck/synth.v"
 def = "build/flow/dck/results/asap7/dck/r3/6_final.def"
 gds = "build/flow/dck/results/asap7/dck/r3/6_final.gds"
 
+# Power at SS on the workload. Revision 3's first layout drew 20.3 mW at
+# DCK, most of it in the memories' clock pins (run record
+# "Revision 3: power breakdown at SS", section Summary)
+[[goal]]
+figure = "power_mw"
+max = 17.5
+
 # Revision 2's layout is the start: the top's drop-in keeps DCK's outline and
 # pins
 [frozen]
@@ -84,3 +91,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; in RTL scan_out is tied low"
+
+# Hand-off views, which make views builds and views/r3 holds
+[[rebuilt]]
+committed = "views/r3/dck/dck.lef"
+built = "build/views/r3/dck/dck.lef"
+
+[[rebuilt]]
+committed = "views/r3/dck/dck_*.lib"
+built = "build/views/r3/dck/dck_*.lib"
+
+[[rebuilt]]
+committed = "views/r3/dck/dck_*.sdc"
+built = "build/views/r3/dck/dck_*.sdc"
+
+[[rebuilt]]
+committed = "views/r3/dck/dck.pins"
+built = "build/views/r3/dck/dck.pins"
+
+[[rebuilt]]
+committed = "views/r3/dck/dck.gds.gz"
+built = "build/views/r3/dck/dck.gds.gz"
+
+[[rebuilt]]
+committed = "views/r3/dck/dck.v.gz"
+built = "build/views/r3/dck/dck.v.gz"
+
+[[rebuilt]]
+committed = "views/r3/dck/dck.spef.gz"
+built = "build/views/r3/dck/dck.spef.gz"

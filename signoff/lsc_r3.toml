@@ -19,6 +19,13 @@ gds = "build/flow/lsc/results/asap7/lsc/r3/6_final.gds"
 [power]
 corner = "SS"
 
+# Power at SS on the workload. Revision 3's first layout drew 194.0 mW at
+# the top, partitions included, most of it in the memories' clock pins (run record
+# "Revision 3: power breakdown at SS", section Summary)
+[[goal]]
+figure = "power_mw"
+max = 158
+
 # Revision 2's routed top is the start: the SoC lands on the same pins
 [frozen]
 start = "build/flow/lsc/results/asap7/lsc/eco2/6_final.def"
@@ -47,3 +54,32 @@ lef = "$dck_views/dck.lef"
 gds = "$dck_views/6_final.gds"
 lib = { slow = "$dck_views/dck_wc.lib", typical = "$dck_views/dck_tc.lib", fast = "$dck_views/dck_bc.lib" }
 report = "build/signoff/dck_r3/report.json"
+
+# Hand-off views, which make views builds and views/r3 holds
+[[rebuilt]]
+committed = "views/r3/lsc/lsc.lef"
+built = "build/views/r3/lsc/lsc.lef"
+
+[[rebuilt]]
+committed = "views/r3/lsc/lsc_*.lib"
+built = "build/views/r3/lsc/lsc_*.lib"
+
+[[rebuilt]]
+committed = "views/r3/lsc/lsc_*.sdc"
+built = "build/views/r3/lsc/lsc_*.sdc"
+
+[[rebuilt]]
+committed = "views/r3/lsc/lsc.pins"
+built = "build/views/r3/lsc/lsc.pins"
+
+[[rebuilt]]
+committed = "views/r3/lsc/lsc.gds.gz"
+built = "build/views/r3/lsc/lsc.gds.gz"
+
+[[rebuilt]]
+committed = "views/r3/lsc/lsc.v.gz"
+built = "build/views/r3/lsc/lsc.v.gz"
+
+[[rebuilt]]
+committed = "views/r3/lsc/lsc.spef.gz"
+built = "build/views/r3/lsc/lsc.spef.gz"
