@@ -9,3 +9,4 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(R3_DIR)/hooks/after_place.tcl $(R3_DIR)/hooks
   $(R3_DIR)/hooks/spares.tcl $(R3_DIR)/hooks/id_cells.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(R3_DIR)/hooks/top_after_cts.tcl $(R3_DIR)/hooks/before_cts.tcl \
   $(wildcard $(R3_DIR)/$(DESIGN_NAME)/clock_tree.sdc)
+$(RESULTS_DIR)/5_1_grt.odb: $(wildcard $(R3_DIR)/hooks/before_grt.tcl)

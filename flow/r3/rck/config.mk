@@ -9,3 +9,9 @@ unexport SCREEN_INSTANCES
 export SPARE_INSTANCES = u_parseval_cmp_a u_parseval_cmp_b
 export SPARE_MINIMUM = 80
 export SPARE_SPREAD = 6 2
+
+# Routing
+# The gates of each bank share one clock buffer, fed one level above the
+# leaf buffers (hooks/before_grt.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(R3_DIR)/hooks/before_grt.tcl
+
