@@ -237,18 +237,20 @@ memory-gates-check-bad:
 	  --lef $(MEMORY_LEF_DIR)/fakeregfile_128x64.lef > build/checks/bad/memory_gates.txt && exit 1 || \
 	  grep '^FAIL  u_energy.u_bank_odd1.u_macro/rclk: gate .* um away' build/checks/bad/memory_gates.txt
 
-# Revision 3 drops in for revision 2: every placed pin, signal and supply,
-# has the layer and box that revision 2's layout gave pins/ (revision 3 fixes
-# them all, so the status is left out), and the top's pins keep revision 2's
-# committed order
+# Revision 3 drops in for revision 2: every pin, signal and supply, of the
+# placed layout and of the final one, whichever exist, has the layer and box
+# that revision 2's layout gave pins/ (revision 3 fixes them all, so the
+# status is left out), and the top's pins keep revision 2's committed order
 R3_PLACED = build/flow/$(1)/results/asap7/$(1)/r3/placed.def
+R3_PIN_DEFS = $(or $(wildcard $(call R3_PLACED,$(1)) build/flow/$(1)/results/asap7/$(1)/r3/6_final.def),$(call R3_PLACED,$(1)))
 pins-r3:
 	status=0; \
-	$(foreach level,$(LEVELS),python3 scripts/pins_from_def.py --def $(call R3_PLACED,$(level)) --source x \
+	$(foreach level,$(LEVELS),$(foreach def,$(call R3_PIN_DEFS,$(level)), \
+	  python3 scripts/pins_from_def.py --def $(def) --source x \
 	  | tail -n +2 | cut -d ' ' -f 1-7 | diff -q - <(tail -n +2 flow/r3/pins/$(level).txt | cut -d ' ' -f 1-7) > /dev/null \
-	  && echo "PASS  $(level): every pin as in flow/r3/pins/$(level).txt" \
-	  || { echo "FAIL  $(level): pins differ from flow/r3/pins/$(level).txt"; status=1; };) \
-	python3 scripts/pin_order.py check --def $(call R3_PLACED,lsc) --order views/r2/lsc/lsc.pins || status=1; \
+	  && echo "PASS  $(def): every pin as in flow/r3/pins/$(level).txt" \
+	  || { echo "FAIL  $(def): pins differ from flow/r3/pins/$(level).txt"; status=1; };)) \
+	$(foreach def,$(call R3_PIN_DEFS,lsc),python3 scripts/pin_order.py check --def $(def) --order views/r2/lsc/lsc.pins || status=1;) \
 	exit $$status
 
 # One north pin of a copy of the placed top moved 20 um east, past its
