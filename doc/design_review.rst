@@ -656,3 +656,70 @@ released) settles the items below.
        check on each level. Revision 0's bench keeps its mutants and
        coverage, and G1's comparison guards revisions 0 to 2.
      - CI on the first landing of revision 3's flow
+
+Revision 3's power recovery
+---------------------------
+
+The second job of revision 3 recovers power ahead of release 1.2, with the
+testbench locked, so the workload that sets the power figures is the one
+the first job measured. Each item below names the run or check that covers
+it on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - A plan that took DCK's log RAMs as busy once per chirp would set its
+       target on the wrong activity: they alternate by column, one read and
+       one write every two beats, and run in every cycle of Doppler
+       traffic, so chip-select gating saves about half their clock power.
+     - The specification states the RAMs' real activity (Revision 3,
+       Memory clock gates), and DCK's target is 17.5 mW. RCK's target
+       rests on the idle bank pair alone, since the accumulating pair stays
+       busy on back-to-back chirps.
+     - The breakdown after the recovery, by group and memory, from dck-r3's
+       recorded sign-off run (run record of the power recovery)
+   * - H2
+     - The sign-off figure adds a fixed allowance to each memory's Liberty
+       power (38 mW in all), so a target set on one basis and measured on
+       another means nothing, and the top's figure counts its partitions.
+     - The targets are the sign-off runs' own power figures at SS on the
+       workload, the partitions counted at their own runs at the top, and
+       the breakdown shows each level with and without the allowance.
+     - The breakdown's totals against each sign-off run's power figure
+       (``make power``, within 0.01%)
+   * - H3
+     - Gating registers ranked by the power list would put a new enable on
+       the taps, copy A's delay and the compares, which load every cycle, and
+       a held value there hides a mismatch of copy B.
+     - No register gains a clock gate in revision 3: the memory gates alone
+       reach the targets. The taps, copy A's delay, the compares and the
+       fault path keep loading every cycle.
+     - The sign-off equivalence of revision 3's netlists with their RTL
+       (rck-r3, dck-r3, lsc-r3), and the locked testbench's mismatch runs
+   * - H4
+     - A mutant that ties a memory gate's enable high changes no output, and
+       the locked testbench cannot gain a test for it.
+     - The sign-off command sets aside mutants that change only a kit RAM's
+       pins while idle. A survivor left in the new gates would stay listed
+       with its reason.
+     - rck-r3's and dck-r3's mutant checks. No mutant in the memory
+       wrappers or their gates survives: RCK's draw caught a gate's clock
+       stuck at 0 and a bank's write address bit inverted; DCK's caught a
+       RAM's gated clock stuck at 0 and set aside a gate's test enable
+       inverted and a gate enable stuck at 1 (idle RAM pins only)
+   * - H5
+     - A slack filter for the Vt swap would pick clock buffers, which lie
+       on no data path, and a slower buffer on ``cfg_clk``'s branch or a
+       partition's branch shifts it at every corner against the thin hold
+       margin.
+     - The swap (``flow/r3/vt_swap.tcl``) never touches a cell that a
+       clock reaches, the ID cells or the spares, and keeps 20 ps of setup
+       slack at SS on every path through a swapped cell.
+     - Flat timing at FF and the clock arrival report on the final layout,
+       run after the swap in ``make signoff REVISION=3``
