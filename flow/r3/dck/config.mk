@@ -11,3 +11,6 @@ export SPARE_SPREAD = 6 2
 # squares, +12.3 ps alone, +3.6 ps across the hierarchy), so DCK keeps 15 ps
 # as RCK and the top do.
 export HOLD_SLACK_MARGIN = 15
+
+# Memory clock gates in front of the RAMs' clock pins (hooks/memory_gates.tcl)
+export MEMORY_GATE_BESIDE_PINS = 1
