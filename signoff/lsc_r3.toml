@@ -20,8 +20,8 @@ gds = "build/flow/lsc/results/asap7/lsc/r3/6_final.gds"
 corner = "SS"
 
 # Power at SS on the workload. Revision 3's first layout drew 194.0 mW at
-# the top, partitions included, most of it in the memories' clock pins (run record
-# "Revision 3: power breakdown at SS", section Summary)
+# the top, partitions included, most of it in the memories' clock pins
+# (run record "Revision 3: power breakdown at SS", section Summary)
 [[goal]]
 figure = "power_mw"
 max = 158
