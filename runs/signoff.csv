@@ -26,18 +26,18 @@ dck-r2,synth_cells,12975
 dck-r2,timed_endpoints,16590
 dck-r2,wire_length_um,86118.7
 dck-r3,bench_chirp_cycles,512
-dck-r3,cell_area_um2,2342.98
+dck-r3,cell_area_um2,2351.56
 dck-r3,core_area_um2,7744.9
 dck-r3,die_area_um2,8030.66
 dck-r3,excepted_endpoints,0
 dck-r3,exceptions,1
-dck-r3,hold_slack_ns,0.012096
+dck-r3,hold_slack_ns,0.015913
 dck-r3,period_ns,0.888889
-dck-r3,power_mw,20.2545
-dck-r3,setup_slack_ns,0.027829
-dck-r3,synth_cells,12975
-dck-r3,timed_endpoints,16590
-dck-r3,wire_length_um,86463.1
+dck-r3,power_mw,15.9078
+dck-r3,setup_slack_ns,0.031338
+dck-r3,synth_cells,13058
+dck-r3,timed_endpoints,16596
+dck-r3,wire_length_um,86821.2
 lsc,bench_chirp_cycles,512
 lsc,cell_area_um2,2048.37
 lsc,core_area_um2,53225
@@ -81,19 +81,19 @@ lsc-r2,synth_cells,5616
 lsc-r2,timed_endpoints,18152
 lsc-r2,wire_length_um,330584
 lsc-r3,bench_chirp_cycles,512
-lsc-r3,cell_area_um2,2051.9
+lsc-r3,cell_area_um2,2096.31
 lsc-r3,core_area_um2,53225
 lsc-r3,die_area_um2,54885.6
 lsc-r3,excepted_endpoints,2966
 lsc-r3,exceptions,8
-lsc-r3,hold_slack_ns,0.013394
+lsc-r3,hold_slack_ns,0.013538
 lsc-r3,max_delays_ns,12.6667
 lsc-r3,period_ns,0.888889
-lsc-r3,power_mw,193.971
-lsc-r3,setup_slack_ns,0.026937
-lsc-r3,synth_cells,5636
+lsc-r3,power_mw,111.938
+lsc-r3,setup_slack_ns,0.001985
+lsc-r3,synth_cells,5630
 lsc-r3,timed_endpoints,18150
-lsc-r3,wire_length_um,304006
+lsc-r3,wire_length_um,314592
 rck,bench_chirp_cycles,512
 rck,cell_area_um2,2977.57
 rck,core_area_um2,8211.46
@@ -134,15 +134,15 @@ rck-r2,synth_cells,15766
 rck-r2,timed_endpoints,21426
 rck-r2,wire_length_um,186268
 rck-r3,bench_chirp_cycles,512
-rck-r3,cell_area_um2,2958.57
+rck-r3,cell_area_um2,2992.02
 rck-r3,core_area_um2,8211.46
 rck-r3,die_area_um2,8503.06
 rck-r3,excepted_endpoints,0
 rck-r3,exceptions,1
-rck-r3,hold_slack_ns,0.01623
+rck-r3,hold_slack_ns,0.015537
 rck-r3,period_ns,0.888889
-rck-r3,power_mw,42.1122
-rck-r3,setup_slack_ns,0.027883
-rck-r3,synth_cells,15766
-rck-r3,timed_endpoints,21426
-rck-r3,wire_length_um,172434
+rck-r3,power_mw,22.9588
+rck-r3,setup_slack_ns,0.030196
+rck-r3,synth_cells,15866
+rck-r3,timed_endpoints,21450
+rck-r3,wire_length_um,174443
