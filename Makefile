@@ -467,13 +467,14 @@ SIGNOFF_SCRIPTS_3 := $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check id-cells-check 
 SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
 
 # Revision 3 first rebuilds revisions 0 to 2 and holds them to release 1.1,
-# and runs nothing of its own where they differ
+# and runs nothing of its own where they differ (no comma may stand in the
+# message below, since it sits inside $(if))
 SIGNOFF_FIRST_3 := release-guard
 
 signoff:
 	status=0; \
 	$(if $(SIGNOFF_FIRST_$(REVISION)),$(MAKE) $(SIGNOFF_FIRST_$(REVISION)) THREADS=$(THREADS) || \
-	  { echo "signoff: $(SIGNOFF_FIRST_$(REVISION)) failed, so no check of revision $(REVISION) was run"; exit 1; };) \
+	  { echo "signoff: $(SIGNOFF_FIRST_$(REVISION)) failed and no check of revision $(REVISION) was run"; exit 1; };) \
 	$(MAKE) signoff-runs THREADS=$(THREADS) || status=1; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$step THREADS=$(THREADS) || { status=1; echo "signoff: $$step failed"; }; \
