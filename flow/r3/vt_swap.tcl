@@ -147,7 +147,8 @@ while {[llength $nets] > 0} {
   }
 }
 
-# Groups that are never touched, each cell counted in the first that takes it,
+# Groups that are never touched, each cell counted in the first that takes it
+# (the spares are the clusters and the strip spare repeaters),
 # and the candidates with their worst setup slack at SS
 set setup_before [worst $slow max]
 set setup_tns_before [tns $slow max]
@@ -171,7 +172,7 @@ foreach inst [$block getInsts] {
     set group clock
   } elseif {[string match u_regs.g_id.* $name]} {
     set group id
-  } elseif {[string match spare* $name]} {
+  } elseif {[string match *spare* $name]} {
     set group spare
   }
   if {$group ne ""} { incr all($group) }
@@ -303,7 +304,7 @@ puts $rpt ""
 puts $rpt [format "%-40s %8s %8s" "Kept as they are" "SLVT" "all Vt"]
 puts $rpt [format "%-40s %8d %8d" "clock network cells" $kept(clock) $all(clock)]
 puts $rpt [format "%-40s %8s %8d" "  of them registers, as clock sinks" "" $registers]
-foreach {group text} {id "ID cells (u_regs.g_id.*)" spare "spares (spare*)"} {
+foreach {group text} {id "ID cells (u_regs.g_id.*)" spare "spares (*spare*)"} {
   puts $rpt [format "%-40s %8d %8d" $text $kept($group) $all($group)]
 }
 puts $rpt [format "%-40s %8d" "fill and decap cells (no timing)" $kept(physical)]
