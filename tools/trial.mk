@@ -1,6 +1,7 @@
 # Trial of revision 3: every stepping bit flipped in metal on revision 3's
 # routed top, with laypnr and eqcheck, from the project root
 #   make trial-rtl           revision 3's RTL with eco/trial_id_flip.patch, in build/eco3t
+#   make trial-syn           the trial RTL synthesized, for the trial's sign-off
 #   make trial-id-flip       the metal stage and the final stages, into the r3trial variant
 #   make trial-id-flip-bad   the routing step with one changed pin shut in, which must stop
 #   make trial-masks         the layers on which the trial differs from revision 3
@@ -35,6 +36,22 @@ $(TRIAL_RTL_DIR)/design.json: $(TRIAL_RTL_FROM)/design.json tools/trial.mk
 	mkdir -p $(@D)
 	sed 's|"$(TRIAL_RTL_FROM)/rtl/|"$(TRIAL_RTL_DIR)/rtl/|g' $< > $@
 	! cmp -s $< $@
+
+# Synthesis of the trial RTL, against revision 3's partition views. The
+# layout does not use it: the trial is a metal change on revision 3's
+# netlist. It is the synthesized netlist that the trial's sign-off compares
+# with the trial's final one.
+TRIAL_SYN_DIR := $(TRIAL_RTL_DIR)/syn/lsc
+TRIAL_VIEWS := build/flow/rck/results/asap7/rck/r3/rck_wc.lib build/flow/dck/results/asap7/dck/r3/dck_wc.lib
+
+.PHONY: trial-syn
+trial-syn: $(TRIAL_SYN_DIR)/synth.v
+$(TRIAL_SYN_DIR)/synth.v: $(TRIAL_RTL_DIR)/rtl/lsc/lsc_regs.sv $(TRIAL_RTL_DIR)/design.json tools/synth.tcl \
+    constraints/lsc_func.sdc constraints/lsc_common.sdc $(TRIAL_VIEWS)
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(TRIAL_RTL_DIR)/design.json > $(@D)/files.txt
+	$(call run_gatesyn,lsc,$(@D),$(@D)/files.txt,$(TRIAL_VIEWS))
 
 # Layout
 # The trial keeps revision 3's settings and hooks, in a variant of its own
