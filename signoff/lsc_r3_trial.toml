@@ -8,10 +8,11 @@ design = "build/eco3t/design.json"
 rck_views = "build/flow/rck/results/asap7/rck/r3"
 dck_views = "build/flow/dck/results/asap7/dck/r3"
 
-# The trial is not synthesized: revision 3's netlist differs from it only in
-# the stepping bits' connections
+# The trial's layout is a metal change on revision 3's netlist; its RTL is
+# synthesized on its own (make trial-syn) so that the equivalence check
+# compares like with like
 [files]
-synth = "build/eco3/syn/lsc/synth.v"
+synth = "build/eco3t/syn/lsc/synth.v"
 def = "build/flow/lsc/results/asap7/lsc/r3trial/6_final.def"
 gds = "build/flow/lsc/results/asap7/lsc/r3trial/6_final.gds"
 
