@@ -89,7 +89,7 @@ lsc-r3,exceptions,8
 lsc-r3,hold_slack_ns,0.013538
 lsc-r3,max_delays_ns,12.6667
 lsc-r3,period_ns,0.888889
-lsc-r3,power_mw,111.938
+lsc-r3,power_mw,112.045
 lsc-r3,setup_slack_ns,0.001985
 lsc-r3,synth_cells,5630
 lsc-r3,timed_endpoints,18150
