@@ -390,3 +390,59 @@ revisions 1 and 2 as they are, with the new timing models, netlists, SPEF and
 GDS of ``rck`` and ``lsc`` (revision 1) or of ``lsc`` alone (revision 2).
 Revision 2's LEF of the top lists the same pins and shapes as revision 1's,
 with the supply pins first.
+
+Revision 3
+----------
+
+Revision 3 (release 1.2) is a new mask set with revision 2's function and
+``ID`` 0x4C53_4303. It drops in for revision 2: the outline (198.00 x
+277.20 um), every signal pin and its order, and the supply pins (the twelve
+VDD and twelve VSS straps on M7) are revision 2's, read from revision 2's
+final layout and held there, and so are the port budgets and the
+constraints of every mode. A SoC floorplan made for revision 2 takes it
+with the new views of every level in ``views/r3/``, which here include the
+compressed GDS, routed netlist and SPEF (``LEVEL.gds.gz``, ``LEVEL.v.gz``,
+``LEVEL.spef.gz``; ASAP7 has one set of extraction rules, so one SPEF serves
+every corner).
+
+Power at SS on the workload, as the sign-off runs give it (each memory's
+Liberty power plus the fixed allowance of 2 mW a register file and 3 mW a
+RAM; the top counts each partition at its own run):
+
+============= ==================== ==================== ====================
+Level         Revision 2           Revision 3           Without the
+                                                        allowance
+============= ==================== ==================== ====================
+RCK (each)    42.6 mW              22.96 mW             14.96 mW
+DCK           20.2 mW              15.91 mW             9.91 mW
+top, in all   195.9 mW             112.05 mW            74.05 mW
+============= ==================== ==================== ====================
+
+Most of the saving is in the memories' clock pins, which are now gated by
+their port enables (Specification, section Memory clock gates). The
+memories behave as before in every mode, and in scan shift their clock
+pins see every edge. The static drop at SS is 0.41% in RCK,
+0.22% in DCK and 1.04% in the top's grid (1.04% across the
+hierarchy), against 1%, 1%, 2% and 3%.
+
+A later stepping that changes the ``ID`` touches the masks M1 (via
+enclosures), V1, M2, V2 and M3 of the top only. Each stepping bit comes
+from a tie cell with a tie cell of the other value beside it, and the
+trial that flips all eight bits moves only their loads, on M2 and M3. Every
+base layer and every mask from V3 up stays, and RCK and DCK are untouched.
+
+A later change in logic takes spare gates from clusters of 40 with their
+own tie cells, placed where the modules that such a change would touch
+ended in the placement, and from groups of five spread over each level:
+
+========= ===================================================== ==============
+Level     Clusters of 40 (centre, um from the level's origin)   Spread
+========= ===================================================== ==============
+RCK       beside ``u_parseval_cmp_a`` (66.4, 38.0) and          8 groups of 5
+          ``u_parseval_cmp_b`` (122.8, 11.1)
+DCK       none                                                  8 groups of 5
+top       beside ``u_regs`` (49.5, 268.1)                       8 groups of 5
+========= ===================================================== ==============
+
+The tie nets of every spare group stay on M2 and M3, so connecting a spare
+touches no mask above V2 beyond the wires of the changed nets.

@@ -836,9 +836,8 @@ spares                   clusters of 40 with a tie cell for each 10, at
                          small groups of 5 spread over the rest of each
                          level; every tie net stays on M2 and M3
 ID cells                 8 pairs beside their loads, nets on M2 and M3
-top's grid               M6 over the partitions in every 2.7 um: VDD
-                         straps of 0.544 and 0.416 um, VSS one of
-                         0.416 um (the grid tool left out its wider one),
+top's grid               M6 over the partitions in every 2.7 um: two
+                         straps a net, 0.544 and 0.416 um, 0.16 um apart,
                          in place of one of 0.576 um a net, since over the
                          corridor M6 alone carries the current to the M7
                          straps at its edges
@@ -857,6 +856,82 @@ short stub, and a change on spares connects them to nets next to their
 cluster, whose tie net is local. Every mask from M4 up, and every base
 layer, stays. A trial stage that flips every bit at once shows it (the run
 record of the trial).
+
+Memory clock gates
+^^^^^^^^^^^^^^^^^^
+
+Every memory clock pin runs every cycle in revisions 0 to 2, and each edge
+costs the macro's clock pin 1.345 pJ whatever its enables, so the memories'
+clock pins drew most of the power of RCK and DCK. Revision 3 gates each pin
+in the memory wrapper (``eco/05_memory_clock_gates.patch``), through
+``lsc_icg``:
+
+==================== ============ ===================================
+Memory               Clock pin    Gated by
+==================== ============ ===================================
+128x64 register file ``rclk``     the read enable, ``ren``
+128x64 register file ``wclk``     the write enable, ``wen``
+256x64 RAM           ``clk``      the chip select, ``en``
+==================== ============ ===================================
+
+The macro ignores an edge while the matching enable is low and its read
+data holds, so the gates change no function. The workload runs
+back-to-back chirps, so the pair of banks that accumulates stays busy, and
+the saving comes from the other pair, which clocks only for the energy
+fetch's reads. DCK's log RAMs alternate by column, one read and one write
+every two beats, so each clocks at most every other cycle of Doppler
+traffic and not at all outside it.
+
+The gates' test enable is ``scan_en``, as for every other gate in the
+design. In shift the gates then pass every edge, so the memories see the
+clock that revisions 0 to 2 gave them and shift is timed as before. In
+capture the gates follow their enables, so a capture pulse makes exactly
+the access that the function would make. The memories are in no chain:
+
+============ =========== ============================ ==========================================
+Mode         ``scan_en`` Memory clock pins            The memories
+============ =========== ============================ ==========================================
+``func``     0           gated by their port enables  read and write as addressed, read data
+                                                      holds while the port is idle
+``capture``  0           gated by their port enables  at most one access per capture pulse,
+                                                      where the loaded chains enable one; read
+                                                      data holds otherwise
+``shift``    1           every edge passes            act on whatever enables the shifting
+                                                      chains present, so their contents and
+                                                      read data are undefined after a load;
+                                                      nothing reads them until capture
+============ =========== ============================ ==========================================
+
+Each gate stands beside the pin it drives, within 10 um (``make
+memory-gates-check``): in RCK where the placer puts it (1.3 to 7.9 um
+away), in DCK in front of the pin. The tree builder leaves the gates off
+the clock net, and they are hung on the register tree after it. In RCK the
+two gates of a bank share one buffer, fed from the net one level above the
+leaf buffers, so the memories are clocked 7 ps after the registers' mean
+at SS and with it at FF. The gates are ICGx5, because an ICGx1 took 150 ps
+at SS to drive the 25 fF of a memory clock pin.
+
+No register gains a clock gate in revision 3. Registers that hold on a low
+load enable could be gated through it, but the memory gates alone reach
+the power targets, and the taps, copy A's delay, the compares and the
+fault path load every cycle and never get one, since a held value there
+would hide a mismatch.
+
+Leakage and grid
+^^^^^^^^^^^^^^^^
+
+After the routed repair, a stage of the top's flow (``flow/r3/vt_swap.tcl``)
+changes each SLVT cell to RVT, or LVT, where every path through it keeps
+20 ps of setup slack at SS and its hold slack does not fall. The target has
+the same size and pin shapes, so placement and wires stay. The stage never
+touches the clock network (every cell that a clock reaches, registers
+included), the ID cells or the spares (the clusters and the strip spare
+repeaters). It moved 1,291 of the top's 1,497 SLVT cells, and the top's
+leakage at SS fell from 0.84 to 0.17 mW.
+
+The top's M6 straps over the partitions stand 0.16 um apart, so that the
+grid tool keeps every one of them (VDD 0.544 and 0.416 um, VSS 0.544 and
+0.416 um in every 2.7 um).
 
 Partition ports
 ---------------

@@ -77,3 +77,10 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-27-r3-layout top M6 1.0 um,lsc,GDS,35.8,0.0,14.2,3 tracks over,0 (sign-off DRC M6.W.2 failed),2108,c773baa
 2026-12-27-r3-layout top kept,lsc,GDS,26.9,0.0,13.4,0,0,2052,97b473b
 2026-12-27-r3-trial first run,lsc,GDS,26.9,0.0,13.3,not rerun (metal only),0,2052,97b473b
+2026-12-27-r3-recovery rck ICGx1 gates at the pins,rck,GDS,,,,,0,,9f4b515+
+2026-12-27-r3-recovery rck ICGx5 one buffer a gate,rck,GDS,,,,18 tracks over,0,,cfc9158+
+2026-12-27-r3-recovery rck gates by the placer buffer lifted,rck,GDS,30.2,0.0,15.5,25 tracks on 25 gcell edges,0,2992,8026bbc
+2026-12-27-r3-recovery dck gates at the pins hold 15,dck,GDS,31.3,0.0,15.9,1 track on 1 gcell edge,0,2352,8026bbc
+2026-12-27-r3-recovery top ICGx1 RCK views,lsc,GDS,-19.9 (router),,15.1 (router),2 tracks over,0,,cfc9158+
+2026-12-27-r3-recovery top kept tree lead 10,lsc,GDS,,,,1 track over,0,,a2f7efc+
+2026-12-27-r3-recovery top final,lsc,GDS,2.0,0.0,13.5,1 track on 1 gcell edge,0,2096,a56f1ae
