@@ -8,9 +8,9 @@ not a release. It shows that a later stepping touches only the lowest
 metals: each flipped bit's loads move from the bit's ``u_tie`` to the
 ``u_other`` beside it, and only those nets are routed.
 
-This is the first run, on revision 3's first layout (commit 97b473b's
-settings). The recorded run belongs to the final
-layout, after the power recovery.
+The first run was made on revision 3's first layout (commit 97b473b's
+settings). The recorded run on the final layout, after the power recovery,
+is under the last heading.
 
 Stage
 -----
@@ -88,3 +88,57 @@ tie cell and ends in exit 1 (NOT-EQUIVALENT, 7 s). Its first version moved
 only pin B2 of the AO332, which reads the bit on B2 and B3 as well; that
 copy is functionally unchanged and the proof rightly found it equal, so the
 fault now moves every pin that reads the bit.
+
+Recorded run on the final layout
+--------------------------------
+
+The stage ran again on revision 3's final top (commit e9b52b9's settings):
+8 of 8 bits flipped, 16,265 nets held and 16 routed on M2 and M3, no marker
+on a changed net, no pin unreached and no shape off M2 and M3. With M2 and
+M3 shut over the first moved pin the stage stops, as it must. ``make
+trial-masks`` finds the changed masks to be M1 (the enclosures of the moved
+V1 vias), V1, M2, V2 and M3 again:
+
+========= ============================ =============================
+Layer     DEF shapes removed / added   GDS shapes removed / added
+========= ============================ =============================
+M1        none                         9 / 9
+V1        18 / 18                      9 / 9
+M2        12 / 22                      26 / 53
+V2        5 / 22                       5 / 22
+M3        3 / 11                       8 / 33
+========= ============================ =============================
+
+The project's proof finds the trial's routed netlist equal to the flipped
+RTL (eqcheck exit 0 in 33 s), and the planted miswiring, which puts bit
+0's loads back on its old tie cell, ends in exit 1 (NOT-EQUIVALENT).
+
+``signoff run signoff/lsc_r3_trial.toml --record`` ran whole (excerpt in
+``runs/signoff/lsc_r3_trial_final.txt``) and ended SIGNOFF OPEN: 26 checks
+passed and four stand open in ``signoff/pending``. Its synthesized netlist
+is now the trial RTL's own (``make trial-syn``), so the equivalence check
+compares like with like; against revision 3's synthesis it had failed on
+the eight read registers of the ``ID``, as it must.
+
+================================ ========================================
+Check                            Result
+================================ ========================================
+frozen                           PASS, 18 of 18: base layers, outline,
+                                 pins, pin order, clock tree, and V3, M4
+                                 and every layer above unchanged
+goals                            PASS, 4 of 4: 0 cells added, 0 moved,
+                                 ``chirp_cycles`` 512, die area 54,886 um2
+slack                            PASS: setup +2.0 ps (SS), hold +13.5 ps
+                                 (FF), every mode, as revision 3's top
+equiv, rtl, lvs, drc, power, ir  PASS (112.04 mW with the partitions at
+                                 SS)
+bench, coverage, gatesim,        OPEN: the locked testbench holds
+mutants                          revision 3 to ``ID`` 0x4C53_4303 in its
+                                 ``axi`` and ``minreset`` runs, and the
+                                 trial reads 0x4C53_43FC by design
+================================ ========================================
+
+The trial cannot reach SIGNOFF PASS without a testbench that expects its
+stepping, and the testbench may not change in this job. Every other check
+of the trial passes, and its function is settled by the proof above.
+

@@ -94,6 +94,20 @@ lsc-r3,setup_slack_ns,0.001985
 lsc-r3,synth_cells,5630
 lsc-r3,timed_endpoints,18150
 lsc-r3,wire_length_um,314592
+lsc-r3-trial,bench_chirp_cycles,512
+lsc-r3-trial,cell_area_um2,2096.31
+lsc-r3-trial,core_area_um2,53225
+lsc-r3-trial,die_area_um2,54885.6
+lsc-r3-trial,excepted_endpoints,2966
+lsc-r3-trial,exceptions,8
+lsc-r3-trial,hold_slack_ns,0.013538
+lsc-r3-trial,max_delays_ns,12.6667
+lsc-r3-trial,period_ns,0.888889
+lsc-r3-trial,power_mw,112.045
+lsc-r3-trial,setup_slack_ns,0.001985
+lsc-r3-trial,synth_cells,5651
+lsc-r3-trial,timed_endpoints,18150
+lsc-r3-trial,wire_length_um,314599
 rck,bench_chirp_cycles,512
 rck,cell_area_um2,2977.57
 rck,core_area_um2,8211.46
