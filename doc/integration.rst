@@ -334,12 +334,13 @@ clock-to-output. Its constraints are read without ``set_driving_cell``,
 because a driving cell on a clock port would be counted into every arc of the
 model. The SoC's timing then counts its own drivers.
 
-The committed views stand under ``views/r0/LEVEL/``, ``views/r1/LEVEL/`` and
-``views/r2/LEVEL/``.
+The committed views stand under ``views/r0/LEVEL/`` to ``views/r3/LEVEL/``.
 The sign-off runs of each revision check that they equal the views just
 built (Liberty values to within 1% or 0.5 ps), so a layout change that moves
-a view fails sign-off until the view is committed again. GDS, netlists and
-SPEF are built, not committed. The top's netlist holds ``rck`` four times and
+a view fails sign-off until the view is committed again. For revisions 0
+to 2 the GDS, netlists and SPEF are built, not committed; revision 3
+commits them too, compressed so that they repeat (``LEVEL.gds.gz``,
+``LEVEL.v.gz``, ``LEVEL.spef.gz``). The top's netlist holds ``rck`` four times and
 ``dck`` once as cells, so a flat analysis reads the partitions' netlists and
 SPEF with it.
 
