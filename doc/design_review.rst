@@ -645,7 +645,8 @@ released) settles the items below.
        PASS unreleased, with no ``views/r3`` and no release run; the
        testbench is then frozen, and the power recovery becomes a stage
        of revision 3's flow ahead of the release runs.
-     - release 1.2's clean ``make signoff REVISION=3`` (to come)
+     - release 1.2's clean ``make signoff REVISION=3`` of commit e9b52b9,
+       which runs the Vt stage and then the release runs
    * - G5
      - CI placed and proved revision 0's RCK and ran revision 0's early
        checks, so a landing that broke revision 3's floorplan or placement
