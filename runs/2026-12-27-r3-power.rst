@@ -3,7 +3,9 @@ Revision 3: power breakdown at SS
 
 The power of every level of revision 3's first layout, on the workload at
 SS (0.63 V, 100 C), split by group, kind and threshold voltage. It is the
-starting point for the power recovery of revision 3's second job. The
+starting point for the power recovery of revision 3's second job, whose
+breakdown on the final layout stands beside these figures in the run
+record "Revision 3: power recovery, grid and margins". The
 figures come from ``make power REVISION=3`` (``tools/power.mk``), a timing
 session on each sign-off run's netlist, SPEF and workload activity:
 ``build/signoff/rck_r3``, ``dck_r3`` and ``lsc_r3`` (``signoff run ...
