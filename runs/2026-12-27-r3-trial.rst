@@ -110,7 +110,7 @@ M3        3 / 11                       8 / 33
 ========= ============================ =============================
 
 The project's proof finds the trial's routed netlist equal to the flipped
-RTL (eqcheck exit 0 in 33 s), and the planted miswiring, which puts bit
+RTL (the equivalence check ends in exit 0 after 33 s), and the planted miswiring, which puts bit
 0's loads back on its old tie cell, ends in exit 1 (NOT-EQUIVALENT).
 
 ``signoff run signoff/lsc_r3_trial.toml --record`` ran whole (excerpt in

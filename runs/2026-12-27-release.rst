@@ -54,7 +54,7 @@ layout checks                pass: SLVT 11.8% in all, IR 2.64% across the
                              nets over a partition
 pin order                    pass at every level
 proof of the top             the routed top equals revision 2's RTL
-(``eq-metal``)               (eqcheck exit 0); with the D nets of
+(``eq-metal``)               (proof exit 0); with the D nets of
                              ``s_axil_rdata`` bits 0 and 1 swapped behind
                              the spare it ends in exit 1, as it must
 ============================ ================================================

@@ -4,7 +4,7 @@ Revision 2: the ID stepping in metal alone
 Revision 2 changes ``ID`` from 0x4C53_4301 to a value of its own as a
 metal-only stage on revision 1's routed top (``make REVISION=2``,
 ``flow/eco/metal_*``). The runs below were made in the working build. Setup
-and hold at a single endpoint come from a laypnr timing session on the
+and hold at a single endpoint come from a timing session of the router on the
 flow's own extraction (SS and FF, ``func``); the clock arrival report and the
 top's worst slacks come from the sign-off command's extraction
 (``signoff run ... --only parasitics,routing,slack``) with the flat clock
