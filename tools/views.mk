@@ -144,30 +144,9 @@ $(foreach level,$(VIEWS_LEVELS), \
     $(eval $(call views_timing,$(level),$(corner)))) \
   $(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(level),$(mode)))))
 
-# Revision 3 commits its layout, netlist and parasitics too, compressed so
-# that they repeat (scripts/view_archive.py). One SPEF serves every corner.
-views_refuse = --refuse '$(CURDIR)' --refuse '$(or $(realpath build),$(CURDIR)/build)'
-define views_packed
-$(VIEWS_DIR)/$(1)/$(1).gds.gz: $(VIEWS_DIR)/$(1)/$(1).gds scripts/view_archive.py
-	python3 scripts/view_archive.py gds $$< $$@.part
-	mv $$@.part $$@
-
-$(VIEWS_DIR)/$(1)/$(1).v.gz: $(VIEWS_DIR)/$(1)/$(1).v scripts/view_archive.py
-	python3 scripts/view_archive.py verilog $$< $$@.part $(views_refuse)
-	mv $$@.part $$@
-
-$(VIEWS_DIR)/$(1)/$(1).spef.gz: $(VIEWS_DIR)/$(1)/$(1)_SS.spef scripts/view_archive.py
-	python3 scripts/view_archive.py spef $$< $$@.part $(views_refuse)
-	mv $$@.part $$@
-endef
-ifeq ($(REVISION),3)
-$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_packed,$(level))))
-views_packed_files = $(1).gds.gz $(1).v.gz $(1).spef.gz
-endif
-
 # What each level hands off, and the part of it that is committed
 views_committed = $(1).lef $(foreach corner,$(VIEWS_CORNERS),$(1)_$(VIEWS_LIB_$(corner)).lib) \
-  $(foreach mode,$(VIEWS_MODES),$(1)_$(mode).sdc) $(1).pins $(call views_packed_files,$(1))
+  $(foreach mode,$(VIEWS_MODES),$(1)_$(mode).sdc) $(1).pins
 views_built = $(1).gds $(1).v $(foreach corner,$(VIEWS_CORNERS),$(1)_$(corner).spef) $(call views_committed,$(1))
 
 $(foreach level,$(VIEWS_LEVELS), \
