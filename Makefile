@@ -463,7 +463,7 @@ eq-metal: eco-rtl
 SIGNOFF_SCRIPTS_0 := fourstate scan-shift flat-timing clock-tree-report layout-checks pin-order-check
 SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros eq-eco
 SIGNOFF_SCRIPTS_2 := $(SIGNOFF_SCRIPTS_0) eq-metal
-SIGNOFF_SCRIPTS_3 := $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check id-cells-check memory-gates-check
+SIGNOFF_SCRIPTS_3 := r3-hashes r3-hashes-bad $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check id-cells-check memory-gates-check
 SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
 
 # Revision 3 first rebuilds revisions 0 to 2 and holds them to release 1.1,
@@ -497,6 +497,31 @@ release-hashes:
 	python3 scripts/release_hashes.py --record $(RELEASE_RECORD) \
 	  $(foreach item,$(RELEASED),--layout $(word 1,$(subst :, ,$(item))):$(word 2,$(subst :, ,$(item)))=$\
 	  build/flow/$(word 2,$(subst :, ,$(item)))/results/asap7/$(word 2,$(subst :, ,$(item)))/$(word 3,$(subst :, ,$(item))))
+
+# Revision 3 as release 1.2 signed it off: every level's rebuilt final DEF
+# and GDS against that release's record, which holds the layouts in place of
+# committed copies. The bad twin moves one cell by 5 nm in a copy of RCK's
+# DEF beside its own GDS, and must fail on the DEF alone.
+RELEASE_RECORD_3 := runs/2026-12-27-release-1.2.rst
+R3_FINAL = build/flow/$(1)/results/asap7/$(1)/r3
+
+.PHONY: r3-hashes r3-hashes-bad
+r3-hashes:
+	python3 scripts/release_hashes.py --record $(RELEASE_RECORD_3) \
+	  $(foreach level,rck dck lsc,--layout 3:$(level)=$(call R3_FINAL,$(level)))
+
+r3-hashes-bad:
+	rm -rf $(BAD)/r3_hashes
+	mkdir -p $(BAD)/r3_hashes
+	awk '/ \+ PLACED \( / && !done { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 5; break }; done = 1 } 1' \
+	  $(call R3_FINAL,rck)/6_final.def > $(BAD)/r3_hashes/6_final.def
+	ln -s $(abspath $(call R3_FINAL,rck))/6_final.gds $(BAD)/r3_hashes/6_final.gds
+	python3 scripts/release_hashes.py --record $(RELEASE_RECORD_3) --layout 3:rck=$(BAD)/r3_hashes \
+	  > $(BAD)/r3_hashes.txt && exit 1 || true
+	cat $(BAD)/r3_hashes.txt
+	grep -q '^FAIL  revision 3 rck 6_final.def ' $(BAD)/r3_hashes.txt
+	grep -q '^PASS  revision 3 rck 6_final.gds ' $(BAD)/r3_hashes.txt
+	grep -q '^FAIL  1 of 2 layout files equal' $(BAD)/r3_hashes.txt
 
 # Revision 3's floorplan reads every pin from these files
 r3-pins:
@@ -544,6 +569,12 @@ include tools/views.mk
 .PHONY: views views-commit pin-order-check pin-order-check-bad
 
 views: $(VIEWS_FILES)
+
+# An integrator's build of one revision: its layouts, then its views, which
+# hold the GDS, routed netlist and SPEF of every level in build/views/rN
+.PHONY: layout-views
+layout-views: $(LAYOUT_$(REVISION))
+	$(MAKE) views REVISION=$(REVISION) THREADS=$(THREADS)
 
 views-commit: views
 	$(foreach level,$(VIEWS_LEVELS),mkdir -p views/r$(REVISION)/$(level); \

@@ -337,12 +337,31 @@ model. The SoC's timing then counts its own drivers.
 The committed views stand under ``views/r0/LEVEL/`` to ``views/r3/LEVEL/``.
 The sign-off runs of each revision check that they equal the views just
 built (Liberty values to within 1% or 0.5 ps), so a layout change that moves
-a view fails sign-off until the view is committed again. For revisions 0
-to 2 the GDS, netlists and SPEF are built, not committed; revision 3
-commits them too, compressed so that they repeat (``LEVEL.gds.gz``,
-``LEVEL.v.gz``, ``LEVEL.spef.gz``). The top's netlist holds ``rck`` four times and
+a view fails sign-off until the view is committed again. The GDS, netlists
+and SPEF of every revision are built, not committed: the repository holds
+no layout, netlist or parasitics. The top's netlist holds ``rck`` four times and
 ``dck`` once as cells, so a flat analysis reads the partitions' netlists and
 SPEF with it.
+
+Building the GDS, netlist and SPEF of a revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with the tools that the README lists:
+
+* ``make layout-views REVISION=N`` lays out every level of revision ``N``
+  (0 to 3), then runs ``make views REVISION=N``, which writes each level's
+  ``LEVEL.gds``, ``LEVEL.v`` and ``LEVEL_SS.spef`` (with ``_TT`` and ``_FF``)
+  into ``build/views/rN/LEVEL/``, beside the committed views of that
+  revision built again. ``make views REVISION=N`` alone serves where the
+  layouts are already built.
+* The layouts repeat byte for byte. ``make layout-hashes REVISION=N`` writes
+  the SHA-256 of each level's final DEF and GDS (the GDS with its stream
+  dates zeroed) into ``build/hashes/rN.txt``.
+* Revisions 0 to 2 are held to the Layouts table of the record "Release
+  1.1: revision 2 and its make signoff", and revision 3 to the Layouts table
+  of "Release 1.2: revision 3 and its make signoff". ``make signoff
+  REVISION=3`` compares every one of them (the release guard for revisions 0
+  to 2, then revision 3's own step), and fails on any difference.
 
 Differences between the revisions
 ---------------------------------
@@ -401,10 +420,11 @@ Revision 3 (release 1.2) is a new mask set with revision 2's function and
 VDD and twelve VSS straps on M7) are revision 2's, read from revision 2's
 final layout and held there, and so are the port budgets and the
 constraints of every mode. A SoC floorplan made for revision 2 takes it
-with the new views of every level in ``views/r3/``, which here include the
-compressed GDS, routed netlist and SPEF (``LEVEL.gds.gz``, ``LEVEL.v.gz``,
-``LEVEL.spef.gz``; ASAP7 has one set of extraction rules, so one SPEF serves
-every corner).
+with the new views of every level in ``views/r3/`` (LEF, Liberty at SS, TT
+and FF, the SDC of each mode and the pin order). Its GDS, routed netlist and
+SPEF are built as above; release 1.2 committed them compressed, and release
+1.2.1 took them out of the repository, which holds the layouts by their
+SHA-256 in release 1.2's record instead.
 
 Power at SS on the workload, as the sign-off runs give it (each memory's
 Liberty power plus the fixed allowance of 2 mW a register file and 3 mW a

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Final DEF and GDS of revisions 0 to 2 against the SHA-256 sums of a release
+"""Final DEF and GDS of released revisions against the SHA-256 sums of a release
 record. The GDS is summed with its stream dates zeroed, as the record's are."""
 
 import argparse

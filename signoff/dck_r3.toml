@@ -108,15 +108,3 @@ built = "build/views/r3/dck/dck_*.sdc"
 [[rebuilt]]
 committed = "views/r3/dck/dck.pins"
 built = "build/views/r3/dck/dck.pins"
-
-[[rebuilt]]
-committed = "views/r3/dck/dck.gds.gz"
-built = "build/views/r3/dck/dck.gds.gz"
-
-[[rebuilt]]
-committed = "views/r3/dck/dck.v.gz"
-built = "build/views/r3/dck/dck.v.gz"
-
-[[rebuilt]]
-committed = "views/r3/dck/dck.spef.gz"
-built = "build/views/r3/dck/dck.spef.gz"

@@ -71,15 +71,3 @@ built = "build/views/r3/lsc/lsc_*.sdc"
 [[rebuilt]]
 committed = "views/r3/lsc/lsc.pins"
 built = "build/views/r3/lsc/lsc.pins"
-
-[[rebuilt]]
-committed = "views/r3/lsc/lsc.gds.gz"
-built = "build/views/r3/lsc/lsc.gds.gz"
-
-[[rebuilt]]
-committed = "views/r3/lsc/lsc.v.gz"
-built = "build/views/r3/lsc/lsc.v.gz"
-
-[[rebuilt]]
-committed = "views/r3/lsc/lsc.spef.gz"
-built = "build/views/r3/lsc/lsc.spef.gz"

@@ -43,15 +43,3 @@ built = "build/views/r3/rck/rck_*.sdc"
 [[rebuilt]]
 committed = "views/r3/rck/rck.pins"
 built = "build/views/r3/rck/rck.pins"
-
-[[rebuilt]]
-committed = "views/r3/rck/rck.gds.gz"
-built = "build/views/r3/rck/rck.gds.gz"
-
-[[rebuilt]]
-committed = "views/r3/rck/rck.v.gz"
-built = "build/views/r3/rck/rck.v.gz"
-
-[[rebuilt]]
-committed = "views/r3/rck/rck.spef.gz"
-built = "build/views/r3/rck/rck.spef.gz"
