@@ -100,6 +100,7 @@ include tools/scan.mk
 include tools/flat.mk
 include tools/power.mk
 include tools/trial.mk
+include tools/bench_id.mk
 
 .PHONY: all test ci model-test cases lock function place-rck place-dck place-lsc \
   place-checks floorplan-check early early-rck early-dck early-lsc signoff \
@@ -276,9 +277,10 @@ early-r3:
 	signoff run signoff/lsc_r3.toml --early $(call R3_PLACED,lsc) --out build/signoff/early_lsc_r3
 
 # Continuous integration: the README's test command. The flow, the proof and
-# the early checks run on revision 3; revision 0's bench keeps its mutants
+# the early checks run on revision 3, with the bench's ID expectation shown to
+# fail on the wrong design; revision 0's bench keeps its mutants
 # and coverage.
-CI_STEPS := model-test fourstate function function-r3 place-r3-lsc checks-r3 pins-r3 eq-r3 early-r3
+CI_STEPS := model-test fourstate function function-r3 bench-id-bad place-r3-lsc checks-r3 pins-r3 eq-r3 early-r3
 test ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

@@ -318,6 +318,7 @@ module lsc_tb;
   // Bookkeeping
   int     errors;
   int     revision;
+  int     mask_set;
   logic [31:0] id_expected;
   longint watchdog_limit;
   string  test_name;
@@ -3400,10 +3401,18 @@ module lsc_tb;
     bus_reserved = 1'b0;
     started = 1'b0;
     revision = lsc_tb_revision::design_revision();
-    id_expected = id_value(revision);
-    $display("design revision %0d, ID 0x%08h", revision, id_expected);
+    mask_set = lsc_tb_revision::design_mask_set();
+    id_expected = id_value(revision, mask_set);
+    if (mask_set == 0) begin
+      $display("design revision %0d, ID 0x%08h", revision, id_expected);
+    end else begin
+      $display("design revision %0d, mask set %0d, ID 0x%08h", revision, mask_set, id_expected);
+    end
     if (revision < 0 || revision > LAST_REVISION) begin
       fail($sformatf("design revision %0d has no expectations in the bench", revision));
+    end
+    if (!mask_set_known(revision, mask_set)) begin
+      fail($sformatf("design revision %0d, mask set %0d has no expectations in the bench", revision, mask_set));
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "partition";

@@ -52,8 +52,22 @@ package lsc_tb_pkg;
     endcase
   endfunction
 
-  function automatic logic [31:0] id_value(int revision);
-    return {ID_BLOCK, id_stepping(revision)};
+  // The trial of revision 3 (mask set 1) flips every stepping bit in metal,
+  // so it reads stepping 0xFC. The bench states that value here; it never
+  // takes it from the design. Any other mask set has no expectations, and
+  // the bench fails it at time 0.
+  localparam int TRIAL_MASK_SET = 1;
+  localparam logic [7:0] TRIAL_STEPPING = 8'hFC;
+
+  function automatic bit mask_set_known(int revision, int mask_set);
+    return mask_set == 0 || (revision == 3 && mask_set == TRIAL_MASK_SET);
+  endfunction
+
+  function automatic logic [31:0] id_value(int revision, int mask_set);
+    if (mask_set == 0) begin
+      return {ID_BLOCK, id_stepping(revision)};
+    end
+    return {ID_BLOCK, mask_set_known(revision, mask_set) ? TRIAL_STEPPING : 8'hXX};
   endfunction
 
   // Fault bits, shared by status, mask and injection
