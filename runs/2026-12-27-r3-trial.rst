@@ -142,3 +142,44 @@ The trial cannot reach SIGNOFF PASS without a testbench that expects its
 stepping, and the testbench may not change in this job. Every other check
 of the trial passes, and its function is settled by the proof above.
 
+Full run with the trial's expectation
+-------------------------------------
+
+Release 1.2.1 gives the testbench an expectation for the trial: the trial's
+RTL declares ``MASK_SET = 1`` in ``lsc_pkg``, and the bench then expects
+``ID`` 0x4C53_43FC, a value that it states itself (testbench README,
+section Trial mask set). ``make bench-id-bad`` shows that the trial's axi
+run fails when the bench expects revision 3's stepping (read 0x4c5343fc,
+expected 0x4c534303), and revision 3's when it expects the trial's (read
+0x4c534303, expected 0x4c5343fc). The project's proof (``make trial-eq``)
+finds the trial's routed netlist equal to the new trial RTL (exit 0 after
+28 s), and the planted miswiring not equal (exit 1).
+
+``signoff run signoff/lsc_r3_trial.toml --record`` then ran whole at commit
+77c7d97 on revision 3's final top as release 1.2 holds it (its DEF and GDS
+equal release 1.2's sums, ``make r3-hashes``), from 16:06 to 16:42, and
+ended SIGNOFF PASS with 30 checks (excerpt in
+``runs/signoff/lsc_r3_trial_pass.txt``); antenna, rebuilt, faults and
+record are not applicable. The four rows of the trial in
+``signoff/pending`` are gone.
+
+================================ ========================================
+Check                            Result
+================================ ========================================
+bench                            PASS, 17 of 17 (axi and minreset expect
+                                 0x4C53_43FC)
+coverage                         PASS: lines and branches 100.0% by the
+                                 design's own bench (2 of 486 points left
+                                 out in ``dck_frame``, as in revision 3)
+gatesim                          PASS, 24 of 24
+mutants                          PASS: 96.7% (29 of 30) and control 90.0%
+                                 (18 of 20), the survivors revision 3's
+                                 own (RCK Parseval accumulator reset)
+goals                            PASS, 4 of 4: 0 cells added, 0 moved,
+                                 ``chirp_cycles`` 512, die area 54,886 um2
+frozen                           PASS, 18 of 18
+slack                            PASS: setup +2.0 ps (SS), hold +13.5 ps
+                                 (FF), every mode
+equiv, rtl, lvs, drc, power, ir  PASS (112.04 mW with the partitions at
+                                 SS); DRC 2,032 s
+================================ ========================================

@@ -85,3 +85,4 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-27-r3-recovery top kept tree lead 10,lsc,GDS,,,,1 track over,0,,a2f7efc+
 2026-12-27-r3-recovery top final,lsc,GDS,2.0,0.0,13.5,1 track on 1 gcell edge,0,2096,a56f1ae
 2026-12-27-r3-trial recorded run,lsc,GDS,2.0,0.0,13.5,not rerun (metal only),0,2096,e9b52b9
+2026-12-27-r3-trial full run with the trial expectation,lsc,GDS,2.0,0.0,13.5,not rerun (metal only),0,2096,77c7d97
