@@ -120,6 +120,9 @@ and 1 the same final DEF and GDS at every level as the clean ``make
 signoff`` of release 1.1, whose SHA-256 sums stand in
 ``runs/2026-12-27-release.rst``.
 
+Release 1.2 is commit e9b52b9 (section Revision 3), and release 1.2.1 is
+commit 13fe274 (section Release 1.2.1), which changes no layout.
+
 Figures name their runs in ``runs/``: ``runs/2026-12-27-release.rst`` for
 release 1.1, ``runs/2026-12-26-release.rst`` for release 1.0,
 ``runs/2026-12-27-revision2.rst``, ``runs/2026-12-26-eco.rst`` and
@@ -214,7 +217,10 @@ flat timing in every mode at SS and FF (setup +6.5 ps, hold +1.6 ps), the
 clock arrival report, the layout checks, the pin order and drop-in pin
 checks, the tie nets, the ID cells and the memory clock gates. Its views
 stand in ``views/r3`` and its layout sums in
-``runs/2026-12-27-release-1.2.rst``.
+``runs/2026-12-27-release-1.2.rst``. Release 1.2 also committed each
+level's GDS, routed netlist and SPEF there, compressed (``LEVEL.gds.gz``,
+``LEVEL.v.gz``, ``LEVEL.spef.gz``); release 1.2.1 removed those nine files
+(section Release 1.2.1).
 
 Its memory clock pins are gated by their port enables, the top's SLVT cells
 with slack to spare are RVT or LVT after routing, and the top's M6 straps
@@ -227,7 +233,7 @@ routed repair keeps the top's clock tree as built, so RCK's arrival no
 longer moves with the repair's clock rounds (run record of the power
 recovery).
 
-Open in revision 3: the trial that flips the stepping has its full
+Open in revision 3 at release 1.2: the trial that flips the stepping has its full
 sign-off run recorded but no SIGNOFF PASS, since the locked testbench
 holds revision 3 to ``ID`` 0x4C53_4303 in its ``axi`` and ``minreset``
 runs and the trial reads 0x4C53_43FC (bench, coverage, gatesim and
@@ -247,3 +253,44 @@ on RCK (29 checks), DCK (28) and the top (30), drew 42.1, 20.3 and
 ``runs/2026-12-27-r3-power.rst``. The second job's runs are in
 ``runs/2026-12-27-r3-recovery.rst`` and the release in
 ``runs/2026-12-27-release-1.2.rst``.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit 13fe274. It changes neither revision 3's layout nor
+any other revision's: every final DEF and GDS of revision 3 stays byte for
+byte as in release 1.2's record.
+
+* Views: the nine compressed views that release 1.2 committed (the GDS,
+  routed netlist and SPEF of RCK, DCK and the top) left ``views/r3``, which
+  now holds what ``views/r0`` to ``r2`` hold. ``make views REVISION=3``
+  still builds them into ``build/views/r3``, and ``make layout-views``
+  lays a revision out first. In their place ``make signoff REVISION=3``
+  compares revision 3's rebuilt final DEF and GDS with release 1.2's
+  SHA-256 sums (``make r3-hashes``); ``make r3-hashes-bad`` moves one cell
+  of RCK by 5 nm in a copy of its DEF and fails on the DEF alone.
+* Trial: the testbench expects the trial's ``ID`` 0x4C53_43FC, selected by
+  ``MASK_SET = 1``, which the trial's RTL declares in ``lsc_pkg`` (testbench
+  README, section Trial mask set); every other expectation is unchanged.
+  ``make bench-id-bad`` shows the trial failing when the bench expects
+  revision 3's stepping and revision 3 failing when it expects the trial's.
+  The trial's full recorded run on revision 3's top then ended SIGNOFF PASS
+  with 30 checks (``runs/2026-12-27-r3-trial.rst``), and its four rows left
+  ``signoff/pending``.
+* Release run: ``make signoff REVISION=3 SIGNOFF_FLAGS=--release`` ran
+  from a clean checkout of commit 13fe274 with an empty build folder and
+  ended after 1 hour 6 minutes with every step passed: the release guard
+  found revisions 0 to 2 byte for byte as in release 1.1, revision 3's six
+  final DEF and GDS equalled release 1.2's sums, the release runs gave
+  SIGNOFF PASS on RCK (31 checks), DCK (31) and the top (32) with the
+  figures of release 1.2 (mutants 29 of 30 and 18 of 20 at RCK and the top,
+  29 of 30 and 16 of 20 at DCK), and the project's own checks all passed
+  (``runs/2026-12-27-release-1.2.1.rst``).
+
+Open in release 1.2.1: the thin margins named above, all met, and a review
+finding on the top's input budgets: the flow's constraints count them from
+the register that the tree stage finds nearest the mean arrival, while
+sign-off counts from the routed design's. On ``scan_in[19]`` into RCK3 the
+two differ by at least 18 ps, so the Vt stage kept 20 ps of slack where
+sign-off found +2.0 ps. No layout changed for it in this release; it waits
+for the next change of revision 3's timing or of a later revision's.

@@ -86,3 +86,4 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-27-r3-recovery top final,lsc,GDS,2.0,0.0,13.5,1 track on 1 gcell edge,0,2096,a56f1ae
 2026-12-27-r3-trial recorded run,lsc,GDS,2.0,0.0,13.5,not rerun (metal only),0,2096,e9b52b9
 2026-12-27-r3-trial full run with the trial expectation,lsc,GDS,2.0,0.0,13.5,not rerun (metal only),0,2096,77c7d97
+2026-12-27-release-1.2.1 make signoff revision 3,lsc,GDS,2.0,0.0,13.5,1 track on 1 gcell edge,0,2096,13fe274
