@@ -6,6 +6,7 @@ ECO_REVISION ?= 1
 ECO_PATCH_NUMBERS_1 := 00 01 02
 ECO_PATCH_NUMBERS_2 := 00 01 02 03
 ECO_PATCH_NUMBERS_3 := 00 01 02 03 04 05
+ECO_PATCH_NUMBERS_4 := 00 01 02 03 04 05 06
 ECO_PATCHES := $(sort $(wildcard $(foreach number,$(ECO_PATCH_NUMBERS_$(ECO_REVISION)),eco/$(number)_*.patch)))
 ECO_PACKAGE := $(ECO_DIR)/rtl/common/lsc_pkg.sv
 
