@@ -5,6 +5,7 @@
 #   make -f tools/equiv.mk eq-lsc EQ_REVISION=1   the top's routed netlist against its RTL (1 or 2)
 #   make -f tools/equiv.mk eq-lsc-fault EQ_REVISION=2   the top with one spare miswired, which must fail
 #   make -f tools/equiv.mk eq-rck EQ_REVISION=3   revision 3's placed RCK (EQ_STAGE=6_final for the routed one)
+#   make -f tools/equiv.mk eq-rck EQ_REVISION=4   the same for revision 4
 #   make -f tools/equiv.mk eq-lsc eq-lsc-fault EQ_REVISION=3t   the trial flip of revision 3's stepping
 
 EQ_REVISION ?= 0
@@ -32,6 +33,14 @@ EQ_SYN_DIR := build/eco3/syn
 EQ_DESIGN_rck := build/eco3/designs/rck.json
 EQ_DESIGN_dck := build/eco3/designs/dck.json
 EQ_DESIGN_lsc := build/eco3/design.json
+else ifeq ($(EQ_REVISION),4)
+EQ_DIR ?= build/eq/r4
+EQ_VARIANT := r4
+EQ_STAGE ?= 3_3_place_gp
+EQ_SYN_DIR := build/eco4/syn
+EQ_DESIGN_rck := build/eco4/designs/rck.json
+EQ_DESIGN_dck := build/eco4/designs/dck.json
+EQ_DESIGN_lsc := build/eco4/design.json
 else ifeq ($(EQ_REVISION),3t)
 EQ_DIR ?= build/eq/r3t
 EQ_VARIANT := r3trial

@@ -11,11 +11,13 @@ LEVEL ?= rck
 # base, or eco1 for revision 1's layout on the base's routed database
 VARIANT ?= base
 
-# Revision 3 lays out every level afresh, with settings and hooks of its own
-# (flow/r3) that the earlier revisions never read
-ifeq ($(VARIANT),r3)
+# Revisions 3 and 4 lay out every level afresh, with settings and hooks of
+# their own (flow/r3) that the earlier revisions never read
+NEW_MASK_VARIANTS := r3 r4
+NEW_MASK := $(filter $(NEW_MASK_VARIANTS),$(VARIANT))
+ifneq ($(NEW_MASK),)
 CONFIG_DIR := $(PROJECT)/flow/r3
-NETLIST ?= $(PROJECT)/build/eco3/syn/$(LEVEL)/synth.v
+NETLIST ?= $(PROJECT)/build/eco$(subst r,,$(VARIANT))/syn/$(LEVEL)/synth.v
 STAGE_RULES := $(PROJECT)/flow/stages.mk $(PROJECT)/flow/r3/stages.mk
 endif
 CONFIG_DIR ?= $(PROJECT)/flow
@@ -32,7 +34,7 @@ IMAGE_SUFFIX := $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLACED := $(RESULTS)/3_6_place_repair_timing.odb
 FINAL := $(RESULTS)/6_final.odb
-BLOCK_VARIANT := $(if $(filter r3,$(VARIANT)),r3,base)
+BLOCK_VARIANT := $(or $(NEW_MASK),base)
 BLOCK_LEFS_lsc := $(PROJECT)/build/flow/rck/results/asap7/rck/$(BLOCK_VARIANT)/rck.lef \
   $(PROJECT)/build/flow/dck/results/asap7/dck/$(BLOCK_VARIANT)/dck.lef
 
@@ -51,9 +53,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(addprefix -f ,$(S
 # Revision 2's top keeps revision 1's RCK.
 RCK_VARIANT_eco2 := eco1
 LEVEL_SETTINGS_lsc = LAYER_PARASITICS_FILE=$(PROJECT)/tools/pass_through.tcl RCK_VARIANT=$(or $(RCK_VARIANT_$(VARIANT)),$(VARIANT))
-# Revision 3 holds the tie nets of the spares and the ID cells to M2 and M3 at
-# every level
-ifeq ($(VARIANT),r3)
+# Revisions 3 and 4 hold the tie nets of the spares and the ID cells to M2
+# and M3 at every level
+ifneq ($(NEW_MASK),)
 LEVEL_SETTINGS_$(LEVEL) = LAYER_PARASITICS_FILE=$(PROJECT)/tools/tie_nets.tcl
 endif
 
@@ -110,7 +112,7 @@ pnr-check: $(RESULTS)/placed.def
 	cd $(PROJECT) && python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/placed.def \
 	  --floorplan-def $(RESULTS)/floorplan.def --chains $(REPORTS)/scan_chains.rpt \
 	  --screens $(REPORTS)/screens.rpt $(foreach lef,$(BLOCK_LEFS_$(LEVEL)),--lef $(lef)) \
-	  $(if $(filter r3,$(VARIANT)),--revision-dir $(CONFIG_DIR))
+	  $(if $(NEW_MASK),--revision-dir $(CONFIG_DIR))
 
 # Floorplan DEF, for the starting utilization
 $(RESULTS)/floorplan.def: $(RESULTS)/2_1_floorplan.odb
@@ -232,9 +234,9 @@ endif
 pnr-metal-layout:
 	$(MAKE) -f $(PROJECT)/tools/pnr.mk LEVEL=$(LEVEL) VARIANT=$(VARIANT) pnr-metal-plan pnr-metal-edit pnr-metal-route pnr-final
 
-# Revision 3's top: SLVT cells with slack to spare become LVT or RVT on the
-# routed database (flow/r3/vt_swap.tcl), ahead of the final stages
-VT_SWAP := $(if $(and $(filter r3,$(VARIANT)),$(filter lsc,$(LEVEL))),pnr-vt-swap)
+# The top of revisions 3 and 4: SLVT cells with slack to spare become LVT or
+# RVT on the routed database (flow/r3/vt_swap.tcl), ahead of the final stages
+VT_SWAP := $(if $(and $(NEW_MASK),$(filter lsc,$(LEVEL))),pnr-vt-swap)
 
 .PHONY: pnr-vt-swap
 pnr-vt-swap:

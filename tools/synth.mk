@@ -72,11 +72,11 @@ $(ECO_SYN_DIR)/$(1)/synth.v: $(ECO_PACKAGE) $(ECO_DIR)/$(SYN_DESIGN_$(1)) tools/
 	$(call run_gatesyn,$(1),$(ECO_SYN_DIR)/$(1),$(ECO_SYN_DIR)/$(1)/files.txt,$(SYN_VIEWS_eco_$(1)))
 endef
 
-# Revision 3 synthesizes every level from its RTL, and times the top by
-# revision 3's own partition views
-ifeq ($(ECO_REVISION),3)
-SYN_VIEWS_eco_lsc = build/flow/rck/results/asap7/rck/r3/rck_wc.lib \
-  build/flow/dck/results/asap7/dck/r3/dck_wc.lib
+# Revisions 3 and 4 synthesize every level from their RTL, and time the top
+# by their own partition views
+ifneq ($(filter 3 4,$(ECO_REVISION)),)
+SYN_VIEWS_eco_lsc = build/flow/rck/results/asap7/rck/r$(ECO_REVISION)/rck_wc.lib \
+  build/flow/dck/results/asap7/dck/r$(ECO_REVISION)/dck_wc.lib
 ECO_SYN_LEVELS := rck dck lsc
 .PHONY: syn-eco-dck
 endif

@@ -15,7 +15,7 @@ VIEWS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Routed layouts of each revision. Revision 1 changes RCK
 # and the top, and keeps the base DCK. Revision 2 changes only the top.
-# Revision 3 lays out every level afresh.
+# Revisions 3 and 4 lay out every level afresh.
 VIEWS_FLOW_rck_0 := build/flow/rck/results/asap7/rck/base
 VIEWS_FLOW_dck_0 := build/flow/dck/results/asap7/dck/base
 VIEWS_FLOW_lsc_0 := build/flow/lsc/results/asap7/lsc/base
@@ -28,9 +28,12 @@ VIEWS_FLOW_lsc_2 := build/flow/lsc/results/asap7/lsc/eco2
 VIEWS_FLOW_rck_3 := build/flow/rck/results/asap7/rck/r3
 VIEWS_FLOW_dck_3 := build/flow/dck/results/asap7/dck/r3
 VIEWS_FLOW_lsc_3 := build/flow/lsc/results/asap7/lsc/r3
+VIEWS_FLOW_rck_4 := build/flow/rck/results/asap7/rck/r4
+VIEWS_FLOW_dck_4 := build/flow/dck/results/asap7/dck/r4
+VIEWS_FLOW_lsc_4 := build/flow/lsc/results/asap7/lsc/r4
 
 ifeq ($(VIEWS_FLOW_rck_$(REVISION)),)
-$(error REVISION must be 0, 1, 2 or 3, not "$(REVISION)")
+$(error REVISION must be 0 to 4, not "$(REVISION)")
 endif
 
 $(foreach level,$(VIEWS_LEVELS),$(eval VIEWS_FLOW_$(level) := $(VIEWS_FLOW_$(level)_$(REVISION))))
