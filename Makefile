@@ -58,8 +58,21 @@ ECO_SYN_DIR := build/eco3/syn
 RTL_DIR := build/eco3/rtl
 FOURSTATE_SRC := build/eco3
 FOURSTATE_CELLS := tb/cells
+else ifeq ($(REVISION),4)
+VARIANT_rck := r4
+VARIANT_dck := r4
+VARIANT_lsc := r4
+RUN_rck := rck_r4
+RUN_dck := dck_r4
+RUN_lsc := lsc_r4
+ECO_DIR := build/eco4
+ECO_REVISION := 4
+ECO_SYN_DIR := build/eco4/syn
+RTL_DIR := build/eco4/rtl
+FOURSTATE_SRC := build/eco4
+FOURSTATE_CELLS := tb/cells
 else
-$(error REVISION must be 0, 1, 2 or 3, not "$(REVISION)")
+$(error REVISION must be 0 to 4, not "$(REVISION)")
 endif
 VARIANT_dck ?= base
 RUN_dck ?= dck
@@ -181,47 +194,73 @@ function-r3:
 	$(MAKE) eco-rtl REVISION=3
 	signoff run signoff/lsc_r3.toml --only bench -j $(THREADS) --out build/signoff/function_r3
 
-# Revision 3 through placement at every level. The partitions' placed views
-# time the top's synthesis and placement here; the layout replaces them with
-# the routed ones.
-place-r3-rck place-r3-dck: place-r3-%:
-	$(MAKE) syn-eco-$* REVISION=3
-	$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=$* VARIANT=r3 THREADS=$(THREADS)
+# Revision 4's bench, which runs every test of revisions 1 to 3 as well
+.PHONY: function-r4
+function-r4:
+	$(MAKE) eco-rtl REVISION=4
+	signoff run signoff/lsc_r4.toml --only bench -j $(THREADS) --out build/signoff/function_r4
 
-place-r3-lsc: place-r3-rck place-r3-dck
-	$(MAKE) -f tools/pnr.mk pnr-abstract-placed LEVEL=rck VARIANT=r3 THREADS=$(THREADS)
-	$(MAKE) -f tools/pnr.mk pnr-abstract-placed LEVEL=dck VARIANT=r3 THREADS=$(THREADS)
-	$(MAKE) syn-eco-lsc REVISION=3
-	$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=lsc VARIANT=r3 THREADS=$(THREADS)
+# Revisions 3 and 4 through placement at every level, and their checks. The
+# partitions' placed views time the top's synthesis and placement here; the
+# layout replaces them with the routed ones.
+define new_mask_placement
+place-r$(1)-rck place-r$(1)-dck: place-r$(1)-%:
+	$$(MAKE) syn-eco-$$* REVISION=$(1)
+	$$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=$$* VARIANT=r$(1) THREADS=$$(THREADS)
 
-.PHONY: checks-r3 pins-r3 pins-r3-bad eq-r3 early-r3 id-cells-check id-cells-check-bad
-checks-r3:
-	$(MAKE) place-checks floorplan-check PLACE_LEVEL=rck PLACE_VARIANT=r3
-	$(MAKE) place-checks floorplan-check PLACE_LEVEL=dck PLACE_VARIANT=r3
-	$(MAKE) floorplan-check PLACE_LEVEL=lsc PLACE_VARIANT=r3
-	$(MAKE) id-cells-check
-	$(MAKE) memory-gates-check
+place-r$(1)-lsc: place-r$(1)-rck place-r$(1)-dck
+	$$(MAKE) -f tools/pnr.mk pnr-abstract-placed LEVEL=rck VARIANT=r$(1) THREADS=$$(THREADS)
+	$$(MAKE) -f tools/pnr.mk pnr-abstract-placed LEVEL=dck VARIANT=r$(1) THREADS=$$(THREADS)
+	$$(MAKE) syn-eco-lsc REVISION=$(1)
+	$$(MAKE) -f tools/pnr.mk pnr-place pnr-timing pnr-def pnr-image LEVEL=lsc VARIANT=r$(1) THREADS=$$(THREADS)
 
-# Every stepping bit of revision 3 reaches the read path from its tie cell,
-# with the tie cell of the other value beside it, in the synthesized top and
-# in its routed netlist where that exists
-ID_CELL_NETLISTS = build/eco3/syn/lsc/synth.v $(wildcard build/flow/lsc/results/asap7/lsc/r3/6_final.v)
+checks-r$(1):
+	$$(MAKE) place-checks floorplan-check PLACE_LEVEL=rck PLACE_VARIANT=r$(1)
+	$$(MAKE) place-checks floorplan-check PLACE_LEVEL=dck PLACE_VARIANT=r$(1)
+	$$(MAKE) floorplan-check PLACE_LEVEL=lsc PLACE_VARIANT=r$(1)
+	$$(MAKE) id-cells-check memory-gates-check REVISION=$(1)
+
+pins-r$(1):
+	$$(MAKE) pins-new REVISION=$(1)
+
+eq-r$(1):
+	$$(MAKE) -f tools/equiv.mk eq-rck EQ_REVISION=$(1)
+
+early-r$(1):
+	signoff run signoff/rck_r$(1).toml --early $$(call NEW_PLACED,rck,r$(1)) --out build/signoff/early_rck_r$(1)
+	signoff run signoff/dck_r$(1).toml --early $$(call NEW_PLACED,dck,r$(1)) --out build/signoff/early_dck_r$(1)
+	signoff run signoff/lsc_r$(1).toml --early $$(call NEW_PLACED,lsc,r$(1)) --out build/signoff/early_lsc_r$(1)
+endef
+NEW_MASK_REVISIONS := 3 4
+$(foreach revision,$(NEW_MASK_REVISIONS),$(eval $(call new_mask_placement,$(revision))))
+
+# The checks below read the layouts of REVISION, 3 or 4
+NEW_VARIANT := r$(if $(filter 4,$(REVISION)),4,3)
+NEW_PLACED = build/flow/$(1)/results/asap7/$(1)/$(or $(2),$(NEW_VARIANT))/placed.def
+NEW_SYN := build/eco$(subst r,,$(NEW_VARIANT))/syn
+
+.PHONY: checks-r3 checks-r4 pins-r3 pins-r4 pins-new pins-new-bad eq-r3 eq-r4 early-r3 early-r4 id-cells-check id-cells-check-bad
+
+# Every stepping bit of revision 3 or 4 reaches the read path from its tie
+# cell, with the tie cell of the other value beside it, in the synthesized top
+# and in its routed netlist where that exists
+ID_CELL_NETLISTS = $(NEW_SYN)/lsc/synth.v $(wildcard build/flow/lsc/results/asap7/lsc/$(NEW_VARIANT)/6_final.v)
 id-cells-check:
 	$(foreach netlist,$(ID_CELL_NETLISTS),python3 scripts/check_id_cells.py $(netlist) | tail -n 1;)
 
 # Bit 3's other tie cell renamed away in a copy of the synthesized top
 id-cells-check-bad:
 	mkdir -p build/checks/bad
-	sed 's/u_regs.g_id.g_bit\[3\].g_zero.u_other/u_regs.g_id_gone/' build/eco3/syn/lsc/synth.v > build/checks/bad/id_cells.v
+	sed 's/u_regs.g_id.g_bit\[3\].g_zero.u_other/u_regs.g_id_gone/' $(NEW_SYN)/lsc/synth.v > build/checks/bad/id_cells.v
 	python3 scripts/check_id_cells.py build/checks/bad/id_cells.v > build/checks/bad/id_cells.txt && exit 1 || \
 	  grep '^FAIL  bit 3: u_other missing' build/checks/bad/id_cells.txt
 
-# Every memory clock pin of revision 3 has a clock gate of its own beside it,
-# in the placed layout and in the final one, whichever exist
+# Every memory clock pin of revision 3 or 4 has a clock gate of its own beside
+# it, in the placed layout and in the final one, whichever exist
 MEMORY_LEF_DIR := $(PLATFORM_DIR)/lef
 MEMORY_GATES_rck := 8
 MEMORY_GATES_dck := 2
-memory_gate_defs = $(or $(wildcard $(call R3_PLACED,$(1)) build/flow/$(1)/results/asap7/$(1)/r3/6_final.def),$(call R3_PLACED,$(1)))
+memory_gate_defs = $(or $(wildcard $(call NEW_PLACED,$(1)) build/flow/$(1)/results/asap7/$(1)/$(NEW_VARIANT)/6_final.def),$(call NEW_PLACED,$(1)))
 .PHONY: memory-gates-check memory-gates-check-bad
 memory-gates-check:
 	$(foreach level,rck dck,$(foreach def,$(call memory_gate_defs,$(level)), \
@@ -233,48 +272,40 @@ memory-gates-check-bad:
 	mkdir -p build/checks/bad
 	awk '$$2 == "u_energy.u_bank_odd1.u_gate_read.u_cell" { moved = 1 } \
 	  moved && /PLACED|FIXED/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) += 20000; break }; moved = 0 } 1' \
-	  $(call R3_PLACED,rck) > build/checks/bad/memory_gates.def
+	  $(call NEW_PLACED,rck) > build/checks/bad/memory_gates.def
 	python3 scripts/check_memory_gates.py --def build/checks/bad/memory_gates.def --expect 8 \
 	  --lef $(MEMORY_LEF_DIR)/fakeregfile_128x64.lef > build/checks/bad/memory_gates.txt && exit 1 || \
 	  grep '^FAIL  u_energy.u_bank_odd1.u_macro/rclk: gate .* um away' build/checks/bad/memory_gates.txt
 
-# Revision 3 drops in for revision 2: every pin, signal and supply, of the
-# placed layout and of the final one, whichever exist, has the layer and box
-# that revision 2's layout gave pins/ (revision 3 fixes them all, so the
-# status is left out), and the top's pins keep revision 2's committed order
-R3_PLACED = build/flow/$(1)/results/asap7/$(1)/r3/placed.def
-R3_PIN_DEFS = $(or $(wildcard $(call R3_PLACED,$(1)) build/flow/$(1)/results/asap7/$(1)/r3/6_final.def),$(call R3_PLACED,$(1)))
-pins-r3:
+# Revisions 3 and 4 drop in for revision 2: every pin, signal and supply, of
+# the placed layout and of the final one, whichever exist, has the layer and
+# box that revision 2's layout gave flow/r3/pins (revisions 3 and 4 fix them
+# all, so the status is left out), and the top's pins keep revision 2's
+# committed order
+NEW_PIN_DEFS = $(or $(wildcard $(call NEW_PLACED,$(1)) build/flow/$(1)/results/asap7/$(1)/$(NEW_VARIANT)/6_final.def),$(call NEW_PLACED,$(1)))
+pins-new:
 	status=0; \
-	$(foreach level,$(LEVELS),$(foreach def,$(call R3_PIN_DEFS,$(level)), \
+	$(foreach level,$(LEVELS),$(foreach def,$(call NEW_PIN_DEFS,$(level)), \
 	  python3 scripts/pins_from_def.py --def $(def) --source x \
 	  | tail -n +2 | cut -d ' ' -f 1-7 | diff -q - <(tail -n +2 flow/r3/pins/$(level).txt | cut -d ' ' -f 1-7) > /dev/null \
 	  && echo "PASS  $(def): every pin as in flow/r3/pins/$(level).txt" \
 	  || { echo "FAIL  $(def): pins differ from flow/r3/pins/$(level).txt"; status=1; };)) \
-	$(foreach def,$(call R3_PIN_DEFS,lsc),python3 scripts/pin_order.py check --def $(def) --order views/r2/lsc/lsc.pins || status=1;) \
+	$(foreach def,$(call NEW_PIN_DEFS,lsc),python3 scripts/pin_order.py check --def $(def) --order views/r2/lsc/lsc.pins || status=1;) \
 	exit $$status
 
 # One north pin of a copy of the placed top moved 20 um east, past its
 # neighbours: both the box and the order must fail
-pins-r3-bad:
+pins-new-bad:
 	mkdir -p build/checks/bad
 	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
 	  pins && $$2 == "s_axil_wstrb[3]" { moved = 1 } moved && /PLACED|FIXED/ { $$4 += 20000; moved = 0 } 1' \
-	  $(call R3_PLACED,lsc) > build/checks/bad/r3_pins.def
+	  $(call NEW_PLACED,lsc) > build/checks/bad/r3_pins.def
 	python3 scripts/pins_from_def.py --def build/checks/bad/r3_pins.def --source x | tail -n +2 | cut -d ' ' -f 1-7 \
 	  | diff - <(tail -n +2 flow/r3/pins/lsc.txt | cut -d ' ' -f 1-7) > build/checks/bad/r3_boxes.txt && exit 1 || \
 	  grep '^> s_axil_wstrb\[3\] SIGNAL M5 768 ' build/checks/bad/r3_boxes.txt
 	python3 scripts/pin_order.py check --def build/checks/bad/r3_pins.def --order views/r2/lsc/lsc.pins \
 	  > build/checks/bad/r3_pins.txt && exit 1 || cat build/checks/bad/r3_pins.txt
 	grep -q 's_axil_wstrb\[3\]' build/checks/bad/r3_pins.txt
-
-eq-r3:
-	$(MAKE) -f tools/equiv.mk eq-rck EQ_REVISION=3
-
-early-r3:
-	signoff run signoff/rck_r3.toml --early $(call R3_PLACED,rck) --out build/signoff/early_rck_r3
-	signoff run signoff/dck_r3.toml --early $(call R3_PLACED,dck) --out build/signoff/early_dck_r3
-	signoff run signoff/lsc_r3.toml --early $(call R3_PLACED,lsc) --out build/signoff/early_lsc_r3
 
 # Continuous integration: the README's test command. The flow, the proof and
 # the early checks run on revision 3, with the bench's ID expectation shown to
@@ -316,21 +347,26 @@ layout-metal-lsc:
 	$(MAKE) syn-eco-lsc REVISION=2
 	$(MAKE) -f tools/pnr.mk pnr-metal-layout pnr-routed-image LEVEL=lsc VARIANT=eco2 METAL_CLOCK=core_clk THREADS=$(THREADS)
 
-# Revision 3: every level laid out afresh from its own RTL and settings
-# (flow/r3), RCK and DCK first, since their views time and hold the top
-.PHONY: layout-r3-rck layout-r3-dck layout-r3-lsc place-r3-rck place-r3-dck place-r3-lsc
-layout-r3-rck layout-r3-dck: layout-r3-%:
-	$(MAKE) syn-eco-$* REVISION=3
-	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-abstract pnr-routed-image LEVEL=$* VARIANT=r3 THREADS=$(THREADS)
+# Revisions 3 and 4: every level laid out afresh from its own RTL and the
+# settings of flow/r3, RCK and DCK first, since their views time and hold the
+# top
+define new_mask_layout
+.PHONY: layout-r$(1)-rck layout-r$(1)-dck layout-r$(1)-lsc place-r$(1)-rck place-r$(1)-dck place-r$(1)-lsc
+layout-r$(1)-rck layout-r$(1)-dck: layout-r$(1)-%:
+	$$(MAKE) syn-eco-$$* REVISION=$(1)
+	$$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-abstract pnr-routed-image LEVEL=$$* VARIANT=r$(1) THREADS=$$(THREADS)
 
-layout-r3-lsc: layout-r3-rck layout-r3-dck
-	$(MAKE) syn-eco-lsc REVISION=3
-	$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-routed-image LEVEL=lsc VARIANT=r3 THREADS=$(THREADS)
+layout-r$(1)-lsc: layout-r$(1)-rck layout-r$(1)-dck
+	$$(MAKE) syn-eco-lsc REVISION=$(1)
+	$$(MAKE) -f tools/pnr.mk pnr-place pnr-layout pnr-routed-image LEVEL=lsc VARIANT=r$(1) THREADS=$$(THREADS)
+endef
+$(foreach revision,$(NEW_MASK_REVISIONS),$(eval $(call new_mask_layout,$(revision))))
 
 LAYOUT_0 := layout-lsc
 LAYOUT_1 := layout-eco-lsc
 LAYOUT_2 := layout-metal-lsc
 LAYOUT_3 := layout-r3-lsc
+LAYOUT_4 := layout-r4-lsc
 
 # Layout checks of the final layouts that the sign-off command does not make
 BLOCK_NETLISTS = --block rck=$(FINAL_rck)/6_final.v --block dck=$(FINAL_dck)/6_final.v
@@ -411,6 +447,7 @@ VIEWS_REVISIONS_0 := 0
 VIEWS_REVISIONS_1 := 0 1
 VIEWS_REVISIONS_2 := 0 1 2
 VIEWS_REVISIONS_3 := 3
+VIEWS_REVISIONS_4 := 4
 
 signoff-runs: $(LAYOUT_$(REVISION))
 	$(foreach revision,$(VIEWS_REVISIONS_$(REVISION)),$(MAKE) views REVISION=$(revision);)
@@ -466,12 +503,16 @@ SIGNOFF_SCRIPTS_0 := fourstate scan-shift flat-timing clock-tree-report layout-c
 SIGNOFF_SCRIPTS_1 := $(SIGNOFF_SCRIPTS_0) frozen-macros eq-eco
 SIGNOFF_SCRIPTS_2 := $(SIGNOFF_SCRIPTS_0) eq-metal
 SIGNOFF_SCRIPTS_3 := r3-hashes r3-hashes-bad $(SIGNOFF_SCRIPTS_0) pins-r3 tie-nets-check id-cells-check memory-gates-check
+SIGNOFF_SCRIPTS_4 := $(SIGNOFF_SCRIPTS_0) pins-r4 tie-nets-check id-cells-check memory-gates-check
 SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_$(REVISION))
 
 # Revision 3 first rebuilds revisions 0 to 2 and holds them to release 1.1,
 # and runs nothing of its own where they differ (no comma may stand in the
 # message below, since it sits inside $(if))
 SIGNOFF_FIRST_3 := release-guard
+# Revision 4 first lays out revision 3, whose final layouts hold its pins and
+# outline, and holds them to release 1.2's sums
+SIGNOFF_FIRST_4 := r3-guard
 
 signoff:
 	status=0; \
@@ -507,7 +548,11 @@ release-hashes:
 RELEASE_RECORD_3 := runs/2026-12-27-release-1.2.rst
 R3_FINAL = build/flow/$(1)/results/asap7/$(1)/r3
 
-.PHONY: r3-hashes r3-hashes-bad
+.PHONY: r3-hashes r3-hashes-bad r3-guard
+r3-guard:
+	$(MAKE) $(LAYOUT_3) REVISION=3 THREADS=$(THREADS)
+	$(MAKE) r3-hashes
+
 r3-hashes:
 	python3 scripts/release_hashes.py --record $(RELEASE_RECORD_3) \
 	  $(foreach level,rck dck lsc,--layout 3:$(level)=$(call R3_FINAL,$(level)))
@@ -582,8 +627,8 @@ views-commit: views
 	$(foreach level,$(VIEWS_LEVELS),mkdir -p views/r$(REVISION)/$(level); \
 	  cp $(VIEWS_COMMITTED_$(level)) views/r$(REVISION)/$(level)/;)
 
-# Revision 3 keeps revision 2's pin order, whose views are committed
-PIN_ORDER_REVISION := $(if $(filter 3,$(REVISION)),2,$(REVISION))
+# Revisions 3 and 4 keep revision 2's pin order, whose views are committed
+PIN_ORDER_REVISION := $(if $(filter 3 4,$(REVISION)),2,$(REVISION))
 pin-order-check:
 	status=0; \
 	$(foreach level,$(VIEWS_LEVELS),python3 scripts/pin_order.py check --def $(VIEWS_DEF_$(level)) \

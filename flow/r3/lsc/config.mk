@@ -1,15 +1,15 @@
-# Top level, revision 3: revision 2's function over revision 3's partitions,
-# as a drop-in for revision 2
+# Top level of revisions 3 and 4, over the same revision's partitions, as a
+# drop-in for revision 2
 
 include $(dir $(DESIGN_CONFIG))../../lsc/config.mk
 
-# Partition views of revision 3
-export ADDITIONAL_LEFS = $(PARTITIONS)/rck/results/asap7/rck/r3/rck.lef \
-  $(PARTITIONS)/dck/results/asap7/dck/r3/dck.lef
-export ADDITIONAL_LIBS = $(PARTITIONS)/rck/results/asap7/rck/r3/rck_wc.lib \
-  $(PARTITIONS)/dck/results/asap7/dck/r3/dck_wc.lib
-export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/r3/6_final.gds \
-  $(PARTITIONS)/dck/results/asap7/dck/r3/6_final.gds
+# Partition views of the same revision
+export ADDITIONAL_LEFS = $(PARTITIONS)/rck/results/asap7/rck/$(FLOW_VARIANT)/rck.lef \
+  $(PARTITIONS)/dck/results/asap7/dck/$(FLOW_VARIANT)/dck.lef
+export ADDITIONAL_LIBS = $(PARTITIONS)/rck/results/asap7/rck/$(FLOW_VARIANT)/rck_wc.lib \
+  $(PARTITIONS)/dck/results/asap7/dck/$(FLOW_VARIANT)/dck_wc.lib
+export ADDITIONAL_GDS = $(PARTITIONS)/rck/results/asap7/rck/$(FLOW_VARIANT)/6_final.gds \
+  $(PARTITIONS)/dck/results/asap7/dck/$(FLOW_VARIANT)/6_final.gds
 
 # Floorplan
 # The grid keeps revision 2's M7 straps, which are the supply pins. Over the
