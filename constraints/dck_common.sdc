@@ -64,9 +64,10 @@ if {$mode eq "shift"} {
     set top_input 300
     set top_output 280
     # The slices' frame flags come from RCK's registers with no register of
-    # the top between. Of the period less its uncertainty (862 ps), the route
-    # from RCK3 up the strip and across to DCK's north pins takes about
-    # 300 ps, and RCK and DCK each keep 280 ps, so 610 ps lie outside.
+    # the top between. Of the period less its uncertainty (862 ps), RCK and
+    # DCK each keep 252 ps, so 610 ps lie outside each: the route from RCK3
+    # up the strip and across to DCK's north pins of about 300 ps, the other
+    # partition's 252 ps and about 58 ps spare.
     set frame_input 610
 }
 # Each scan port meets a scan port of the top, which keeps 40% of the period
