@@ -144,33 +144,38 @@ diff -ruN a/rtl/lsc/lsc_regs.sv b/rtl/lsc/lsc_regs.sv
  
 diff -ruN a/rtl/rck/rck_frame.sv b/rtl/rck/rck_frame.sv
 --- a/rtl/rck/rck_frame.sv	2026-12-28 00:25:43.663075809 +0000
-+++ b/rtl/rck/rck_frame.sv	2026-12-28 00:25:52.552643267 +0000
++++ b/rtl/rck/rck_frame.sv	2026-12-28 00:37:42.070556458 +0000
 @@ -3,6 +3,8 @@
  // closes with the last beat of that many chirps of 512 beats. Each accepted
  // beat becomes a bank command one cycle later, and the set flips at the
  // frame's last beat so that a frame that follows at once writes the other set.
-+// A count of 0 on cfg_chirps at any time ends the open frame without a swap:
-+// the top sends it for a frame that not every slice saw from its start.
++// While cfg_chirps is 0 every beat is ignored and an open frame ends without
++// a swap: the top sends 0 for a frame that not every slice saw from its start.
  module rck_frame (
    input  logic       clk,
    input  logic       rst_n,
-@@ -35,6 +37,7 @@
+@@ -35,13 +37,17 @@
    logic       chirp_start;
    logic       chirp_end;
    logic       frame_end;
 +  logic       skip;
++  logic       running;
    logic [8:0] chirp;
    logic [8:0] index;
  
-@@ -46,6 +49,7 @@
+   // Beat decode
+-  assign frame_first = beat_valid & beat_sof;
+-  assign chirp_start = beat_valid & (beat_sof | (beat_soc & active));
+-  assign accept = chirp_start | (beat_valid & active & in_chirp);
++  assign skip = cfg_chirps == 9'd0;
++  assign running = active & ~skip;
++  assign frame_first = beat_valid & beat_sof & ~skip;
++  assign chirp_start = frame_first | (beat_valid & beat_soc & running);
++  assign accept = chirp_start | (beat_valid & running & in_chirp);
+   assign index = chirp_start ? 9'd0 : beat_count;
    assign chirp = frame_first ? 9'd0 : chirp_count;
    assign chirp_end = accept & (index == 9'd511);
-   assign frame_end = chirp_end & ({1'b0, chirp} + 10'd1 == {1'b0, chirps});
-+  assign skip = cfg_chirps == 9'd0;
- 
-   // Frame state
-   always_ff @(posedge clk) begin
-@@ -61,7 +65,7 @@
+@@ -61,7 +67,7 @@
        if (frame_first) begin
          active <= 1'b1;
          chirps <= cfg_chirps;
@@ -181,22 +186,24 @@ diff -ruN a/rtl/rck/rck_frame.sv b/rtl/rck/rck_frame.sv
        if (chirp_start) begin
 diff -ruN a/rtl/rck/rck_parseval_acc.sv b/rtl/rck/rck_parseval_acc.sv
 --- a/rtl/rck/rck_parseval_acc.sv	2026-12-28 00:25:43.663184553 +0000
-+++ b/rtl/rck/rck_parseval_acc.sv	2026-12-28 00:25:52.550113510 +0000
++++ b/rtl/rck/rck_parseval_acc.sv	2026-12-28 00:37:42.069334760 +0000
 @@ -152,6 +152,8 @@
  
    // Fill level
    // A push into a full queue shifts the oldest entry out, and the level stays.
-+  // The loss fails the frame's next verdict. It is forgotten once an output
-+  // sof has found its flagged entry, since that restores the pairing.
++  // The loss fails the frame's next verdict. An output sof forgets it, since
++  // the realignment that follows restores the pairing.
    assign grow = push & ~remove;
    assign shrink = remove & ~push;
  
-@@ -167,7 +169,7 @@
+@@ -165,7 +167,9 @@
+       end else if (shrink) begin
+         level <= level >> 1;
        end
-       if (grow & level[DEPTH-1]) begin
+-      if (grow & level[DEPTH-1]) begin
++      if (restart) begin
++        dropped <= 1'b0;
++      end else if (grow & level[DEPTH-1]) begin
          dropped <= 1'b1;
--      end else if (take) begin
-+      end else if (take | found) begin
+       end else if (take) begin
          dropped <= 1'b0;
-       end
-     end
