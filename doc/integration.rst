@@ -92,10 +92,13 @@ timers, ready flags, Parseval queues, CRCs and counters. The fault pins
 therefore fall. The registers keep their values, reads of core values return
 their reset values, and a log read answers SLVERR with data 0 while
 ``STATUS[4]`` shows the core in reset. After the release every slice waits
-for the next start of frame, and the Doppler check resumes once all four
-slices have completed a frame. In revision 1 ``FIRST_FAIL`` is core logic
-too. It reads 0 from the first edge of the internal core reset and then takes
-the first failure after the release.
+for the next start of frame. Until one range frame has shown the input-side
+start of frame of all four range engines within 1,024 ``core_clk`` cycles of
+its first, every slice skips a frame that misses one of them, so that no bank
+set holds parts of two range frames. The Doppler check resumes once all four
+slices have completed the same frame. In revision 1 ``FIRST_FAIL`` is core
+logic too. It reads 0 from the first edge of the internal core reset and then
+takes the first failure after the release.
 
 ``cfg_rst_n`` alone returns every register of the register block to its reset
 value and drops an AXI4-Lite transfer in flight. ``bvalid``, ``rvalid`` and
@@ -199,19 +202,21 @@ faults.
   checks assume exactly these scales.
 * A range frame is ``N`` chirps, where ``N`` is the ``CHIRPS`` register (a
   multiple of 4 from 16 to 256). The top loads the count for all four slices
-  when range engine 0's copy A starts the frame on its input side, so
-  ``CHIRPS`` must be written before that beat.
+  when the first of the four range engines' copy A starts the frame on its
+  input side, so ``CHIRPS`` must be written before that beat.
 * The Doppler engine starts frame f no earlier than 64 ``core_clk`` cycles
   after the last cube write of range frame f in every slice, and before the
   last cube write of range frame f+1.
-* The four range engines start each frame within one chirp of each other.
-* Range frame f+2 starts no earlier than the end of Doppler frame f, because
-  it writes the bank set that DCK reads for frame f.
+* The four range engines start each frame within one chirp, and within
+  1,024 ``core_clk`` cycles, of each other.
+* Range frame f+2's first cube write comes no earlier than copy A's last
+  Doppler output beat of frame f, because it writes the bank set that DCK
+  reads for frame f.
 
 The beat layouts are in the same section of the Interface document. As an
 example, at 256 chirps a Doppler frame is 4,096 columns of 128 beats, which
-is 524,288 ``core_clk`` cycles or about 466 us, so range frame f+2 cannot
-start sooner than that after Doppler frame f begins.
+is 524,288 ``core_clk`` cycles or about 466 us, so range frame f+2's first
+cube write cannot come sooner than that after Doppler frame f begins.
 
 Scan and test
 -------------

@@ -77,9 +77,15 @@ Engine data rules
   (``Y = DFTN(X) / 16``). A range frame is ``N`` chirps. The Doppler engine
   starts frame ``f`` no earlier than 64 ``core_clk`` cycles after the last cube
   write of range frame ``f`` in every slice, and before the last cube write
-  of range frame ``f+1``. Range frame ``f+2`` starts no earlier than the end
-  of Doppler frame ``f``. The four range engines start each frame within one
-  chirp of each other.
+  of range frame ``f+1``. Range frame ``f+2``'s first cube write comes no
+  earlier than copy A's last Doppler output beat of frame ``f``. The four
+  range engines start each frame within one chirp, and within 1,024
+  ``core_clk`` cycles, of each other. Each range engine's first cube write of
+  a frame comes at least 2 ``core_clk`` cycles after the first input-side
+  ``sof`` of that frame in any range engine.
+
+  A Doppler frame that follows an abandoned one is judged against the same
+  bank set, so the engine reruns the abandoned frame.
 
 Fault outputs
 -------------
@@ -110,12 +116,16 @@ usual channels: ``s_axil_awaddr[11:0]``, ``s_axil_awprot[2:0]``,
 bits 1:0 are ignored. A write applies only the byte lanes whose ``wstrb`` bit
 is set. No register has a writable bit in byte lane 3, so ``wdata[31:24]`` and
 ``wstrb[3]`` are not read. Responses are OKAY or SLVERR, so bit 0 of
-``bresp`` and ``rresp`` is always 0. Each channel handles one transfer at a time: a write is accepted when
-both address and data are present (``awready`` and ``wready`` rise together),
-and its response follows one cycle later. A read is accepted when the slave is
-idle, and its data follows after one cycle for registers and after at most 24
-``cfg_clk`` cycles for the signature log. The read and write channels are
-independent.
+``bresp`` and ``rresp`` is always 0.
+
+The read and write channels are independent, and each handles one transfer
+at a time. A write is accepted when both address and data are present, and a
+read when the slave is idle. ``awready`` and ``wready`` rise together in the
+cycle after both valids are sampled, and ``arready`` in the cycle after
+``arvalid``; ``bvalid``, and ``rvalid`` of a register read, rise in the cycle
+after the handshake edge, so a register read takes 3 ``cfg_clk`` cycles from
+``arvalid`` to ``rdata``. The data of a log read follows its handshake after
+at most 24 ``cfg_clk`` cycles.
 
 Registers
 ~~~~~~~~~
@@ -147,10 +157,18 @@ Offset       Name                          Access Reset                         
 0x140        ``D_CRC_A``                   RO     0xFFFF_FFFF                    copy A cube-read CRC
 0x144        ``D_CRC_B``                   RO     0xFFFF_FFFF                    copy B
 0x148        ``D_CHECKED``                 RO     0                              ``[15:0]`` frames checked, wraps
-0x14C        ``D_COLUMN``                  RO     0                              ``[7:0]`` measured column length ``L``
+0x14C        ``D_COLUMN``                  RO     0                              ``[7:0]`` ``L`` as copy A's cube
+                                                                                 reads measure it, taken at the
+                                                                                 second ``soc`` of each Doppler frame
 0x800+8w     ``LOG_LO[w]``                 RO     --                             signatures of chirps ``4w``, ``4w+1``
 0x804+8w     ``LOG_HI[w]``                 RO     --                             signatures of chirps ``4w+2``, ``4w+3``
 ============ ============================= ====== ============================== =====================================
+
+Bits that the tables do not name read 0 and ignore writes. ``FAULT_INJECT``
+bit 20 reads 0; ``FAULT_MASK`` bit 20 is stored. A read returns the value
+that the register holds before the edge of its address handshake. The words
+at 0x100 to 0x14C are copies of the partitions' status, at most 5
+``core_clk`` cycles old and always whole.
 
 The block code is 0x4C5343, "LSC" in ASCII. The stepping tells the masks
 apart:
@@ -166,6 +184,8 @@ Revision ``ID``          Notes
 3        0x4C53_4303     new mask set with revision 2's function; each
                          stepping bit comes from an ID cell, so a later
                          stepping can be a change of the lowest metals
+4        0x4C53_4304     revision 3 laid out afresh with four repairs (see
+                         the Specification, Revision 4)
 ======== =============== ====================================================
 
 The stepping is a code, not a count, so software compares the whole word.
@@ -176,13 +196,20 @@ revision 0 answers with SLVERR and revision 1 with OKAY.
 
 ``k`` runs from 0 to 3 and ``w`` from 0 to 63. A CRC register holds the CRC of
 the last completed frame, and 0xFFFF_FFFF until one completes. The log window
-returns the last completed Doppler frame's signatures, 16 bits a chirp, the
-lower chirp number in the lower half. Its contents before the first completed
-frame are undefined.
+returns the last completed Doppler frame's signatures. Words ``w`` of ``N/4``
+and above return undefined data, and so does every word before the first
+completed frame. A word holds 16 bits a chirp, the lower chirp number in the
+lower half.
 
-Any other address, and a write to a read-only register, answers SLVERR; a read
-of an unmapped address returns 0. A ``CHIRPS`` write that is not a multiple of
-4 from 16 to 256 answers SLVERR and leaves the register unchanged.
+Any other address, and a write to a read-only register, answers SLVERR
+whatever its strobes; a write with no strobe set to a writable register
+answers OKAY and changes nothing. A read of an unmapped address returns 0. A
+``CHIRPS`` write that is not a multiple of 4 from 16 to 256 answers SLVERR and
+leaves the register unchanged.
+
+A Doppler check passes if copy A's last Doppler output beat of the frame is
+sampled at most ``DEADLINE`` + 2 ``core_clk`` edges after copy A's last cube
+write that completes the set, and faults one edge later.
 
 Fault bits
 ~~~~~~~~~~
@@ -238,9 +265,8 @@ slice or frame leave it as it is.
 The register is on ``core_clk``. A failing verdict that a slice launches at
 core edge ``t`` is taken by ``FAULT_STATUS`` at edge ``t+1`` and by
 ``FIRST_FAIL`` at edge ``t+2``, which is 11 edges after the edge that samples
-copy A's last output beat of the chirp. A read returns the value before the
-edge of its address handshake, so a read with its handshake after edge
-``t+2`` returns the failure.
+copy A's last output beat of the chirp. A read with its address handshake
+after edge ``t+2`` therefore returns the failure.
 
 A write with ``wstrb[2]`` set and bit 16 at 1 clears the register, and any
 other write to it changes nothing. Either answers OKAY, and bits other than
@@ -266,8 +292,9 @@ acts
                                              first failure after the reset
 ``cfg_rst_n`` alone                          the register keeps its value and goes on taking
                                              failures, also during the reset
-a clear meeting ``cfg_rst_n``                the clear acts if its write is applied, by the
-                                             rule for every register write
+a clear meeting ``cfg_rst_n``                the clear acts if its write is applied, as for
+                                             every register write (Requests that meet,
+                                             ``cfg_rst_n`` asserted)
 a clear meeting ``core_rst_n``               the register is 0 after the reset either way
 ============================================ ================================================
 
@@ -283,19 +310,37 @@ bit in the same ``core_clk`` cycle             which acts in exactly one ``core_
 log read during Doppler traffic                the read waits for a cycle in which the log macro holding the
                                                completed frame is idle; one comes at least every 16
                                                ``core_clk`` cycles, so the read never fails
+log read in the cycle its Doppler frame        returns either the old or the new frame's word
+completes
 log read while the core is in reset, or        SLVERR, data 0
 waiting when ``core_rst_n`` asserts
 CRC read in the cycle its frame completes      returns either the old or the new frame's CRC, never a mix
 energy fetch at a bank swap                    DCK fetches only from a set that all four slices have flagged
                                                ready, and a slice never writes its completed set
-``CHIRPS`` written during a range frame        the frame keeps the count latched at its first cube write
+``CHIRPS`` written during a range frame        the top loaded the frame's count at the frame's first copy A
+                                               input-side ``sof`` of any slice, and each slice keeps the
+                                               count that it latched at its first cube write; a write counts
+                                               for a frame only if its handshake comes before the edge that
+                                               samples that first ``sof``
+``WINDOW`` or ``FAULT_INJECT`` written while   the Parseval window and both injections act at the verdict
+a chirp is in progress                         (RCK samples the window 6 core edges after the edge that
+                                               samples copy A's last output beat of the chirp); DCK samples
+                                               a group's Doppler window 15 core edges after the edge that
+                                               samples copy A's first output beat of the group
 ``cfg_rst_n`` asserted                         ``bvalid`` and ``rvalid`` fall at once, and transfers in
-                                               flight are dropped without a response
+                                               flight are dropped without a response; a write whose
+                                               handshake the master saw is applied, also when its response
+                                               is dropped; a write cut off at the pins changes nothing
 first cycle after ``cfg_rst_n`` rises          ``awready``, ``wready`` and ``arready`` stay low until the
                                                internal reset ends (4 ``cfg_clk`` cycles); the transfer is
                                                then accepted
-first cycle after ``core_rst_n`` rises         tap beats are ignored until the internal reset ends; a slice
-                                               then waits for the next ``sof``
+first cycle after ``core_rst_n`` rises         a tap beat counts if it reaches the logic after the internal
+                                               reset ends; with the first ``core_clk`` edge after the pin
+                                               rises as edge 1, these are copy A's beats from the one
+                                               sampled at edge 3 (copy A passes two alignment registers)
+                                               and copy B's from edge 5, and ``CHIRP_INDEX`` counts slice
+                                               0's copy A input markers from edge 3 too; a slice then waits
+                                               for the next ``sof``
 ============================================== ===============================================================
 
 Pass-through

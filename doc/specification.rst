@@ -47,17 +47,38 @@ Frames, chirps and the bank sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Everything after the compare works on copy A's aligned taps, except the CRC
-and Parseval sums, which run on each copy. A chirp on either side is 512 valid
-beats from a ``soc``. The output side's frame starts at a beat with ``sof``;
-at that beat the slice latches ``cfg_chirps`` as the frame's chirp count
-``N``, and a frame ends with the last beat of its ``N``-th chirp. The top
-drives ``cfg_chirps`` of all four slices from one register that loads
-``CHIRPS`` at slice 0's input-side ``sof`` (``frame_start``), so every slice
-latches the same count even when software writes between two engines'
-starts. A ``sof``
-before that abandons the frame: no swap, no CRC update, and the new frame
-starts on the same set. Beats after the end and before the next ``sof`` are
-ignored. After reset a slice waits for a ``sof``.
+and Parseval sums, which run on each copy. Each copy's Parseval sums and
+queue follow that copy's own ``sof`` and ``soc``. A chirp on either side is
+512 valid beats from a ``soc``. The output side's frame starts at a beat with
+``sof``; at that beat the slice latches ``cfg_chirps`` as the frame's chirp
+count ``N``, and a frame ends with the last beat of its ``N``-th chirp. A
+``sof`` before that abandons the frame: no swap, no CRC update, and the new
+frame starts on the same set. Beats after the end and before the next ``sof``
+are ignored by the banks and the CRCs; their chirps still get Parseval
+verdicts, numbered ``N``, ``N+1`` and on. After reset a slice waits for a
+``sof``.
+
+The top drives ``cfg_chirps`` of all four slices from one count register.
+It loads ``CHIRPS`` once per range frame, at the first of the four slices'
+copy A input-side ``sof`` (``frame_start``), and takes the input ``sof`` of
+every other slice that is sampled within 1,024 core cycles of that first one
+as part of the same frame. Every slice therefore latches the same count,
+whichever engine starts first and whenever software writes ``CHIRPS``. The
+new count reaches the slices 4 edges after the edge that samples the first
+input ``sof``, and a slice latches it 3 edges after the edge that samples its
+own output ``sof``, so its first cube write must come at least 2 cycles after
+that first input ``sof`` (an engine data rule of the Interface document,
+section Tap ports). After a core reset the count is 0 until the first input
+``sof``, so the first frame takes ``CHIRPS`` as it is at that ``sof``.
+
+Until one range frame after a core reset has shown all four slices' input
+``sof`` within its window, a frame that misses one of them is skipped by
+every slice. From the end of its window (1,024 cycles after its first input
+``sof``) until the next frame's first input ``sof`` the top drives a count of
+0. While the count is 0 a slice ignores every beat, ``sof`` included, and
+ends an open frame with no swap, no ``frame_done`` and no CRC update. Once a
+frame has shown all four input ``sof``, no later frame is skipped. The
+Parseval check does not use the count.
 
 Copy A's output energies go to four ``fakeregfile_128x64`` banks (1R1W,
 64-bit words): ``even0``, ``odd0``, ``even1`` and ``odd1``. Bin ``2i`` of a
@@ -92,8 +113,13 @@ taken, and the chirp fails Parseval for that copy if::
     | (E_out << 2) - E_in |  >  E_in >> cfg_win
 
 The shift by 2 is the engine's scale (1/32 on a 256-point FFT keeps a quarter
-of the energy). An output chirp that ends with an empty queue fails, and a
-fifth queued input energy drops the oldest and fails the next verdict.
+of the energy). An output chirp that ends with an empty queue fails. A fifth
+queued input energy drops the oldest and fails the next verdict of the same
+frame, and only that one. An overflow that no verdict of its frame follows
+(in a frame that gets no verdicts, or after a frame's last output chirp)
+fails nothing, because the next output ``sof`` forgets it. Between that
+``sof`` and its flagged entry the queue only drops entries, so no overflow
+can happen there.
 ``inj_parseval_a`` and ``inj_parseval_b`` fail every verdict of their copy
 while they are high. Each verdict, passed or failed, increments the 16-bit
 checked-chirp counter and pulses ``verdict`` with ``verdict_chirp``, the
@@ -116,7 +142,8 @@ Status port
 ``stat_data`` is registered and follows ``stat_sel`` one cycle later:
 0 copy A CRC, 1 copy B CRC, 2 checked chirps, 3 the last completed frame's
 ``N``. ``chirp_start`` and ``frame_start`` are registered copies of copy A's
-input-side ``soc`` and ``sof`` (with ``valid``) for the top's chirp counter.
+input-side ``soc`` and ``sof`` (with ``valid``) for the top's chirp counter
+and chirp count.
 
 Doppler checker (DCK)
 ---------------------
@@ -157,6 +184,15 @@ The shift by 8 is the Doppler engine's scale of 1/16 in amplitude.
 they are high. After the last group of the frame ``dop_done`` pulses with
 ``dop_set = p``, the four flags of set ``p`` are cleared, ``p`` toggles and the
 checked-frame counter increments.
+
+DCK registers ``cfg_win`` at every edge, and a group takes both parts of its
+window shift from one of these samples. If edge ``t`` samples copy A's first
+Doppler output beat of the group, the request leaves DCK at edge ``t+4`` and
+the energy comes back at ``t+12``. The product ``N * E_rng`` is ready at
+``t+15``, and at ``t+16`` the first shift stage takes both parts from the
+window sampled at ``t+15``. A register write reaches ``cfg_win`` 4 core edges
+after its handshake, so a ``WINDOW`` write whose handshake comes at edge
+``t+10`` or earlier applies to the group, and a later one does not.
 
 Signature log
 ~~~~~~~~~~~~~
@@ -209,7 +245,8 @@ Frame-deadline timers
 
 Chirp counter
   Ten bits, cleared by slice 0's ``frame_start`` and incremented by each later
-  ``chirp_start`` of the frame.
+  ``chirp_start`` of the frame; after a core reset it counts from 0 until the
+  first ``frame_start``.
 
 Register block
   On ``cfg_clk``. The configuration registers drive the core logic directly,
@@ -304,30 +341,40 @@ The project's own checks hold the trees to three limits at SS and FF:
 Pipelines and latencies
 -----------------------
 
-Latencies are counted in ``core_clk`` edges from the port sample, or from the
-named event.
+Latencies are counted in ``core_clk`` edges from the edge that launches the
+event into the port to the edge that launches the result, or from the named
+event. Rows that end where the result is seen at the pins say so.
 
 ================================================= ========================================
 Event                                             Latency
 ================================================= ========================================
-copy mismatch, copy B's sample launched at ``t``  ``flt_lockstep`` at ``t+6`` (tap,
+copy mismatch, copy B's sample launched at ``t``  seen on ``flt_lockstep`` at the pins at
+                                                  ``t+6``, launched at ``t+5`` (tap,
                                                   compare, partition fault, status and
                                                   output registers)
-last beat of a range frame to ``frame_done``      8 edges (one after the last bank write)
+last beat of a range frame to ``frame_done``      8 edges (the edge of the last bank
+                                                  write)
 last output beat of a chirp to its verdict        10 edges
-RCK fetch request to the first answer beat        3 cycles (requests at least 4 apart)
-DCK ``fetch_req`` to ``fetch_valid`` at DCK       at most 9 cycles
-last Doppler output beat to ``dop_done``          9 edges
-DCK ``log_req`` to ``log_valid``                  3 to 7 cycles
-AXI4-Lite register read, address to data          3 ``cfg_clk`` cycles
-AXI4-Lite register write, handshake to the        2 ``cfg_clk`` cycles (a read in between
-register                                          returns the written value)
+RCK fetch request to the first answer beat        3 edges (requests at least 4 apart)
+DCK ``fetch_req`` to ``fetch_valid`` at DCK       8 edges
+last Doppler output beat to ``dop_done``          8 edges
+last Doppler output beat of a group to its        as ``dop_done``
+energy verdict
+DCK ``log_req`` to ``log_valid``                  3 to 7 edges
+AXI4-Lite register read, address to data          3 ``cfg_clk`` edges from the one that
+                                                  launches ``arvalid`` to the one at which
+                                                  the master samples ``rdata`` at the pins
+AXI4-Lite register write, handshake to the        2 ``cfg_clk`` edges from the handshake
+register                                          edge to the one that loads the register
+                                                  (a read accepted in between returns the
+                                                  written value)
 ================================================= ========================================
 
-DCK needs each fetched energy by its group's verdict, which is at least
-``4 L - 6`` cycles after the request (26 at 16 chirps), so the fetch has 17
-cycles to spare at the smallest chirp count. A group whose answer is late fails
-on both copies.
+A group's limits are ready 6 edges after its energy returns, and its verdict
+is launched at least ``4 L + 2`` edges after the request (34 at 16 chirps),
+so the energy may return up to ``4 L - 5`` edges after the request. The fetch
+takes 8, which leaves 19 edges to spare at the smallest chirp count. A group
+whose answer is late fails on both copies.
 
 Corner cases
 ------------
@@ -338,12 +385,23 @@ These rules settle the cases that ordinary traffic does not reach.
   arrives before the end of the frame's first output chirp, because the first
   input energy arrives after the output ``sof`` when the engine's latency is
   short (200 cycles in the testbench). An output chirp that ends one cycle
-  after its input chirp takes that energy, and one that ends in the same cycle
-  fails as an empty queue. After an overflow only the next verdict fails.
+  after its input chirp takes that energy, and a later chirp of the frame
+  that ends in the same cycle as its input chirp fails as an empty queue. If a
+  frame's first output chirp ends in the same cycle as its input chirp, no
+  flagged entry is queued and the frame gets no verdicts. A fifth input chirp
+  that ends two or more cycles before the output chirp that takes the oldest
+  entry overflows the queue; one that ends one cycle before it, or later, does
+  not.
 * Chirp numbering. ``verdict_chirp`` is copy A's output-side index; it counts
   on past ``N`` until the next ``sof``, and a chirp cut short by an early
-  ``soc`` still uses an index. The checked-chirp counter counts verdicts, one
-  per chirp.
+  ``soc`` still uses an index, but gets no verdict and does not count toward
+  ``N``. The checked-chirp counter counts verdicts, one per chirp.
+* Core reset in mid-traffic. The internal reset can end between two range
+  engines' input ``sof`` of one frame, so a slice may miss a frame that the
+  others take. Every slice skips such frames, as Frames, chirps and the bank
+  sets describes, so the slices never fill one set with two different range
+  frames, and the Doppler check resumes once all four slices have completed
+  the same frame.
 * CRC framing. Both copies' CRCs are framed by copy A's tracking (from its
   ``sof``, beats of chirps in the open frame only), each over its own data.
 * RCK bank word. The sum is ``2 SQ_WIDTH + 10`` bits (42 at 16) and the upper
@@ -363,12 +421,11 @@ These rules settle the cases that ordinary traffic does not reach.
   margin. The completed-frame parity resets to 1, so reads before the first
   completed frame return undefined data.
 * Register block. Status words of the partitions are copied into the top in
-  turn, each at most 5 cycles old and always a whole word. ``CHIRPS`` is
-  checked on bits 8:0 after byte strobes, and a write with no strobe set
-  answers OKAY and changes nothing. A deadline check ending exactly
-  ``DEADLINE`` cycles after ``set_ready`` rises passes, one cycle later faults;
-  a running timer keeps the ``DEADLINE`` it started with, and writing 0 stops
-  running timers without a fault. ``CHIRP_INDEX`` wraps at 1024.
+  turn. ``CHIRPS`` is checked on bits 8:0 after byte strobes. A deadline check
+  ending exactly ``DEADLINE`` cycles after ``set_ready`` rises passes, one
+  cycle later faults; a running timer keeps the ``DEADLINE`` it started with,
+  and writing 0 stops running timers without a fault. ``CHIRP_INDEX`` wraps at
+  1024.
 
 Timing budgets
 --------------
@@ -388,8 +445,10 @@ RCK other outputs    250 ps strip route, 60 ps top logic (set over clear,      4
                      fetch gather, status copies), 55 ps scan-flop setup,
                      30 ps pin skew, 15 ps spare
 RCK ``frame_*``,     of the 862 ps that the period leaves after uncertainty,   610 ps
-DCK ``rng_*``        about 300 ps for the route from RCK3 up the strip to
-                     DCK's north pins, and 279 ps inside each partition
+DCK ``rng_*``        each partition keeps 252 ps, so 610 ps lie outside it:
+                     the route of about 300 ps from RCK3 up the strip to
+                     DCK's north pins, the other partition's 252 ps and
+                     about 58 ps spare
 DCK other inputs     80 ps top register, 150 ps route across the top's         300 ps
                      region, 30 ps pin skew, 40 ps spare
 DCK other outputs    150 ps route across the top's region, 60 ps top logic,    280 ps
@@ -933,6 +992,34 @@ The top's M6 straps over the partitions stand 0.16 um apart, so that the
 grid tool keeps every one of them (VDD 0.544 and 0.416 um, VSS 0.544 and
 0.416 um in every 2.7 um).
 
+Revision 4
+~~~~~~~~~~
+
+Revision 4 is revision 3 with four repairs in its RTL. It follows revision
+3's layout rules and is laid out afresh at every level. Its ``ID`` is
+0x4C53_4304 (stepping 0x04, from the ID cells as in revision 3), and its RTL
+is revision 3's with ``eco/06_frame_alignment.patch`` applied and
+``REVISION`` at 4.
+
+=========================== ======================== ================================
+Repair                      Module                   Rule
+=========================== ======================== ================================
+one chirp count per range   ``lsc_chirp_count``      Frames, chirps and the bank sets
+frame for all four slices,
+loaded at the first slice's
+input ``sof``
+a frame that not every      ``lsc_chirp_count``,     Frames, chirps and the bank
+slice saw after a core      ``rck_frame``            sets, and Corner cases
+reset skipped by all
+both parts of a group's     ``dck_energy``           Energy check
+Doppler window shift taken
+from one sample
+an overflow that no verdict ``rck_parseval_acc``     Parseval check
+of its frame follows
+forgotten at the
+realignment
+=========================== ======================== ================================
+
 Partition ports
 ---------------
 
@@ -946,7 +1033,9 @@ RCK:
 ===================== ===== ===== =============================================
 Port                  Dir   Width Meaning
 ===================== ===== ===== =============================================
-``cfg_chirps``        in    9     chirp count, latched at each frame's ``sof``
+``cfg_chirps``        in    9     chirp count, latched at each frame's ``sof``;
+                                  at 0 every beat is ignored and an open
+                                  frame ends without a swap
 ``cfg_win``           in    5     Parseval window shift
 ``inj_mismatch``      in    1     force a compare mismatch
 ``inj_parseval_a``    in    1     fail copy A's verdicts
