@@ -35,13 +35,15 @@ FAIL_A = 1
 FAIL_B = 2
 
 # Revisions: 0 is the frozen base, 1 adds the Parseval floor and FIRST_FAIL,
-# 2 keeps both and steps the ID register, and 3 is a new mask set with
-# revision 2's function and a stepping of its own
+# 2 keeps both and steps the ID register, 3 is a new mask set with
+# revision 2's function and a stepping of its own, and 4 is revision 3 with
+# the frame alignment, Doppler window and Parseval overflow repaired
 BASE_REVISION = 0
 ECO_REVISION = 1
 STEPPING_REVISION = 2
 MASK_SET_REVISION = 3
-REVISIONS = (BASE_REVISION, ECO_REVISION, STEPPING_REVISION, MASK_SET_REVISION)
+ALIGNMENT_REVISION = 4
+REVISIONS = (BASE_REVISION, ECO_REVISION, STEPPING_REVISION, MASK_SET_REVISION, ALIGNMENT_REVISION)
 PARSEVAL_FLOOR = 0x001000
 
 # ID register: the block code "LSC" over the stepping. The stepping is a code,
@@ -52,6 +54,7 @@ ID_STEPPING = {
     ECO_REVISION: 0x01,
     STEPPING_REVISION: 0x00,
     MASK_SET_REVISION: 0x03,
+    ALIGNMENT_REVISION: 0x04,
 }
 
 # FIRST_FAIL fields
@@ -157,9 +160,19 @@ def parseval_fails(energy_in, energy_out, window, revision=BASE_REVISION):
 
 
 def doppler_fails(energy_doppler, energy_range, chirps, window):
+    """window may hold one shift a group."""
     expected = chirps * np.asarray(energy_range, dtype=np.int64)
     energy_doppler = np.asarray(energy_doppler, dtype=np.int64)
-    return np.abs((energy_doppler << 8) - expected) > (expected >> window)
+    return np.abs((energy_doppler << 8) - expected) > (expected >> np.asarray(window, dtype=np.int64))
+
+
+def straddled_window(old, new, revision=BASE_REVISION):
+    """Doppler window of a group whose two shift stages fall on either side of a
+    WINDOW write. Up to revision 3 the first stage shifts by the old value's bits
+    4:3 and the second by the new value's bits 2:0."""
+    if revision >= ALIGNMENT_REVISION:
+        return old
+    return (old & 0b11000) | (new & 0b00111)
 
 
 def verdict_bits(fails_a, fails_b):
@@ -220,9 +233,28 @@ def log_words(signature):
 
 # Range checker
 
+@dataclass(frozen=True)
+class SliceFrame:
+    """How one slice takes a range frame.
+
+    count is the chirp count that the slice latched at its first cube write, or
+    0 if it skipped or missed the frame. The frame completes only if count is
+    at most the engine's chirps, and a larger count leaves it to be abandoned
+    at the next sof. paired is false if the Parseval queue never held the
+    frame's first input chirp, so the frame gets no verdicts. overflows lists
+    the verdicts before which the queue dropped an input energy, counted from
+    the sof's realignment, and the frame's chirp count stands for a drop after
+    its last verdict.
+    """
+    count: int
+    paired: bool = True
+    overflows: tuple = ()
+
+
 @dataclass
 class RangeFrame:
     chirps: int
+    completed: bool
     bank_set: int
     energy_in: np.ndarray
     energy_out: np.ndarray
@@ -243,6 +275,7 @@ class RangeSlice:
         self.checked = 0
         self.frame_chirps = 0
         self.faults = 0
+        self.dropped = False
 
     def chirp_energy(self, words, chirps):
         return beat_energy(np.asarray(words).reshape(chirps, BEATS_PER_CHIRP), self.sq_width).sum(axis=-1)
@@ -253,42 +286,77 @@ class RangeSlice:
         per_sample = energy[..., 0::2] + energy[..., 1::2]
         return per_sample.sum(axis=(0, 1)).reshape(RANGE_BINS)
 
-    def frame(self, chirps, in_a, out_a, in_b=None, out_b=None):
+    def lost_verdicts(self, chirps, overflows):
+        """Verdicts that fail because the queue dropped an input energy before them."""
+        lost = np.zeros(chirps, dtype=bool)
+        pending = self.dropped and self.revision < ALIGNMENT_REVISION
+        for chirp in set(overflows) | ({0} if pending else set()):
+            if chirp < chirps:
+                lost[chirp] = True
+        self.dropped = chirps in overflows
+        return lost
+
+    def frame(self, chirps, in_a, out_a, in_b=None, out_b=None, take=None):
+        """chirps is the engine's chirp count, take a SliceFrame (all chirps by default)."""
         in_b = in_a if in_b is None else in_b
         out_b = out_a if out_b is None else out_b
+        take = SliceFrame(chirps) if take is None else take
 
         # compare
         mismatch = beats_differ(in_a, in_b) or beats_differ(out_a, out_b)
+        if mismatch:
+            self.faults |= 1 << MISMATCH_RCK
 
         # Parseval per chirp and copy
         energy_in = np.stack([self.chirp_energy(in_a, chirps), self.chirp_energy(in_b, chirps)])
         energy_out = np.stack([self.chirp_energy(out_a, chirps), self.chirp_energy(out_b, chirps)])
-        fails = parseval_fails(energy_in, energy_out, self.window, self.revision)
+        if take.paired:
+            fails = parseval_fails(energy_in, energy_out, self.window, self.revision)
+            fails |= self.lost_verdicts(chirps, take.overflows)
+            self.checked = (self.checked + chirps) & 0xFFFF
+        else:
+            fails = np.zeros((2, 0), dtype=bool)
+            self.dropped |= bool(take.overflows)
         parseval = verdict_bits(fails[0], fails[1])
-
-        # bank of copy A
-        bank = self.bin_energy(out_a, chirps)
-        bank_set = self.active_set
-        self.banks[bank_set] = bank
-
-        # swap and latch
-        self.active_set ^= 1
-        self.crc = (crc32(out_a), crc32(out_b))
-        self.checked = (self.checked + chirps) & 0xFFFF
-        self.frame_chirps = chirps
-        if mismatch:
-            self.faults |= 1 << MISMATCH_RCK
         if fails[0].any():
             self.faults |= 1 << PARSEVAL_A
         if fails[1].any():
             self.faults |= 1 << PARSEVAL_B
 
-        return RangeFrame(chirps=chirps, bank_set=bank_set, energy_in=energy_in,
-                          energy_out=energy_out, parseval=parseval, bank=bank,
-                          crc=self.crc, mismatch=mismatch)
+        # A frame that does not complete leaves the set, the CRCs and the stored
+        # bank alone. Its partial sums are dropped, because the next frame on
+        # that set overwrites them with its first chirp.
+        bank_set = self.active_set
+        completed = 0 < take.count <= chirps
+        bank = None
+        if completed:
+            beats = take.count * BEATS_PER_CHIRP
+            bank = self.bin_energy(out_a[:beats], take.count)
+            self.banks[bank_set] = bank
+            self.active_set ^= 1
+            self.crc = (crc32(out_a[:beats]), crc32(out_b[:beats]))
+            self.frame_chirps = take.count
+
+        return RangeFrame(chirps=take.count, completed=completed, bank_set=bank_set,
+                          energy_in=energy_in, energy_out=energy_out, parseval=parseval,
+                          bank=bank, crc=self.crc, mismatch=mismatch)
 
 
 # Doppler checker
+
+GROUPS = COLUMNS // CHANNELS
+
+
+@dataclass(frozen=True)
+class WindowWrite:
+    """A Doppler window write during a frame. Groups before group keep the old
+    value and later groups take the new one. The write reaches group itself
+    before its limits are made, unless between is true, when it comes between
+    the group's two shift stages."""
+    group: int
+    value: int
+    between: bool = False
+
 
 @dataclass
 class DopplerFrame:
@@ -299,6 +367,7 @@ class DopplerFrame:
     energy_doppler: np.ndarray
     energy_range: np.ndarray
     energy: np.ndarray
+    window: np.ndarray
     crc: tuple
     signature: np.ndarray
     log: np.ndarray
@@ -306,9 +375,10 @@ class DopplerFrame:
 
 
 class DopplerChecker:
-    def __init__(self, sq_width, window):
+    def __init__(self, sq_width, window, revision=BASE_REVISION):
         self.sq_width = sq_width
         self.window = window
+        self.revision = revision
         self.expected_set = 0
         self.ready = [[False] * SLICES for _ in range(2)]
         self.set_chirps = [0, 0]
@@ -327,9 +397,19 @@ class DopplerChecker:
 
     def group_energy(self, out_words, column_beats):
         energy = beat_energy(np.asarray(out_words).reshape(COLUMNS, column_beats), self.sq_width)
-        return energy.sum(axis=-1).reshape(COLUMNS // CHANNELS, CHANNELS).sum(axis=-1)
+        return energy.sum(axis=-1).reshape(GROUPS, CHANNELS).sum(axis=-1)
 
-    def frame(self, fetch, in_a, out_a, in_b=None, out_b=None):
+    def group_windows(self, write):
+        windows = np.full(GROUPS, self.window, dtype=np.int64)
+        if write is None:
+            return windows
+        windows[write.group:] = write.value
+        if write.between:
+            windows[write.group] = straddled_window(self.window, write.value, self.revision)
+        self.window = write.value
+        return windows
+
+    def frame(self, fetch, in_a, out_a, in_b=None, out_b=None, window_write=None):
         """fetch(slice, bin, set) returns the stored range energy."""
         in_b = in_a if in_b is None else in_b
         out_b = out_a if out_b is None else out_b
@@ -346,11 +426,12 @@ class DopplerChecker:
         energy_doppler = np.stack([self.group_energy(out_a, column_beats),
                                    self.group_energy(out_b, column_beats)])
         energy_range = np.array([fetch(group % SLICES, group // SLICES, bank_set)
-                                 for group in range(COLUMNS // CHANNELS)], dtype=np.int64)
+                                 for group in range(GROUPS)], dtype=np.int64)
+        windows = self.group_windows(window_write)
 
-        energy = np.zeros(COLUMNS // CHANNELS, dtype=np.int64)
+        energy = np.zeros(GROUPS, dtype=np.int64)
         if checked:
-            fails = doppler_fails(energy_doppler, energy_range, chirps, self.window)
+            fails = doppler_fails(energy_doppler, energy_range, chirps, windows)
             energy = verdict_bits(fails[0], fails[1])
             if fails[0].any():
                 self.faults |= 1 << ENERGY_A
@@ -366,8 +447,8 @@ class DopplerChecker:
 
         return DopplerFrame(column_beats=column_beats, checked=checked, bank_set=bank_set,
                             chirps=chirps, energy_doppler=energy_doppler,
-                            energy_range=energy_range, energy=energy, crc=self.crc,
-                            signature=signature, log=self.log, mismatch=mismatch)
+                            energy_range=energy_range, energy=energy, window=windows,
+                            crc=self.crc, signature=signature, log=self.log, mismatch=mismatch)
 
 
 # Registers
@@ -403,7 +484,7 @@ def register_map(revision=BASE_REVISION):
 
 def id_value(revision=BASE_REVISION):
     """ID of a revision. Revisions 0 and 1 share stepping 1, revision 2 reads
-    stepping 0 and revision 3 stepping 3."""
+    stepping 0, and revisions 3 and 4 read their own number."""
     if revision not in REVISIONS:
         raise ValueError(f"revision {revision} is not one of {REVISIONS}")
     return (ID_BLOCK << 8) | ID_STEPPING[revision]
@@ -506,6 +587,119 @@ class FirstFail:
         return bool(strobes & 0b100) and bool((data >> FIRST_FAIL_VALID) & 1)
 
 
+# Chirp count of the slices
+
+FRAME_WINDOW = 1024
+
+# A slice's first cube write latches the count made from the input sofs that
+# were sampled at least this many cycles before it
+COUNT_DELAY = 2
+
+
+class ChirpCount:
+    """The count that the top drives to the slices' cfg_chirps, stepped at each core edge."""
+
+    def __init__(self, revision=BASE_REVISION, chirps=256):
+        self.revision = revision
+        self.core_reset(chirps)
+
+    def core_reset(self, chirps):
+        """An edge with the core in reset. Up to revision 3 the count follows CHIRPS
+        through the reset, and from revision 4 it is 0 until a frame starts."""
+        self.open = False
+        self.aligned = False
+        self.seen = 0
+        self.elapsed = 0
+        self.count = int(chirps) if self.revision < ALIGNMENT_REVISION else 0
+
+    def core_edge(self, starts, chirps):
+        """starts holds the slices whose copy A input sof is taken at this edge."""
+        if self.revision < ALIGNMENT_REVISION:
+            if 0 in starts:
+                self.count = int(chirps)
+            return
+
+        mask = sum(1 << k for k in set(starts))
+        if not self.open:
+            if mask:
+                self.open = True
+                self.seen = mask
+                self.elapsed = 0
+                self.count = int(chirps)
+            return
+
+        # frame window
+        self.seen |= mask
+        closing = self.elapsed == FRAME_WINDOW - 1
+        self.elapsed += 1
+        if self.seen == (1 << SLICES) - 1:
+            self.open = False
+            self.aligned = True
+        elif closing:
+            self.open = False
+            if not self.aligned:
+                self.count = 0
+
+
+@dataclass(frozen=True)
+class FrameStart:
+    """Core cycles of one range frame's copy A input sof and first cube write in
+    each slice, None where the engine sends none. Cycle 0 is the first edge after
+    the core reset, and earlier cycles fall in the reset."""
+    sofs: tuple
+    writes: tuple
+
+
+def take_frames(starts, revision=BASE_REVISION, chirps=256, chirps_writes=()):
+    """How every slice takes each frame of starts, one list of SliceFrame a frame.
+
+    chirps is CHIRPS at the first cycle, and chirps_writes holds (cycle, value)
+    for later writes, which the count sees from that cycle on. A slice skips
+    the frame if the count it latched is 0, or if the count falls to 0 before
+    the frame's last chirp can end.
+    """
+    sofs = [cycle for start in starts for cycle in start.sofs if cycle is not None]
+    writes = [cycle - COUNT_DELAY for start in starts for cycle in start.writes if cycle is not None]
+    first = min([-COUNT_DELAY, *sofs, *writes, *(cycle for cycle, _ in chirps_writes)])
+    last = max([0, *sofs, *writes]) + FRAME_WINDOW + 1
+
+    # CHIRPS by cycle
+    register = np.full(last - first + 1, chirps, dtype=np.int64)
+    for cycle, value in sorted(chirps_writes):
+        register[cycle - first:] = value
+
+    # input sofs by cycle, lost in the reset
+    taken = {}
+    for start in starts:
+        for k, cycle in enumerate(start.sofs):
+            if cycle is not None and cycle >= 0:
+                taken.setdefault(cycle, set()).add(k)
+
+    # count after each edge
+    top = ChirpCount(revision, chirps)
+    counts = np.zeros(last - first + 1, dtype=np.int64)
+    for cycle in range(first, last + 1):
+        if cycle < 0:
+            top.core_reset(register[cycle - first])
+        else:
+            top.core_edge(taken.get(cycle, ()), register[cycle - first])
+        counts[cycle - first] = top.count
+
+    frames = []
+    for start in starts:
+        takes = []
+        for sof, write in zip(start.sofs, start.writes):
+            count = 0
+            if write is not None and write >= 0:
+                latch = write - COUNT_DELAY - first
+                count = int(counts[latch])
+                if counts[latch:latch + count * BEATS_PER_CHIRP].min(initial=count) == 0:
+                    count = 0
+            takes.append(SliceFrame(count, paired=sof is not None and sof >= 0))
+        frames.append(takes)
+    return frames
+
+
 # Whole checker
 
 class LockstepChecker:
@@ -515,24 +709,30 @@ class LockstepChecker:
         parseval_window = reset_window(sq_width) if parseval_window is None else parseval_window
         doppler_window = reset_window(sq_width) if doppler_window is None else doppler_window
         self.slices = [RangeSlice(sq_width, parseval_window, revision) for _ in range(SLICES)]
-        self.dck = DopplerChecker(sq_width, doppler_window)
+        self.dck = DopplerChecker(sq_width, doppler_window, revision)
         self.first_fail = FirstFail()
         self.last_chirps = 0
 
-    def range_frame(self, chirps, in_words, out_words):
-        """One range frame on every slice, copies equal. Returns the results by slice.
+    def range_frame(self, chirps, in_words, out_words, takes=None):
+        """One range frame of the given chirps on every slice, copies equal. Returns
+        the results by slice.
 
-        FIRST_FAIL takes the failures chirp by chirp, which is their order in time
-        when the engines start in slice order and within one chirp of each other.
+        takes holds one SliceFrame a slice (from take_frames, for example), and by
+        default every slice takes the whole frame. FIRST_FAIL takes the failures
+        chirp by chirp, which is their order in time when the engines start in
+        slice order and within one chirp of each other.
         """
+        takes = [SliceFrame(chirps)] * SLICES if takes is None else takes
         results = []
         for index, rck in enumerate(self.slices):
-            results.append(rck.frame(chirps, in_words[index], out_words[index]))
+            results.append(rck.frame(chirps, in_words[index], out_words[index], take=takes[index]))
         for index, result in enumerate(results):
-            self.dck.range_done(index, result.bank_set, chirps)
+            if result.completed:
+                self.dck.range_done(index, result.bank_set, result.chirps)
         if self.revision >= ECO_REVISION:
             for chirp in range(chirps):
-                failures = [(k, chirp) for k, result in enumerate(results) if result.parseval[chirp]]
+                failures = [(k, chirp) for k, result in enumerate(results)
+                            if chirp < len(result.parseval) and result.parseval[chirp]]
                 self.first_fail.core_edge(failures)
         self.last_chirps = chirps
         return results
@@ -540,8 +740,8 @@ class LockstepChecker:
     def fetch(self, slice_index, range_bin, bank_set):
         return int(self.slices[slice_index].banks[bank_set][range_bin])
 
-    def doppler_frame(self, in_words, out_words, in_b=None, out_b=None):
-        return self.dck.frame(self.fetch, in_words, out_words, in_b, out_b)
+    def doppler_frame(self, in_words, out_words, in_b=None, out_b=None, window_write=None):
+        return self.dck.frame(self.fetch, in_words, out_words, in_b, out_b, window_write)
 
     @property
     def fault_status(self):

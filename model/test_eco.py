@@ -1,5 +1,8 @@
 """Tests of the later revisions: the Parseval floor and FIRST_FAIL (revision 1), the
-ID stepping (revision 2) and the new mask set's stepping (revision 3)."""
+ID stepping (revision 2), the new mask set's stepping (revision 3) and the four
+repairs of revision 4."""
+
+import functools
 
 import numpy as np
 import pytest
@@ -12,7 +15,8 @@ BASE = checker.BASE_REVISION
 ECO = checker.ECO_REVISION
 STEPPING = checker.STEPPING_REVISION
 MASK_SET = checker.MASK_SET_REVISION
-LATER = (ECO, STEPPING, MASK_SET)
+ALIGNMENT = checker.ALIGNMENT_REVISION
+LATER = (ECO, STEPPING, MASK_SET, ALIGNMENT)
 FLOOR = checker.PARSEVAL_FLOOR
 
 
@@ -27,6 +31,46 @@ def quiet_frame(seed, chirps=16, amplitude=1):
 
 def difference(energy_in, energy_out):
     return 4 * energy_out - energy_in
+
+
+@functools.lru_cache(maxsize=None)
+def built(name):
+    """A case at SQ_WIDTH 16, built once. Tests must not change it."""
+    return gen_cases.build(name, 16)
+
+
+def frame_start(origin, order=(0, 1, 2, 3), spacing=100, latency=250):
+    """Input sofs spacing cycles apart in the given slice order, and each slice's
+    first cube write latency cycles after its own sof."""
+    sofs = [None] * 4
+    for position, k in enumerate(order):
+        sofs[k] = origin + position * spacing
+    return checker.FrameStart(sofs=tuple(sofs), writes=tuple(sof + latency for sof in sofs))
+
+
+def counts(takes):
+    return [[take.count for take in frame] for frame in takes]
+
+
+def doppler_traffic(range_out, chirps):
+    """Cube reads and Doppler outputs of one range frame's cube writes."""
+    samples = checker.unpack(np.asarray(range_out)).reshape(4, chirps, 4, 256, 2)
+    columns = engines.cube_columns(samples)
+    doppler, clipped = engines.doppler_engine(columns)
+    assert clipped == 0
+    return checker.pack(columns), checker.pack(doppler)
+
+
+def run_case(case, revision, schedule, **chirps_register):
+    """Registers after a case's frames, with the slices taking them as the schedule says."""
+    takes = checker.take_frames(schedule, revision, **chirps_register)
+    model = checker.LockstepChecker(case.sq_width, revision=revision)
+    for frame, chirps in enumerate(case.range_chirps):
+        model.range_frame(chirps, case.range_in[frame], case.range_out[frame], takes[frame])
+        for index, source in enumerate(case.doppler_sources):
+            if source == frame:
+                model.doppler_frame(case.doppler_in[index], case.doppler_out[index])
+    return model.registers()
 
 
 # Parseval floor
@@ -230,7 +274,7 @@ def test_checker_first_failure_across_frames(later):
     frame_in = [in_words] * 4
     frame_out = [out_words] * 4
 
-    # revisions 1 to 3 pass the quiet frame, so the first failure is in the next one
+    # revision 1 and later pass the quiet frame, so the first failure is in the next one
     model = checker.LockstepChecker(16, revision=later)
     model.range_frame(16, frame_in, frame_out)
     assert model.registers()["FIRST_FAIL"] == 0
@@ -243,7 +287,7 @@ def test_checker_first_failure_across_frames(later):
 # ID stepping
 
 @pytest.mark.parametrize("revision, value", [(BASE, 0x4C534301), (ECO, 0x4C534301), (STEPPING, 0x4C534300),
-                                             (MASK_SET, 0x4C534303)])
+                                             (MASK_SET, 0x4C534303), (ALIGNMENT, 0x4C534304)])
 def test_id_by_revision(revision, value):
     assert checker.id_value(revision) == value
     assert checker.reset_registers(16, revision)["ID"] == value
@@ -251,7 +295,7 @@ def test_id_by_revision(revision, value):
     assert (value >> 8).to_bytes(3, "big") == b"LSC"
 
 
-@pytest.mark.parametrize("revision", [-1, 4])
+@pytest.mark.parametrize("revision", [-1, 5])
 def test_unknown_revision(revision):
     with pytest.raises(ValueError):
         checker.id_value(revision)
@@ -263,14 +307,15 @@ def test_unknown_revision(revision):
 
 def test_id_tells_later_revisions_apart():
     # revisions 0 and 1 share their ID; every later one reads a value of its own
-    assert checker.REVISIONS == (BASE, ECO, STEPPING, MASK_SET)
+    assert checker.REVISIONS == (BASE, ECO, STEPPING, MASK_SET, ALIGNMENT)
     assert checker.id_value(BASE) == checker.id_value(ECO)
     later = [checker.id_value(revision) for revision in LATER]
     assert len(set(later)) == len(later)
     assert checker.id_value(MASK_SET) & 0xFF == 0x03
+    assert checker.id_value(ALIGNMENT) & 0xFF == 0x04
 
 
-@pytest.mark.parametrize("revision", [STEPPING, MASK_SET])
+@pytest.mark.parametrize("revision", [STEPPING, MASK_SET, ALIGNMENT])
 def test_later_revisions_keep_revision_1(revision):
     assert checker.register_map(revision) == checker.register_map(ECO)
     eco_values = checker.reset_registers(16, ECO)
@@ -317,6 +362,21 @@ def test_mask_set_keeps_revision_2():
         {name: value for name, value in registers[STEPPING].items() if name != "ID"}
 
 
+def test_alignment_keeps_revision_3_on_ordinary_traffic():
+    # every slice starts each frame in order and software writes CHIRPS between frames
+    assert checker.register_map(ALIGNMENT) == checker.register_map(MASK_SET)
+    case = built("chirps")
+    registers = {}
+    for revision in (MASK_SET, ALIGNMENT):
+        registers[revision] = run_case(case, revision, [frame_start(0), frame_start(20000)],
+                                       chirps=16, chirps_writes=[(15000, 32)])
+    assert registers[ALIGNMENT]["ID"] == 0x4C534304
+    assert {name: value for name, value in registers[ALIGNMENT].items() if name != "ID"} == \
+        {name: value for name, value in registers[MASK_SET].items() if name != "ID"}
+    assert registers[ALIGNMENT]["D_CHECKED"] == 2
+    assert registers[ALIGNMENT]["FAULT_STATUS"] == 0
+
+
 # ID read in the first cfg_clk cycle after each reset, as the minreset run reads it
 
 @pytest.mark.parametrize("revision", checker.REVISIONS)
@@ -339,3 +399,291 @@ def test_id_read_after_reset_of_revision_3():
 def test_unknown_reset():
     with pytest.raises(ValueError):
         checker.id_read_after_reset(MASK_SET, "dsp")
+
+
+# Chirp count, loaded once per range frame (revision 4)
+
+@pytest.mark.parametrize("write, before, after", [
+    # CHIRPS written before every sof of the frame
+    (15000, [32, 32, 16, 32], [32, 32, 32, 32]),
+    # written after slice 2's sof and before slice 0's
+    (20150, [32, 32, 16, 32], [16, 16, 16, 16]),
+])
+def test_count_of_a_frame_that_slice_2_starts(write, before, after):
+    # slice 2's first cube write (20,250) comes before slice 0's sof (20,300)
+    schedule = [frame_start(0), frame_start(20000, order=(2, 1, 3, 0))]
+    for revision, expected in ((MASK_SET, before), (ALIGNMENT, after)):
+        takes = checker.take_frames(schedule, revision, chirps=16, chirps_writes=[(write, 32)])
+        assert counts(takes) == [[16] * 4, expected]
+        assert all(take.paired for frame in takes for take in frame)
+
+
+@pytest.mark.parametrize("lead, count", [(1, 16), (2, 32), (3, 32)])
+def test_first_cube_write_after_the_first_sof(lead, count):
+    # slice 2 starts the second frame, and its first cube write comes lead cycles after its sof
+    second = checker.FrameStart(sofs=(20300, 20100, 20000, 20200), writes=(20550, 20350, 20000 + lead, 20450))
+    takes = checker.take_frames([frame_start(0), second], ALIGNMENT, chirps=16, chirps_writes=[(15000, 32)])
+    assert counts(takes) == [[16] * 4, [32, 32, count, 32]]
+    assert checker.COUNT_DELAY == 2
+
+
+def test_first_frame_after_reset_takes_chirps_at_its_first_sof():
+    # CHIRPS is 32 through the reset and 16 from cycle 10, and slice 2 starts first
+    schedule = [frame_start(100, order=(2, 1, 3, 0))]
+    takes = {revision: counts(checker.take_frames(schedule, revision, chirps=32, chirps_writes=[(10, 16)]))
+             for revision in (MASK_SET, ALIGNMENT)}
+    assert takes[MASK_SET] == [[16, 16, 32, 16]]
+    assert takes[ALIGNMENT] == [[16, 16, 16, 16]]
+
+
+def test_early_slice_and_the_doppler_check():
+    # frames of 16 and 32 chirps, and CHIRPS set to 32 before the second one starts
+    case = built("chirps")
+    schedule = [frame_start(0), frame_start(20000, order=(2, 1, 3, 0))]
+    registers = {revision: run_case(case, revision, schedule, chirps=16, chirps_writes=[(15000, 32)])
+                 for revision in (MASK_SET, ALIGNMENT)}
+
+    # revision 3 ends slice 2's second frame after 16 chirps, so its groups fail
+    old = registers[MASK_SET]
+    assert [old[f"R{k}_FRAME_CHIRPS"] for k in range(4)] == [32, 32, 16, 32]
+    assert old["FAULT_STATUS"] == (1 << checker.ENERGY_A) | (1 << checker.ENERGY_B)
+    assert old["D_CHECKED"] == 2
+
+    new = registers[ALIGNMENT]
+    assert [new[f"R{k}_FRAME_CHIRPS"] for k in range(4)] == [32] * 4
+    assert new["FAULT_STATUS"] == 0
+    assert new["D_CHECKED"] == 2
+    assert [new[f"R{k}_CRC_A"] for k in range(4)] == gen_cases.expectations(case)["exp_crc"][1][4:8]
+
+
+def test_groups_that_fail_on_the_early_slice():
+    case = built("chirps")
+    schedule = [frame_start(0), frame_start(20000, order=(2, 1, 3, 0))]
+    takes = checker.take_frames(schedule, MASK_SET, chirps=16, chirps_writes=[(15000, 32)])
+    model = checker.LockstepChecker(16, revision=MASK_SET)
+    for frame in range(2):
+        model.range_frame(case.range_chirps[frame], case.range_in[frame], case.range_out[frame], takes[frame])
+        result = model.doppler_frame(case.doppler_in[frame], case.doppler_out[frame])
+    assert result.checked and result.chirps == 32
+    assert list(np.flatnonzero(result.energy)) == list(range(2, 1024, 4))
+
+
+# Frames after a core reset (revision 4)
+
+RESET_SCHEDULE = [
+    # slices 0 and 1 send their input sofs and first cube writes during the reset
+    checker.FrameStart(sofs=(-400, -300, 100, 200), writes=(-150, -50, 350, 450)),
+    frame_start(20000),
+    frame_start(40000),
+]
+
+
+def test_reset_between_sofs_takes():
+    old = checker.take_frames(RESET_SCHEDULE, MASK_SET, chirps=16)
+    new = checker.take_frames(RESET_SCHEDULE, ALIGNMENT, chirps=16)
+    assert counts(old) == [[0, 0, 16, 16], [16] * 4, [16] * 4]
+    assert counts(new) == [[0] * 4, [16] * 4, [16] * 4]
+
+    # the queues of slices 0 and 1 never see the first frame's sof
+    for takes in (old, new):
+        assert [take.paired for take in takes[0]] == [False, False, True, True]
+        assert all(take.paired for frame in takes[1:] for take in frame)
+
+
+def test_reset_between_sofs_and_the_doppler_check():
+    case = built("workload")
+    doppler = [doppler_traffic(case.range_out[frame], 16) for frame in range(3)]
+    results = {}
+    registers = {}
+    for revision in (MASK_SET, ALIGNMENT):
+        takes = checker.take_frames(RESET_SCHEDULE, revision, chirps=16)
+        model = checker.LockstepChecker(16, revision=revision)
+        results[revision] = []
+        for frame in range(3):
+            model.range_frame(16, case.range_in[frame], case.range_out[frame], takes[frame])
+            results[revision].append(model.doppler_frame(*doppler[frame]))
+        registers[revision] = model.registers()
+
+    # up to revision 3 slices 2 and 3 stay a frame ahead, and every checked frame fails on them
+    old = results[MASK_SET]
+    assert [result.checked for result in old] == [False, True, True]
+    for result in old[1:]:
+        failing = np.flatnonzero(result.energy)
+        assert set(failing % 4) == {2, 3}
+        assert len(failing) > 400
+    assert registers[MASK_SET]["FAULT_STATUS"] == (1 << checker.ENERGY_A) | (1 << checker.ENERGY_B)
+
+    # revision 4 skips the first frame in every slice and checks the next two
+    new = results[ALIGNMENT]
+    assert [result.checked for result in new] == [False, True, True]
+    assert not any(result.energy.any() for result in new)
+    values = registers[ALIGNMENT]
+    assert values["FAULT_STATUS"] == 0
+    assert values["D_CHECKED"] == 2
+    assert [values[f"R{k}_CHECKED"] for k in range(4)] == [32, 32, 48, 48]
+    crc = gen_cases.expectations(case)["exp_crc"][1]
+    assert [values[f"R{k}_CRC_A"] for k in range(4)] == crc[8:12]
+
+
+def test_skipped_frame_leaves_the_slice_as_it_was():
+    case = built("workload")
+    rck = checker.RangeSlice(16, 6, ALIGNMENT)
+    rck.frame(16, case.range_in[0][1], case.range_out[0][1])
+    state = (rck.active_set, rck.crc, rck.frame_chirps, rck.banks[0].copy())
+
+    result = rck.frame(16, case.range_in[1][1], case.range_out[1][1], take=checker.SliceFrame(0))
+    assert not result.completed and result.bank is None
+    assert len(result.parseval) == 16 and rck.checked == 32
+    assert (rck.active_set, rck.crc, rck.frame_chirps) == state[:3]
+    assert (rck.banks[0] == state[3]).all()
+
+
+@pytest.mark.parametrize("late, first, later", [
+    (1024, [16] * 4, [16] * 4),
+    (1025, [0] * 4, [16] * 4),
+    (3000, [0] * 4, [16] * 4),
+])
+def test_window_of_a_frame(late, first, later):
+    # slice 3's sof comes late cycles after slice 0's, in the first frame and again in a later one
+    def late_start(origin):
+        return checker.FrameStart(sofs=(origin, origin + 50, origin + 100, origin + late),
+                                  writes=(origin + 250, origin + 300, origin + 350, origin + late + 250))
+
+    takes = checker.take_frames([late_start(0), frame_start(20000), late_start(40000)], ALIGNMENT, chirps=16)
+    assert counts(takes) == [first, [16] * 4, later]
+
+
+def test_count_register_after_reset():
+    top = checker.ChirpCount(ALIGNMENT, chirps=64)
+    assert top.count == 0
+    top.core_edge({2}, 64)
+    assert top.count == 64 and top.open
+    for _ in range(checker.FRAME_WINDOW - 1):
+        top.core_edge((), 128)
+    assert top.count == 64 and top.open
+    top.core_edge((), 128)
+    assert top.count == 0 and not top.open and not top.aligned
+
+    top.core_edge({0, 1}, 128)
+    top.core_edge({2, 3}, 256)
+    assert top.count == 128 and top.aligned and not top.open
+    top.core_reset(256)
+    assert top.count == 0 and not top.aligned
+
+    old = checker.ChirpCount(MASK_SET, chirps=64)
+    assert old.count == 64
+    old.core_reset(32)
+    assert old.count == 32
+    old.core_edge({1, 2, 3}, 128)
+    assert old.count == 32
+    old.core_edge({0}, 128)
+    assert old.count == 128
+
+
+# Doppler window, one value a group (revision 4)
+
+@pytest.mark.parametrize("old, new, straddled", [
+    (8, 7, 15),
+    (6, 9, 1),
+    (24, 3, 27),
+    (5, 30, 6),
+])
+def test_straddled_window(old, new, straddled):
+    assert checker.straddled_window(old, new, MASK_SET) == straddled
+    assert checker.straddled_window(old, new, ALIGNMENT) == old
+
+
+def test_window_write_between_stages():
+    # a write from 8 to 7 between the two shift stages of group 300 of a clean frame
+    case = built("workload")
+    write = checker.WindowWrite(group=300, value=7, between=True)
+    results = {}
+    for revision in (MASK_SET, ALIGNMENT):
+        model = checker.LockstepChecker(16, doppler_window=8, revision=revision)
+        model.range_frame(16, case.range_in[0], case.range_out[0])
+        results[revision] = model.doppler_frame(case.doppler_in[0], case.doppler_out[0], window_write=write)
+        assert model.dck.window == 7
+
+    old, new = results[MASK_SET], results[ALIGNMENT]
+    assert list(old.window[299:302]) == [8, 15, 7]
+    assert list(new.window[299:302]) == [8, 8, 7]
+
+    # the group's limit at a shift of 15 is tighter than its own rounding
+    expected = old.chirps * old.energy_range[300]
+    assert abs((int(old.energy_doppler[0][300]) << 8) - expected) > expected >> 15
+    assert list(np.flatnonzero(old.energy)) == [300]
+    assert old.energy[300] == checker.FAIL_A | checker.FAIL_B
+    assert not new.energy.any()
+
+
+def test_window_write_before_limits():
+    case = built("workload")
+    write = checker.WindowWrite(group=300, value=7)
+    windows = {}
+    for revision in (MASK_SET, ALIGNMENT):
+        model = checker.LockstepChecker(16, doppler_window=8, revision=revision)
+        model.range_frame(16, case.range_in[0], case.range_out[0])
+        result = model.doppler_frame(case.doppler_in[0], case.doppler_out[0], window_write=write)
+        windows[revision] = result.window
+        assert not result.energy.any()
+    assert (windows[MASK_SET] == windows[ALIGNMENT]).all()
+    assert list(windows[ALIGNMENT][299:301]) == [8, 7]
+
+
+def test_window_write_keeps_a_real_fault():
+    # the cube case's altered group 150 still fails when a write straddles it
+    case = built("cube")
+    for revision in (MASK_SET, ALIGNMENT):
+        model = checker.LockstepChecker(16, doppler_window=8, revision=revision)
+        model.range_frame(16, case.range_in[0], case.range_out[0])
+        write = checker.WindowWrite(group=150, value=7, between=True)
+        result = model.doppler_frame(case.doppler_in[0], case.doppler_out[0], window_write=write)
+        assert list(np.flatnonzero(result.energy)) == [150]
+        assert result.energy[150] == checker.FAIL_A | checker.FAIL_B
+
+
+# Parseval queue overflow (revision 4)
+
+def overflow_run(revision, takes):
+    """Slice verdicts of the workload's frames, with each frame taken as takes says."""
+    case = built("workload")
+    model = checker.LockstepChecker(16, revision=revision)
+    verdicts = []
+    for frame, take in enumerate(takes):
+        results = model.range_frame(16, case.range_in[frame], case.range_out[frame], [take] * 4)
+        verdicts.append([list(np.flatnonzero(result.parseval)) for result in results])
+    return verdicts, model.registers()
+
+
+def test_overflow_in_a_frame_without_verdicts():
+    takes = [checker.SliceFrame(16), checker.SliceFrame(16, paired=False, overflows=(4,)),
+             checker.SliceFrame(16)]
+    old, old_registers = overflow_run(MASK_SET, takes)
+    new, new_registers = overflow_run(ALIGNMENT, takes)
+
+    # revision 3 fails chirp 0 of the next frame, which is correctly paired
+    assert old == [[[]] * 4, [[]] * 4, [[0]] * 4]
+    assert old_registers["FAULT_STATUS"] == 0xFF00
+    assert old_registers["FIRST_FAIL"] == 0x1_0000
+
+    assert new == [[[]] * 4, [[]] * 4, [[]] * 4]
+    assert new_registers["FAULT_STATUS"] == 0
+    assert new_registers["FIRST_FAIL"] == 0
+    assert [new_registers[f"R{k}_CHECKED"] for k in range(4)] == [32] * 4
+
+
+def test_overflow_after_the_last_verdict():
+    takes = [checker.SliceFrame(16, overflows=(16,)), checker.SliceFrame(16)]
+    old, _ = overflow_run(MASK_SET, takes)
+    new, _ = overflow_run(ALIGNMENT, takes)
+    assert old == [[[]] * 4, [[0]] * 4]
+    assert new == [[[]] * 4, [[]] * 4]
+
+
+@pytest.mark.parametrize("revision", [MASK_SET, ALIGNMENT])
+def test_overflow_in_an_aligned_frame(revision):
+    # only the next verdict of the same frame fails, in both revisions
+    takes = [checker.SliceFrame(16, overflows=(0, 5)), checker.SliceFrame(16)]
+    verdicts, registers = overflow_run(revision, takes)
+    assert verdicts == [[[0, 5]] * 4, [[]] * 4]
+    assert registers["FIRST_FAIL"] == 0x1_0000

@@ -541,6 +541,15 @@ module lsc_tb;
     u_range3.put(index, in_word, out_word);
   endtask
 
+  task automatic engine_play_output(int engine, longint start, int index, int units, int unit_beats, bit sof);
+    case (engine)
+      0: u_range0.play_output(start, index, units, unit_beats, sof);
+      1: u_range1.play_output(start, index, units, unit_beats, sof);
+      2: u_range2.play_output(start, index, units, unit_beats, sof);
+      default: u_range3.play_output(start, index, units, unit_beats, sof);
+    endcase
+  endtask
+
   task automatic engine_latency(int engine, int cycles);
     case (engine)
       0: u_range0.set_latency(cycles);
@@ -736,6 +745,7 @@ module lsc_tb;
   localparam int WITH_DEADLINE   = 4;
   localparam int WITH_CHIRPS     = 8;
   localparam int WITH_TIMERS_OFF = 16;
+  localparam int WITH_WINDOW     = 32;
 
   int     played_frames;
   int     played_doppler;
@@ -1248,6 +1258,11 @@ module lsc_tb;
         if (options & WITH_TIMERS_OFF) begin
           wait_until(range_end[0] + SWAP_SETTLE + 200);
           expect_reg(REG_STATUS, 32'h0F, 32'h01, "set 0 ready with DEADLINE off and no timer running");
+        end
+      end
+      begin
+        if (options & WITH_WINDOW) begin
+          doppler_window_writes();
         end
       end
       begin
@@ -3379,6 +3394,611 @@ module lsc_tb;
     clear_faults();
   endtask
 
+  // Range frames whose slices start apart, each followed by its Doppler
+  // frame. A played frame repeats a range frame of the case.
+  localparam int ALIGN_FRAMES = 8;
+
+  int     align_frames;
+  int     align_source [ALIGN_FRAMES];
+  int     align_offset [ALIGN_FRAMES][4];
+  int     align_delay [ALIGN_FRAMES];
+  int     align_latency [4];
+  longint align_in [ALIGN_FRAMES][4];
+  longint align_out_last [ALIGN_FRAMES][4];
+  longint align_end [ALIGN_FRAMES];
+  longint align_doppler_start [ALIGN_FRAMES];
+  longint align_doppler_last [ALIGN_FRAMES];
+  int     align_verdicts [4];
+
+  function automatic int doppler_reading(int frame);
+    for (int d = 0; d < doppler_frames; d++) begin
+      if (doppler_source[d] == frame) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void build_aligned(longint first);
+    for (int f = 0; f < align_frames; f++) begin
+      int     beats;
+      longint base;
+      longint start;
+
+      // Each engine's input is free, and frame f waits for the end of Doppler frame f-2
+      base = first;
+      if (f > 0) begin
+        for (int k = 0; k < 4; k++) begin
+          longint free;
+          free = align_in[f - 1][k] + longint'(chirps[align_source[f - 1]]) * CHIRP_BEATS - align_offset[f][k];
+          if (free > base) begin
+            base = free;
+          end
+        end
+      end
+      if (f >= 2) begin
+        for (int k = 0; k < 4; k++) begin
+          if (base + align_offset[f][k] <= align_doppler_last[f - 2]) begin
+            base = align_doppler_last[f - 2] + 1 - align_offset[f][k];
+          end
+        end
+      end
+      base += align_delay[f];
+
+      align_end[f] = 0;
+      for (int k = 0; k < 4; k++) begin
+        align_in[f][k] = base + align_offset[f][k];
+        align_out_last[f][k] = align_in[f][k] + longint'(chirps[align_source[f]]) * CHIRP_BEATS - 1
+                               + align_latency[k];
+        if (align_out_last[f][k] > align_end[f]) begin
+          align_end[f] = align_out_last[f][k];
+        end
+      end
+
+      beats = chirps[align_source[f]] / 2;
+      start = align_end[f] + DOPPLER_AFTER_RANGE;
+      if (f > 0 && align_doppler_last[f - 1] - DOPPLER_LATENCY + 1 > start) begin
+        start = align_doppler_last[f - 1] - DOPPLER_LATENCY + 1;
+      end
+      align_doppler_start[f] = start;
+      align_doppler_last[f] = start + longint'(COLUMNS) * beats - 1 + DOPPLER_LATENCY;
+    end
+  endfunction
+
+  function automatic void check_aligned_rules();
+    for (int f = 0; f < align_frames; f++) begin
+      longint earliest;
+      longint latest;
+      if (doppler_reading(align_source[f]) < 0) begin
+        fail($sformatf("case %s: no Doppler frame reads range frame %0d", case_name, align_source[f]));
+      end
+      earliest = align_in[f][0];
+      latest = align_in[f][0];
+      for (int k = 1; k < 4; k++) begin
+        earliest = align_in[f][k] < earliest ? align_in[f][k] : earliest;
+        latest = align_in[f][k] > latest ? align_in[f][k] : latest;
+      end
+      if (latest - earliest >= CHIRP_BEATS) begin
+        fail($sformatf("schedule: range frame %0d starts more than a chirp apart", f));
+      end
+      if (f + 1 < align_frames && align_doppler_start[f] >= align_end[f + 1]) begin
+        fail($sformatf("schedule: Doppler frame %0d starts after the last cube write of range frame %0d", f, f + 1));
+      end
+      if (f >= 2 && earliest <= align_doppler_last[f - 2]) begin
+        fail($sformatf("schedule: range frame %0d starts before Doppler frame %0d ends", f, f - 2));
+      end
+    end
+  endfunction
+
+  task automatic queue_aligned();
+    for (int f = 0; f < align_frames; f++) begin
+      int source;
+      int d;
+      source = align_source[f];
+      d = doppler_reading(source);
+      for (int c = 0; c < chirps[source]; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          engine_play(k, align_in[f][k] + c * CHIRP_BEATS, range_base[source] + c * CHIRP_BEATS, 1, CHIRP_BEATS,
+                      c == 0);
+        end
+      end
+      u_doppler.play(align_doppler_start[f], doppler_base[d], COLUMNS, column_beats(d), 1'b1);
+      $display("range frame %0d: case frame %0d, input sofs at edges %0d %0d %0d %0d, Doppler frame from edge %0d", f,
+               source, align_in[f][0], align_in[f][1], align_in[f][2], align_in[f][3], align_doppler_start[f]);
+    end
+  endtask
+
+  // Each slice is read just after its own last cube write of the frame,
+  // before its next frame gives a verdict
+  task automatic expect_aligned_frame(int f, int set);
+    int source;
+    bit done [4];
+    logic [31:0] status;
+    source = align_source[f];
+    done = '{0, 0, 0, 0};
+    for (int i = 0; i < 4; i++) begin
+      int k;
+      k = -1;
+      for (int j = 0; j < 4; j++) begin
+        if (!done[j] && (k < 0 || align_out_last[f][j] < align_out_last[f][k])) begin
+          k = j;
+        end
+      end
+      done[k] = 1'b1;
+      align_verdicts[k] += chirps[source];
+      wait_until(align_out_last[f][k] + 40);
+      expect_reg(reg_checked(k), COUNT_MASK, 32'(align_verdicts[k]),
+                 $sformatf("slice %0d checked chirps after range frame %0d", k, f));
+      expect_reg(reg_frame_chirps(k), CHIRPS_MASK, 32'(chirps[source]),
+                 $sformatf("slice %0d chirps of range frame %0d", k, f));
+      expect_reg(reg_crc_a(k), 32'hFFFF_FFFF, exp_crc[4 * source + k],
+                 $sformatf("slice %0d copy A CRC of range frame %0d", k, f));
+      expect_reg(reg_crc_b(k), 32'hFFFF_FFFF, exp_crc[4 * source + k],
+                 $sformatf("slice %0d copy B CRC of range frame %0d", k, f));
+    end
+    read_reg(REG_STATUS, status);
+    if (!status[set]) begin
+      fail($sformatf("STATUS 0x%02h: set %0d not ready after range frame %0d", status, set, f));
+    end
+  endtask
+
+  task automatic expect_aligned_doppler(int f, int checked, int set);
+    int d;
+    logic [31:0] status;
+    d = doppler_reading(align_source[f]);
+    wait_until(align_doppler_last[f] + SWAP_SETTLE);
+    expect_reg(REG_D_CRC_A, 32'hFFFF_FFFF, exp_crc[4 * frames + d], $sformatf("Doppler frame %0d copy A CRC", f));
+    expect_reg(REG_D_CRC_B, 32'hFFFF_FFFF, exp_crc[4 * frames + d], $sformatf("Doppler frame %0d copy B CRC", f));
+    expect_reg(REG_D_CHECKED, COUNT_MASK, 32'(checked), $sformatf("checked frames after Doppler frame %0d", f));
+    if (set >= 0) begin
+      read_reg(REG_STATUS, status);
+      if (status[set]) begin
+        fail($sformatf("STATUS 0x%02h: set %0d still ready after the check of Doppler frame %0d", status, set, f));
+      end
+    end
+    check_log(d);
+  endtask
+
+  task automatic finish_aligned(string name);
+    if (observed_status !== expected_status) begin
+      fail($sformatf("%s: FAULT_STATUS bits seen 0x%08h, expected 0x%08h", name, observed_status, expected_status));
+    end
+    $display("%s: %0d range frames, faults 0x%08h", name, align_frames, observed_status);
+  endtask
+
+  // Engine 1 starts each frame 450 cycles ahead of the others and writes its
+  // cube 150 cycles behind its input, against their 300. Its first cube write
+  // therefore comes before slice 0's input sof. CHIRPS is written after slice
+  // 0's input sof of the frame before, so only the first input sof of the
+  // frame can give every slice the count written for it.
+  localparam int SKEW_LEAD          = 450;
+  localparam int SKEW_LATENCY       = 300;
+  localparam int SKEW_EARLY_LATENCY = 150;
+
+  task automatic test_skew();
+    int     order [5];
+    longint finish;
+
+    load_case("chirps");
+    order = '{0, 1, 0, 0, 0};
+    align_frames = 5;
+    align_latency = '{SKEW_LATENCY, SKEW_EARLY_LATENCY, SKEW_LATENCY, SKEW_LATENCY};
+    for (int f = 0; f < align_frames; f++) begin
+      align_source[f] = order[f];
+      align_delay[f] = 0;
+      for (int k = 0; k < 4; k++) begin
+        align_offset[f][k] = k == 1 ? 0 : SKEW_LEAD + SLICE_SKEW * k;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      engine_latency(k, align_latency[k]);
+    end
+    write_reg(REG_CHIRPS, 32'(chirps[order[0]]));
+    build_aligned(core_cycle + 100);
+    check_aligned_rules();
+    queue_aligned();
+    finish = align_doppler_last[align_frames - 1] + SWAP_SETTLE + 2000;
+    watchdog_limit = finish + 20000;
+    watch_reset();
+    align_verdicts = '{0, 0, 0, 0};
+
+    fork
+      watch_faults(finish);
+      for (int f = 0; f < align_frames; f++) begin
+        expect_aligned_frame(f, f % 2);
+      end
+      for (int f = 0; f < align_frames; f++) begin
+        expect_aligned_doppler(f, f + 1, f % 2);
+      end
+      for (int f = 1; f < align_frames; f++) begin
+        wait_until(align_in[f - 1][0] + 200);
+        write_reg(REG_CHIRPS, 32'(chirps[order[f]]));
+        if (core_cycle >= align_in[f][1]) begin
+          fail($sformatf("schedule: CHIRPS of range frame %0d written after its first input sof", f));
+        end
+      end
+    join
+    finish_aligned("skew");
+  endtask
+
+  // A core reset released after engines 1 to 3 have started frame 2 and
+  // before engine 0 has. Frame 2 is left out by every slice, and frame 3 is
+  // the first that they all take.
+  localparam int REJOIN_LATENCY = 150;
+  localparam int REJOIN_LAG     = 400;
+  localparam int REJOIN_RELEASE = 250;
+  localparam int REJOIN_RESET   = 36;
+  localparam int REJOIN_FRAME   = 2;
+
+  task automatic test_rejoin();
+    longint      start;
+    longint      finish;
+    logic [31:0] value;
+
+    load_case("workload");
+    align_frames = 7;
+    align_latency = '{REJOIN_LATENCY, REJOIN_LATENCY, REJOIN_LATENCY, REJOIN_LATENCY};
+    for (int f = 0; f < align_frames; f++) begin
+      align_source[f] = f % 2;
+      align_delay[f] = 0;
+      for (int k = 0; k < 4; k++) begin
+        align_offset[f][k] = 2 * SLICE_SKEW * k;
+      end
+    end
+
+    // Frame 2 waits until Doppler frame 0 has been read back
+    align_offset[REJOIN_FRAME] = '{REJOIN_LAG, 0, 0, 0};
+    align_delay[REJOIN_FRAME] = 3000;
+
+    range_latency(REJOIN_LATENCY);
+    write_reg(REG_CHIRPS, 32'd16);
+    build_aligned(core_cycle + 100);
+    check_aligned_rules();
+    queue_aligned();
+    start = align_in[REJOIN_FRAME][1];
+    finish = align_doppler_last[align_frames - 1] + SWAP_SETTLE + 2000;
+    watchdog_limit = finish + 20000;
+    watch_reset();
+    align_verdicts = '{0, 0, 0, 0};
+
+    fork
+      watch_faults(finish);
+      begin
+        expect_aligned_frame(0, 0);
+        expect_aligned_frame(1, 1);
+
+        // Frame 2 leaves no trace but slice 0's verdicts, which the rules leave open
+        wait_until(align_end[REJOIN_FRAME] + 40);
+        for (int k = 0; k < 4; k++) begin
+          expect_reg(reg_crc_a(k), 32'hFFFF_FFFF, CRC_RESET,
+                     $sformatf("slice %0d copy A CRC after the skipped frame", k));
+          expect_reg(reg_crc_b(k), 32'hFFFF_FFFF, CRC_RESET,
+                     $sformatf("slice %0d copy B CRC after the skipped frame", k));
+          expect_reg(reg_frame_chirps(k), CHIRPS_MASK, 32'h0, $sformatf("slice %0d chirps after the skipped frame", k));
+        end
+        expect_reg(REG_STATUS, 32'h3, 32'h0, "no set ready after the skipped frame");
+        for (int k = 1; k < 4; k++) begin
+          expect_reg(reg_checked(k), COUNT_MASK, 32'h0,
+                     $sformatf("slice %0d checked chirps after the skipped frame", k));
+        end
+        read_reg(reg_checked(0), value);
+        align_verdicts = '{int'(value & COUNT_MASK), 0, 0, 0};
+        $display("slice 0 gave %0d verdicts in the skipped frame", align_verdicts[0]);
+
+        for (int f = REJOIN_FRAME + 1; f < align_frames; f++) begin
+          expect_aligned_frame(f, (f - REJOIN_FRAME - 1) % 2);
+        end
+      end
+      begin
+        expect_aligned_doppler(0, 1, 0);
+        expect_aligned_doppler(REJOIN_FRAME, 0, -1);
+        for (int f = REJOIN_FRAME + 1; f < align_frames; f++) begin
+          expect_aligned_doppler(f, f - REJOIN_FRAME, (f - REJOIN_FRAME - 1) % 2);
+        end
+      end
+      begin
+        wait_until(start + REJOIN_RELEASE - REJOIN_RESET);
+        if (core_cycle <= align_in[REJOIN_FRAME][1] + REJOIN_LATENCY
+            || core_cycle + REJOIN_RESET >= align_in[REJOIN_FRAME][0]) begin
+          fail("schedule: the core reset does not fall between the slices' starts of frame 2");
+        end
+        pulse_core_reset(REJOIN_RESET);
+        $display("core reset released at edge %0d, frame 2 started at edges %0d and %0d", core_cycle, start,
+                 align_in[REJOIN_FRAME][0]);
+      end
+    join
+    finish_aligned("rejoin");
+  endtask
+
+  // Energy check of every group of a Doppler frame, worked out from the
+  // data that the engines play
+  localparam int GROUPS = COLUMNS / 4;
+
+  longint group_difference [GROUPS];
+  longint group_product [GROUPS];
+
+  function automatic longint sample_energy(logic [31:0] sample);
+    longint re;
+    longint im;
+    re = longint'($signed(sample[15:0])) >>> (16 - sq_width);
+    im = longint'($signed(sample[31:16])) >>> (16 - sq_width);
+    return re * re + im * im;
+  endfunction
+
+  function automatic logic [63:0] range_out_word(int slice, int index);
+    case (slice)
+      0: return u_range0.out_words[index];
+      1: return u_range1.out_words[index];
+      2: return u_range2.out_words[index];
+      default: return u_range3.out_words[index];
+    endcase
+  endfunction
+
+  function automatic bit group_fails(int group, int window);
+    return group_difference[group] > (group_product[group] >> window);
+  endfunction
+
+  function automatic void model_groups(int doppler);
+    int     frame;
+    int     count;
+    int     beats;
+    longint bank [4][256];
+    frame = doppler_source[doppler];
+    count = chirps[frame];
+    beats = count / 2;
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 256; b++) begin
+        bank[k][b] = 0;
+      end
+      for (int c = 0; c < count; c++) begin
+        for (int j = 0; j < CHIRP_BEATS; j++) begin
+          logic [63:0] word;
+          word = range_out_word(k, range_base[frame] + c * CHIRP_BEATS + j);
+          bank[k][2 * (j % 128)] += sample_energy(word[31:0]);
+          bank[k][2 * (j % 128) + 1] += sample_energy(word[63:32]);
+        end
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      longint energy;
+      energy = 0;
+      for (int i = 0; i < 4 * beats; i++) begin
+        logic [63:0] word;
+        word = u_doppler.out_words[doppler_base[doppler] + 4 * g * beats + i];
+        energy += sample_energy(word[31:0]) + sample_energy(word[63:32]);
+      end
+      group_product[g] = count * bank[g % 4][g / 4];
+      group_difference[g] = (energy << 8) - group_product[g];
+      if (group_difference[g] < 0) begin
+        group_difference[g] = -group_difference[g];
+      end
+      if (group_fails(g, sq_width - 10) != exp_energy[1024 * doppler + g][0]) begin
+        fail($sformatf("Doppler frame %0d group %0d: the bench's energy model disagrees with the case", doppler, g));
+      end
+    end
+  endfunction
+
+  // DCK shifts a group's limit in two stages at about the 18th edge after
+  // the group's first output beat is launched, and a write is applied two
+  // cfg_clk cycles after its handshake. The bench does not know the stages
+  // to the edge, so it sweeps the handshake over ten edges that bring the
+  // new value in on either side of them, five in each Doppler frame, whose
+  // starts differ in parity. Some groups of the case fail at a window of 9,
+  // so the window is 9 only from the group before each target, and 6
+  // elsewhere.
+  localparam int WINDOW_OLD       = 9;
+  localparam int WINDOW_NEW       = 6;
+  localparam int WINDOW_TIGHT     = 14;
+  localparam int WINDOW_HANDSHAKE = 8;
+  localparam int WINDOW_SWEEP     = 10;
+  localparam int WINDOW_AHEAD     = 3;
+  localparam int WINDOW_STRIDE    = 16;
+
+  function automatic longint group_launch(int doppler, int group);
+    return doppler_in_start[doppler] + longint'(4 * group) * column_beats(doppler) + DOPPLER_LATENCY;
+  endfunction
+
+  // A target fails at the tight window and passes at the old one, as does
+  // the group before it. Any other group found here passes at the tight
+  // window.
+  function automatic int next_group(int doppler, int from, bit target);
+    for (int g = from; g < GROUPS; g++) begin
+      if (target ? group_fails(g, WINDOW_TIGHT) && !group_fails(g, WINDOW_OLD) && !group_fails(g - 1, WINDOW_OLD)
+                 : !group_fails(g, WINDOW_TIGHT)) begin
+        return g;
+      end
+    end
+    fail($sformatf("Doppler frame %0d: no group from %0d on suits the window writes", doppler, from));
+    return GROUPS - 1;
+  endfunction
+
+  function automatic longint aligned_target(longint target);
+    return target + (target - cfg_phase) % 2;
+  endfunction
+
+  // Byte 1 alone, so the Parseval window stays as it is. Fault polls hold
+  // the write channel for their clears, so they pause just long enough for
+  // one in flight to end. A longer pause would read a fault too late for its
+  // verdict.
+  task automatic write_doppler_window(longint target, int window, string what);
+    logic [1:0] response;
+    longint accepted;
+    bit dropped;
+    wait_until(target - 24);
+    bus_reserved = 1'b1;
+    wait_cfg_edge(target - write_lead, what);
+    u_axi.write_at(REG_WINDOW, 32'(window) << 8, 4'b0010, response, accepted, dropped, 1'b1);
+    bus_reserved = 1'b0;
+    if (dropped || response !== RESP_OKAY || accepted != target) begin
+      fail($sformatf("%s: write answered %b with its handshake at edge %0d, planned for %0d", what, response,
+                     accepted, target));
+    end
+  endtask
+
+  task automatic doppler_window_writes();
+    int     group;
+    int     tight_first;
+    int     tight_last;
+    int     sweeps;
+    longint target;
+
+    measure_leads();
+    if ((doppler_in_start[1] - doppler_in_start[0]) % 2 == 0) begin
+      fail("schedule: both Doppler frames start on edges of one parity");
+    end
+
+    sweeps = 0;
+    for (int d = 0; d < 2; d++) begin
+      model_groups(d);
+      group = WINDOW_STRIDE;
+      for (int offset = WINDOW_HANDSHAKE; offset < WINDOW_HANDSHAKE + WINDOW_SWEEP; offset++) begin
+        string what;
+        group = next_group(d, group, 1'b1);
+        target = group_launch(d, group) + offset;
+        if ((target - cfg_phase) % 2 != 0) begin
+          continue;
+        end
+        what = $sformatf("Doppler frame %0d group %0d, window %0d to %0d written %0d edges after its first beat", d,
+                         group, WINDOW_OLD, WINDOW_NEW, offset);
+        $display("%s: difference %0d, tolerances %0d and %0d", what, group_difference[group],
+                 group_product[group] >> WINDOW_OLD, group_product[group] >> WINDOW_NEW);
+        write_doppler_window(aligned_target(group_launch(d, group - 1) - WINDOW_AHEAD), WINDOW_OLD,
+                             {what, ", window before"});
+        write_doppler_window(target, WINDOW_NEW, what);
+        sweeps++;
+        group += WINDOW_STRIDE;
+      end
+
+      // A tight window over a few groups, set and lifted during groups that
+      // pass it, fails the groups in between on both copies
+      if (d == 1) begin
+        tight_first = next_group(d, group, 1'b0);
+        tight_last = next_group(d, tight_first + 12, 1'b0);
+        check_allowed = 1'b1;
+        for (int g = tight_first + 1; g < tight_last; g++) begin
+          if (group_fails(g, WINDOW_TIGHT)) begin
+            add_event(BIT_ENERGY_A, group_launch(d, g + 1) - 1);
+            add_event(BIT_ENERGY_B, group_launch(d, g + 1) - 1);
+          end
+        end
+        write_doppler_window(aligned_target(group_launch(d, tight_first) - WINDOW_AHEAD), WINDOW_TIGHT,
+                             "tight Doppler window");
+        target = aligned_target(group_launch(d, tight_last) - WINDOW_AHEAD);
+        write_doppler_window(target, WINDOW_NEW, "Doppler window after the tight one");
+        wait_until(target + 400);
+        check_allowed = 1'b0;
+        $display("window %0d over groups %0d to %0d of Doppler frame %0d: %0d fail", WINDOW_TIGHT, tight_first + 1,
+                 tight_last - 1, d, fault_events[BIT_ENERGY_A].size());
+      end
+    end
+    if (sweeps != WINDOW_SWEEP) begin
+      fail($sformatf("%0d window writes swept, expected %0d", sweeps, WINDOW_SWEEP));
+    end
+  endtask
+
+  task automatic test_window();
+    plan_t plan;
+    load_case("workload");
+    plan = default_plan();
+    plan.range_frames = 2;
+    plan.doppler_frames = 2;
+    plan.doppler_gap = 1;
+    run_case(plan, WITH_WINDOW);
+  endtask
+
+  // One slice. Frame A's last six cube writes come five chirps late, so its
+  // queue overflows and its last verdicts take frame B's first input
+  // energies. Frame B gets no verdicts while its inputs keep overflowing the
+  // queue, and frame C finds four of them queued at its output sof, 411
+  // cycles before its own flagged energy.
+  localparam int STALE_SLICE   = 0;
+  localparam int STALE_LATENCY = 100;
+  localparam int STALE_TAIL    = 6;
+  localparam int STALE_LATE    = 5;
+
+  task automatic test_stale();
+    longint a_start;
+    longint a_last;
+    longint b_start;
+    longint b_output;
+    longint b_last;
+    longint c_start;
+    longint c_last;
+    longint finish;
+    int     k;
+
+    load_case("parseval");
+    make_plain_chirps();
+    k = STALE_SLICE;
+    write_reg(REG_CHIRPS, 32'd16);
+    engine_latency(k, STALE_LATENCY);
+
+    // Chirp 10 takes the first verdict after the overflow, so it comes from
+    // the overflow slot, which expects a failure on both copies
+    a_start = core_cycle + 100;
+    for (int c = 0; c < 16; c++) begin
+      int slot;
+      slot = c == 16 - STALE_TAIL ? OVERFLOW_SLOT : PLAIN_SLOT;
+      engine_play(k, a_start + c * CHIRP_BEATS, bench_word(slot, 0), 1, CHIRP_BEATS, c == 0, c >= 16 - STALE_TAIL);
+      if (c >= 16 - STALE_TAIL) begin
+        engine_play_output(k, a_start + STALE_LATENCY + (c + STALE_LATE) * CHIRP_BEATS, bench_word(slot, 0), 1,
+                           CHIRP_BEATS, 1'b0);
+      end
+    end
+    a_last = a_start + STALE_LATENCY + (16 + STALE_LATE) * CHIRP_BEATS - 1;
+
+    // Frame B's first two chirps match frame A's energy, so that A's last
+    // verdicts pass on them, and the rest would fail frame C's chirp 0
+    b_start = a_start + 16 * CHIRP_BEATS;
+    b_output = a_last + 150;
+    for (int c = 0; c < 16; c++) begin
+      int slot;
+      slot = c < 2 ? PLAIN_SLOT : PLAIN_SLOT + 15;
+      engine_play(k, b_start + c * CHIRP_BEATS, bench_word(slot, 0), 1, CHIRP_BEATS, c == 0, 1'b1);
+      engine_play_output(k, b_output + c * CHIRP_BEATS, bench_word(slot, 0), 1, CHIRP_BEATS, c == 0);
+    end
+    b_last = b_output + 16 * CHIRP_BEATS - 1;
+
+    c_start = b_last + 200;
+    for (int c = 0; c < 16; c++) begin
+      engine_play(k, c_start + c * CHIRP_BEATS, bench_word(PLAIN_SLOT + c, 0), 1, CHIRP_BEATS, c == 0);
+    end
+    c_last = c_start + 16 * CHIRP_BEATS - 1 + STALE_LATENCY;
+    finish = c_last + SWAP_SETTLE + 200;
+    watchdog_limit = finish + 20000;
+    $display("stale: frames A, B and C start at edges %0d, %0d and %0d on slice %0d, B's cube writes at %0d",
+             a_start, b_start, c_start, k, b_output);
+
+    watch_reset();
+    check_allowed = 1'b1;
+    fork
+      watch_faults(finish);
+      begin
+        wait_until(a_last + 40);
+        expect_reg(reg_checked(k), COUNT_MASK, 32'd16, "checked chirps after frame A");
+        expect_first_fail(first_fail_word(k, 16 - STALE_TAIL), "frame A's chirp after the overflow");
+        write_first_fail(FIRST_FAIL_HELD, 4'b0100, "W1C of FIRST_FAIL after frame A");
+        wait_until(b_output);
+        check_allowed = 1'b0;
+
+        wait_until(b_last + 40);
+        expect_reg(reg_checked(k), COUNT_MASK, 32'd16, "checked chirps after frame B");
+        wait_until(c_last + 40);
+        expect_reg(reg_checked(k), COUNT_MASK, 32'd32, "checked chirps after frame C");
+        expect_first_fail(32'h0, "FIRST_FAIL after frame C");
+        for (int j = 0; j < 4; j++) begin
+          if (j != k) begin
+            expect_reg(reg_checked(j), COUNT_MASK, 32'h0, $sformatf("slice %0d checked chirps", j));
+          end
+        end
+      end
+    join
+    if (observed_status !== expected_status) begin
+      fail($sformatf("stale: FAULT_STATUS bits seen 0x%08h, expected 0x%08h", observed_status, expected_status));
+    end
+    $display("stale: 32 verdicts on slice %0d, faults 0x%08h", k, observed_status);
+  endtask
+
   // Run selection
   bit started;
 
@@ -3417,7 +4037,7 @@ module lsc_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "partition";
     end
-    if (!(test_name inside {"partition", "workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset", "cfgreset", "ecofloor", "firstfail"})) begin
+    if (!(test_name inside {"partition", "workload", "frames", "chirps", "parseval", "cube", "deadline", "mismatch", "inject", "axi", "passthru", "resets", "minreset", "cfgreset", "ecofloor", "firstfail", "skew", "rejoin", "window", "stale"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_bench();
     end
@@ -3434,9 +4054,10 @@ module lsc_tb;
   // back to back, with both resets between them, because a partition signed
   // off in place is simulated with that one run.
   //
-  // The floor frames join the partition run from revision 1 on (revisions 1,
-  // 2 and 3). Revision 0's partition run gives the signed-off RCK and DCK
-  // their power, so it stays as it was.
+  // The floor frames join the partition run from revision 1 on, and the
+  // frame alignment runs from revision 4 on, so that a partition signed off
+  // in place is judged on them too. Revision 0's partition run gives the
+  // signed-off RCK and DCK their power, so it stays as it was.
   initial begin
     wait (started);
     if (test_name == "partition") begin
@@ -3456,6 +4077,16 @@ module lsc_tb;
       test_deadline();
       restart_design();
       long_doppler_frame(8);
+      if (revision >= 4) begin
+        restart_design();
+        test_skew();
+        restart_design();
+        test_rejoin();
+        restart_design();
+        test_window();
+        restart_design();
+        test_stale();
+      end
       wait_core(20);
       finish_bench();
     end
@@ -3596,6 +4227,42 @@ module lsc_tb;
     wait (started);
     if (test_name == "firstfail") begin
       test_firstfail();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "skew") begin
+      test_skew();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rejoin") begin
+      test_rejoin();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "window") begin
+      test_window();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stale") begin
+      test_stale();
       wait_core(20);
       finish_bench();
     end

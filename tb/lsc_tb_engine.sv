@@ -61,13 +61,18 @@ module lsc_tb_engine #(
   logic [63:0] out_words [DEPTH];
 
   segment_t   segments [$];
+  segment_t   direct_segments [$];
   unit_done_t out_done [$];
 
-  // Segment state
+  // Segment state, for both sides and for the output side alone
   bit       active;
   segment_t current;
   int       unit;
   int       beat;
+  bit       direct_active;
+  segment_t direct_segment;
+  int       direct_unit;
+  int       direct_position;
 
   int       latency;
   beat_t    delay_line [MAX_LATENCY];
@@ -87,6 +92,7 @@ module lsc_tb_engine #(
   initial begin
     errors = 0;
     active = 1'b0;
+    direct_active = 1'b0;
     latency = LATENCY;
     flip_pending = 1'b0;
     flip_done = 1'b0;
@@ -133,6 +139,19 @@ module lsc_tb_engine #(
     segments.push_back(segment);
   endtask
 
+  // Cube writes without input beats, for an engine whose output falls out of
+  // step with its input. They must not meet a beat from the delay line.
+  task automatic play_output(longint start, int index, int units, int unit_beats, bit sof);
+    segment_t segment;
+    segment.start = start;
+    segment.index = index;
+    segment.units = units;
+    segment.unit_beats = unit_beats;
+    segment.sof = sof;
+    segment.input_only = 1'b0;
+    direct_segments.push_back(segment);
+  endtask
+
   // The latency may only change while nothing is in flight
   task automatic set_latency(int cycles);
     if (cycles < 1 || cycles > MAX_LATENCY) begin
@@ -152,7 +171,9 @@ module lsc_tb_engine #(
 
   task automatic stop();
     segments.delete();
+    direct_segments.delete();
     active = 1'b0;
+    direct_active = 1'b0;
   endtask
 
   // Output-side units completed so far, oldest first
@@ -179,28 +200,29 @@ module lsc_tb_engine #(
     launched = flip_cycle;
   endtask
 
-  function automatic beat_t next_in_beat();
+  function automatic beat_t next_beat(ref segment_t queue [$], ref bit running, ref segment_t segment,
+                                      ref int unit_index, ref int beat_index);
     beat_t result;
     result = '0;
-    if (!active && segments.size() > 0 && cycle >= segments[0].start) begin
-      current = segments.pop_front();
-      active = 1'b1;
-      unit = 0;
-      beat = 0;
+    if (!running && queue.size() > 0 && cycle >= queue[0].start) begin
+      segment = queue.pop_front();
+      running = 1'b1;
+      unit_index = 0;
+      beat_index = 0;
     end
-    if (active) begin
+    if (running) begin
       result.valid = 1'b1;
-      result.sof = current.sof && unit == 0 && beat == 0;
-      result.soc = beat == 0;
-      result.last = beat == current.unit_beats - 1;
-      result.input_only = current.input_only;
-      result.index = 32'(current.index + unit * current.unit_beats + beat);
-      beat++;
-      if (beat == current.unit_beats) begin
-        beat = 0;
-        unit++;
-        if (unit == current.units) begin
-          active = 1'b0;
+      result.sof = segment.sof && unit_index == 0 && beat_index == 0;
+      result.soc = beat_index == 0;
+      result.last = beat_index == segment.unit_beats - 1;
+      result.input_only = segment.input_only;
+      result.index = 32'(segment.index + unit_index * segment.unit_beats + beat_index);
+      beat_index++;
+      if (beat_index == segment.unit_beats) begin
+        beat_index = 0;
+        unit_index++;
+        if (unit_index == segment.units) begin
+          running = 1'b0;
         end
       end
     end
@@ -260,16 +282,25 @@ module lsc_tb_engine #(
   always @(posedge clk) begin
     beat_t in_beat;
     beat_t out_beat;
+    beat_t direct_beat;
     side_t a_in;
     side_t a_out;
     side_t b_in;
     side_t b_out;
     int    slot;
 
-    in_beat = next_in_beat();
+    in_beat = next_beat(segments, active, current, unit, beat);
     slot = int'(cycle % latency);
     out_beat = delay_line[slot];
     delay_line[slot] = in_beat.input_only ? '0 : in_beat;
+    direct_beat = next_beat(direct_segments, direct_active, direct_segment, direct_unit, direct_position);
+    if (direct_beat.valid) begin
+      if (out_beat.valid) begin
+        errors++;
+        $error("output-only beat meets a delayed beat at cycle %0d", cycle);
+      end
+      out_beat = direct_beat;
+    end
 
     a_in = side_of(in_beat, 1'b0);
     a_out = side_of(out_beat, 1'b1);

@@ -38,7 +38,8 @@ package lsc_tb_pkg;
 
   // Revision 2 keeps revision 1 and changes the ID's stepping from 1 to 0.
   // Revision 3 is a new mask set with revision 2's function and stepping 3.
-  localparam int LAST_REVISION = 3;
+  // Revision 4 aligns the slices' frames and reads stepping 4.
+  localparam int LAST_REVISION = 4;
 
   // Stepping by revision. The stepping is a code, not a count, so each
   // revision names its own. A revision outside 0 to LAST_REVISION has none,
@@ -48,6 +49,7 @@ package lsc_tb_pkg;
       0, 1:    return 8'h01;
       2:       return 8'h00;
       3:       return 8'h03;
+      4:       return 8'h04;
       default: return 8'hXX;
     endcase
   endfunction
