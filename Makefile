@@ -114,6 +114,7 @@ include tools/flat.mk
 include tools/power.mk
 include tools/trial.mk
 include tools/bench_id.mk
+include tools/bench_r4.mk
 
 .PHONY: all test ci model-test cases lock function place-rck place-dck place-lsc \
   place-checks floorplan-check early early-rck early-dck early-lsc signoff \
@@ -308,10 +309,10 @@ pins-new-bad:
 	grep -q 's_axil_wstrb\[3\]' build/checks/bad/r3_pins.txt
 
 # Continuous integration: the README's test command. The flow, the proof and
-# the early checks run on revision 3, with the bench's ID expectation shown to
-# fail on the wrong design; revision 0's bench keeps its mutants
-# and coverage.
-CI_STEPS := model-test fourstate function function-r3 bench-id-bad place-r3-lsc checks-r3 pins-r3 eq-r3 early-r3
+# the early checks run on revision 4, whose frame alignment runs are shown to
+# fail on revision 3's RTL; revision 0's bench keeps its mutants and
+# coverage.
+CI_STEPS := model-test fourstate function function-r4 bench-r4-on-r3 place-r4-lsc checks-r4 pins-r4 eq-r4 early-r4
 test ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

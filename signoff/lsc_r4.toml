@@ -71,3 +71,10 @@ built = "build/views/r4/lsc/lsc_*.sdc"
 [[rebuilt]]
 committed = "views/r4/lsc/lsc.pins"
 built = "build/views/r4/lsc/lsc.pins"
+
+# The frame alignment runs of revision 4, which the design's bench list
+# leaves out because they fail on revisions 0 to 3 by design
+[[extra_bench]]
+top = "lsc_tb"
+files = ["tb/*.sv"]
+plusargs = ["+test=skew", "+test=rejoin", "+test=window", "+test=stale"]
