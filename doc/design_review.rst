@@ -724,3 +724,81 @@ it on the final layout.
        slack at SS on every path through a swapped cell.
      - Flat timing at FF and the clock arrival report on the final layout,
        run after the swap in ``make signoff REVISION=3``
+
+Revision 4
+----------
+
+Revision 4 repairs four faults that raised check faults on good traffic or
+lost frames of checking (Specification, Revision 4). The repairs were read
+the same way before the layout, and each item names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - A count that reaches each slice only at its own first cube write,
+       from a register loaded at slice 0's input ``sof``, is stale for a
+       slice whose engine starts first; a count per slice would differ
+       between slices when software writes between two engines' starts.
+     - One register for all four slices, loaded at the first input ``sof``
+       of any slice and held for the 1,024-cycle window that takes the
+       other slices' ``sof`` as the same frame. Every slice latches it at
+       its first cube write, which must come at least 2 cycles after that
+       first ``sof``.
+     - The skew run (slice 1 started 450 cycles early, ``CHIRPS`` changed
+       every frame), failing on revision 3; the chirps run, where slice 0
+       starts first
+   * - J2
+     - After a core reset the top cannot know, at a slice's first cube
+       write, whether another slice missed the frame's start, so a skip
+       decided at the start would come too late for a slice with a short
+       latency.
+     - The window decides: until one frame has shown all four ``sof`` in
+       its window, a frame that misses one gets a count of 0 from the
+       window's end, and a slice that reads 0 ignores every beat and ends
+       its open frame without a swap. A frame is at least 16 chirps, so
+       the 0 reaches every slice long before its frame could end. Once one
+       frame has shown all four, nothing is skipped, so a later breach of
+       the engine rules shows as check faults and not as silence.
+     - The rejoin run, failing on revision 3; the partition run plays it
+       at RCK0
+   * - J3
+     - Engines that start more than 1,024 cycles apart would have every
+       frame after a core reset skipped, and the Doppler check would not
+       resume.
+     - The Interface document's engine rules bound the start skew to
+       1,024 cycles as well as to one chirp.
+     - Not played by the bench, which keeps the engines within 450 cycles
+   * - J4
+     - Clearing a queue overflow when the realignment finds its flagged
+       entry still failed a frame's first chirp when that entry arrived in
+       the cycle the chirp ended, since the verdict took the overflow flag
+       of the same edge.
+     - The output ``sof`` clears the flag. Between the ``sof`` and the
+       flagged entry the queue only drops entries, so no overflow can come
+       there.
+     - The stale run, failing on revision 3. The same-cycle arrival is not
+       played.
+   * - J5
+     - Other configuration inputs read over more than one cycle could mix
+       two values as the Doppler window did.
+     - Read once: RCK's Parseval window (registered, then used in the
+       compare's first stage alone), both injections of each partition (at
+       the verdict), ``CHIRPS`` (through the count register), and DCK's
+       window after the repair. ``DEADLINE`` is loaded when a timer starts,
+       and a write of 0 stops running timers by design; ``FAULT_MASK``
+       acts on the held status in every cycle by definition.
+     - The window run, failing on revision 3; reading of the RTL for the
+       rest
+   * - J6
+     - The partitions are signed off in place on the partition run, at
+       RCK0, so new runs on other slices would leave RCK's repairs outside
+       its mutant and coverage checks.
+     - From revision 4 on the partition run plays the four new runs after
+       its own, and the stale run uses slice 0.
+     - rck-r4's and dck-r4's mutant and coverage checks

@@ -10,15 +10,17 @@ through two register stages. Ports, registers and behaviour are in the
 Interface document. These notes add what the SoC must provide around the
 block and what it gets from us.
 
-Two revisions are built from one checkout. Revision 0 is the frozen base,
-signed off level by level. Revision 1 adds two functional changes, the
-Parseval floor in RCK and the ``FIRST_FAIL`` register in the top's register
-block. The make variable ``REVISION`` (0 or 1) chooses the revision and
-sets the package parameter ``REVISION`` in ``lsc_pkg``. Revision 1 is laid
-out as scripted ECO steps on revision 0's routed layouts, which keep the
-outline, the pins and their order, the memory placement and the clock trees.
-Everything below holds for both revisions unless it names one, and the last
-section lists what differs.
+Five revisions are built from one checkout. The make variable ``REVISION``
+(0 to 4) chooses the revision and sets the package parameter ``REVISION`` in
+``lsc_pkg``. Revision 0 is the frozen base, signed off level by level.
+Revision 1 adds two functional changes, the Parseval floor in RCK and the
+``FIRST_FAIL`` register in the top's register block, as scripted ECO steps
+on revision 0's routed layouts. Revision 2 gives ``ID`` a stepping of its own
+in metal, revision 3 is a new mask set with revision 2's function, and
+revision 4 is revision 3 laid out afresh with four repairs of the frame
+alignment and the checks. Every revision keeps the outline, the pins and
+their order. Everything below holds for every revision unless it names one,
+and the last sections list what differs.
 
 Clocks
 ------
@@ -339,7 +341,7 @@ clock-to-output. Its constraints are read without ``set_driving_cell``,
 because a driving cell on a clock port would be counted into every arc of the
 model. The SoC's timing then counts its own drivers.
 
-The committed views stand under ``views/r0/LEVEL/`` to ``views/r3/LEVEL/``.
+The committed views stand under ``views/r0/LEVEL/`` to ``views/r4/LEVEL/``.
 The sign-off runs of each revision check that they equal the views just
 built (Liberty values to within 1% or 0.5 ps), so a layout change that moves
 a view fails sign-off until the view is committed again. The GDS, netlists
@@ -354,7 +356,7 @@ Building the GDS, netlist and SPEF of a revision
 From a clean checkout, with the tools that the README lists:
 
 * ``make layout-views REVISION=N`` lays out every level of revision ``N``
-  (0 to 3), then runs ``make views REVISION=N``, which writes each level's
+  (0 to 4), then runs ``make views REVISION=N``, which writes each level's
   ``LEVEL.gds``, ``LEVEL.v`` and ``LEVEL_SS.spef`` (with ``_TT`` and ``_FF``)
   into ``build/views/rN/LEVEL/``, beside the committed views of that
   revision built again. ``make views REVISION=N`` alone serves where the
@@ -366,7 +368,9 @@ From a clean checkout, with the tools that the README lists:
   1.1: revision 2 and its make signoff", and revision 3 to the Layouts table
   of "Release 1.2: revision 3 and its make signoff". ``make signoff
   REVISION=3`` compares every one of them (the release guard for revisions 0
-  to 2, then revision 3's own step), and fails on any difference.
+  to 2, then revision 3's own step), and fails on any difference. ``make
+  signoff REVISION=4`` lays out revision 3 and compares it the same way
+  before it lays out revision 4.
 
 Differences between the revisions
 ---------------------------------
