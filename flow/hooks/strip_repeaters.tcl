@@ -160,6 +160,17 @@ foreach inst $slices {
     }
     if {$driver eq "" || [llength $loads] == 0} { continue }
 
+    # With STRIP_CHAIN_PARTITION_PINS, a chain from the top's region carries
+    # only the partitions' pins. Once the placement buffers are gone, the
+    # top's own loads of the net would hang on the first repeater, which
+    # stands in the strip, and the dont_touch segment then keeps their slew
+    # out of the repairs' reach.
+    set from_top [expr {![string match *dbITerm* $driver] || ![[[$driver getInst] getMaster] isBlock]}]
+    if {$from_top && [info exists ::env(STRIP_CHAIN_PARTITION_PINS)]} {
+      set loads [lmap load $loads { expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]} }]
+      if {[llength $loads] == 0} { continue }
+    }
+
     # Path: up the strip and along the bottom of the region, or the reverse
     set strip [set strip_x($side)]
     lassign [term_point $driver] driver_x driver_y

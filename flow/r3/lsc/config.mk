@@ -27,6 +27,17 @@ export PDN_PARTITION_M6_STRAPS = VDD 0.544 0.422 VDD 0.416 1.062 VSS 0.544 1.702
 export POST_PDN_TCL = $(R3_DIR)/hooks/top_blockages.tcl
 export ID_CELLS = 16
 
+# Placement
+# Revision 4's top reset reached RCK0's rst_n and 51 of the top's own
+# registers through one net once the strip stage took out the placement's
+# buffers, and all 51 then hung on the first repeater in the west strip
+# (0.41 ns of slew at SS, against 0.32). From revision 4 on a chain from the
+# top's region carries only the partitions' pins. Revision 3 keeps its
+# layout, which had three such nets of one to two loads within the limits.
+ifeq ($(FLOW_VARIANT),r4)
+export STRIP_CHAIN_PARTITION_PINS = 1
+endif
+
 # Hold
 # Flat timing counts the top's input budgets from the mean core_clk arrival
 # over every register, the partitions' included, which comes up to 30 ps
