@@ -38,6 +38,19 @@ dck-r3,setup_slack_ns,0.031338
 dck-r3,synth_cells,13058
 dck-r3,timed_endpoints,16596
 dck-r3,wire_length_um,86821.2
+dck-r4,bench_chirp_cycles,512
+dck-r4,cell_area_um2,2373.38
+dck-r4,core_area_um2,7744.9
+dck-r4,die_area_um2,8030.66
+dck-r4,excepted_endpoints,0
+dck-r4,exceptions,1
+dck-r4,hold_slack_ns,0.016032
+dck-r4,period_ns,0.888889
+dck-r4,power_mw,16.3637
+dck-r4,setup_slack_ns,0.027163
+dck-r4,synth_cells,13147
+dck-r4,timed_endpoints,16614
+dck-r4,wire_length_um,87964.7
 lsc,bench_chirp_cycles,512
 lsc,cell_area_um2,2048.37
 lsc,core_area_um2,53225
@@ -108,6 +121,20 @@ lsc-r3-trial,setup_slack_ns,0.001985
 lsc-r3-trial,synth_cells,5651
 lsc-r3-trial,timed_endpoints,18150
 lsc-r3-trial,wire_length_um,314599
+lsc-r4,bench_chirp_cycles,512
+lsc-r4,cell_area_um2,2109.84
+lsc-r4,core_area_um2,53225
+lsc-r4,die_area_um2,54885.6
+lsc-r4,excepted_endpoints,3030
+lsc-r4,exceptions,8
+lsc-r4,hold_slack_ns,0.013643
+lsc-r4,max_delays_ns,12.6667
+lsc-r4,period_ns,0.888889
+lsc-r4,power_mw,107.831
+lsc-r4,setup_slack_ns,0.002249
+lsc-r4,synth_cells,5705
+lsc-r4,timed_endpoints,18246
+lsc-r4,wire_length_um,305906
 rck,bench_chirp_cycles,512
 rck,cell_area_um2,2977.57
 rck,core_area_um2,8211.46
@@ -160,3 +187,16 @@ rck-r3,setup_slack_ns,0.030196
 rck-r3,synth_cells,15866
 rck-r3,timed_endpoints,21450
 rck-r3,wire_length_um,174443
+rck-r4,bench_chirp_cycles,512
+rck-r4,cell_area_um2,2977.4
+rck-r4,core_area_um2,8211.46
+rck-r4,die_area_um2,8503.06
+rck-r4,excepted_endpoints,0
+rck-r4,exceptions,1
+rck-r4,hold_slack_ns,0.015951
+rck-r4,period_ns,0.888889
+rck-r4,power_mw,21.7798
+rck-r4,setup_slack_ns,0.029764
+rck-r4,synth_cells,15789
+rck-r4,timed_endpoints,21450
+rck-r4,wire_length_um,177985
