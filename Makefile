@@ -309,10 +309,10 @@ pins-new-bad:
 	grep -q 's_axil_wstrb\[3\]' build/checks/bad/r3_pins.txt
 
 # Continuous integration: the README's test command. The flow, the proof and
-# the early checks run on revision 4, whose frame alignment runs are shown to
-# fail on revision 3's RTL; revision 0's bench keeps its mutants and
+# the early checks run on revision 4, whose frame alignment runs pass on it and
+# are shown to fail on revision 3's RTL; revision 0's bench keeps its mutants and
 # coverage.
-CI_STEPS := model-test fourstate function function-r4 bench-r4-on-r3 place-r4-lsc checks-r4 pins-r4 eq-r4 early-r4
+CI_STEPS := model-test fourstate function function-r4 bench-r4 bench-r4-on-r3 place-r4-lsc checks-r4 pins-r4 eq-r4 early-r4
 test ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
