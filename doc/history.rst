@@ -1,21 +1,21 @@
 History of the revisions
 ========================
 
-Bayeux-LSC has four revisions, and all of them build from one checkout.
+Bayeux-LSC has five revisions, and all of them build from one checkout.
 Revision 0 is the frozen base. Revision 1 adds the customer's two changes
 after the freeze: RCK's Parseval compare also passes a difference below a
 floor of 4096, and the register block gains the sticky first-failing-chirp
 register ``FIRST_FAIL`` at 0x024. Revision 2 gives the ID register a value
 of its own (0x4C53_4300; revisions 0 and 1 both read 0x4C53_4301), as a
 metal-only change of revision 1's top. Revision 3 is a new mask set with
-revision 2's function; its status and figures stand apart in the last
-section, Revision 3.
+revision 2's function, and revision 4 is revision 3 laid out afresh with four
+repairs of its checks; their status and figures stand apart in the sections
+Revision 3 and Revision 4.
 
-The make variable ``REVISION`` (0 by default, 1, 2 or 3) picks the
-revision, and the RTL package parameter ``REVISION`` in ``lsc_pkg`` (0 in
-``rtl/``, 1 to 3 in the copies that ``eco/*.patch`` makes in
-``build/eco/rtl``, ``build/eco2/rtl`` and ``build/eco3/rtl``) selects the
-changes in the RTL. Revision 1's RCK and top
+The make variable ``REVISION`` (0 by default, 1 to 4) picks the revision,
+and the RTL package parameter ``REVISION`` in ``lsc_pkg`` (0 in ``rtl/``, 1
+to 4 in the copies that ``eco/*.patch`` makes in ``build/eco/rtl`` and
+``build/eco2/rtl`` to ``build/eco4/rtl``) selects the changes in the RTL. Revision 1's RCK and top
 are laid out as stages on the base's routed databases, which keep the
 outline, the pins and their order, the memories and partitions in place and
 the clock tree. Revision 2's top is a stage on revision 1's routed top that
@@ -121,7 +121,8 @@ signoff`` of release 1.1, whose SHA-256 sums stand in
 ``runs/2026-12-27-release.rst``.
 
 Release 1.2 is commit e9b52b9 (section Revision 3), and release 1.2.1 is
-commit 13fe274 (section Release 1.2.1), which changes no layout.
+commit 13fe274 (section Release 1.2.1), which changes no layout. Revision 4
+(section Revision 4) is in no release.
 
 Figures name their runs in ``runs/``: ``runs/2026-12-27-release.rst`` for
 release 1.1, ``runs/2026-12-26-release.rst`` for release 1.0,
@@ -294,3 +295,59 @@ sign-off counts from the routed design's. On ``scan_in[19]`` into RCK3 the
 two differ by at least 18 ps, so the Vt stage kept 20 ps of slack where
 sign-off found +2.0 ps. No layout changed for it in this release; it waits
 for the next change of revision 3's timing or of a later revision's.
+
+Revision 4
+----------
+
+Revision 4 is revision 3's RTL with four repairs of the checks
+(Specification, Revision 4), laid out afresh at every level on revision 3's
+settings as a drop-in for revision 3, with ``ID`` 0x4C53_4304. It is signed
+off and not released. Every released revision keeps the four faults:
+revisions 0 and 1 (release 1.0), revision 2 (release 1.1) and revision 3
+(releases 1.2 and 1.2.1).
+
+============================================ ============================================
+Fault in revisions 0 to 3                    Effect on good traffic
+============================================ ============================================
+a slice whose first cube write comes before  the slice takes the previous frame's count
+slice 0's input ``sof``                      (256 for the first frame after a core
+                                             reset), abandons or cuts its frame, and the
+                                             Doppler check of the set fails
+a core reset released between two engines'   the slices fill one set with two range
+frame starts                                 frames for good, so every later Doppler
+                                             check fails on both copies
+a ``WINDOW`` write between the Doppler       a group is judged with the old value's bits
+limit's two shift stages                     4:3 and the new value's bits 2:0
+a queue overflow while a frame has no        a later, correctly paired frame fails its
+verdicts                                     chirp 0 on both copies
+============================================ ============================================
+
+``make signoff REVISION=4`` ran from a clean checkout of commit 676cf42
+(1 hour 34 minutes, every step passed). It laid out revision 3 and found its six final
+DEF and GDS equal to release 1.2's sums, laid out revision 4, and gave
+SIGNOFF PASS on RCK (31 checks), DCK (31) and the top (32), with the
+project's own checks (``runs/2026-12-28-r4-layout.rst``):
+
+================================== ======================== ========================
+Figure                             Release 1.2 (revision 3) Revision 4
+================================== ======================== ========================
+top sign-off setup, hold           +2.0 ps, +13.5 ps        +2.2 ps, +13.6 ps
+flat setup at SS, hold at FF       +6.5 ps, +1.6 ps         +3.5 ps, +3.2 ps
+partition arrival at SS (farthest) -17.9 ps (RCK)           -17.5 ps (DCK)
+``cfg_clk`` at FF                  -22.9 ps                 -20.7 ps
+static drop at SS                  top 1.04%, 1.04% in all  top 1.06%, 1.10% in all
+power at SS                        RCK 22.96, DCK 15.91,    RCK 21.78, DCK 16.36,
+                                   all 112.05 mW            all 107.83 mW
+SLVT share in all                  9.7%                     9.1%
+mutants (top; RCK; DCK)            29/30 18/20; 29/30       29/30 18/20; 29/30
+                                   18/20; 29/30 16/20       18/20; 30/30 16/20
+================================== ======================== ========================
+
+The top's first layout missed the slew limit on 51 pins of its core reset,
+which the strip stage had hung on a repeater in the west strip; from
+revision 4 on a strip chain from the top's region carries only the
+partitions' pins (flow notes, Revision 4).
+
+Open in revision 4, all met: the thin margins in the table, and the review
+finding on the input budgets under release 1.2.1, which this change did not
+take up.

@@ -476,3 +476,26 @@ top       beside ``u_regs`` (49.5, 268.1)                       8 groups of 5
 
 The tie nets of every spare group stay on M2 and M3, so connecting a spare
 touches no mask above V2 beyond the wires of the changed nets.
+
+Revision 4
+----------
+
+Revision 4 is revision 3 laid out afresh with four repairs of its checks
+and ``ID`` 0x4C53_4304. It drops in for revision 3 as revision 3 does for
+revision 2: the outline, every pin and its order, the supply pins, the port
+budgets and the constraints of every mode are the same, and so are the LEF
+views. A SoC floorplan made for revision 3 takes it with the new views of
+every level in ``views/r4/``.
+
+What the SoC sees changes only in the software rules of the Interface
+document: ``CHIRPS`` for a frame must be written before the first of the
+four range engines starts the frame on its input side, and the range
+engines must start each frame within 1,024 ``core_clk`` cycles of each
+other as well as within one chirp. After a core reset released in
+mid-traffic, a frame that not every engine started after the release is
+skipped by all four slices, and the Doppler check resumes on the next one
+(Resets, above).
+
+Power at SS on the workload is 21.78 mW a RCK, 16.36 mW in DCK and
+107.83 mW in all, and the static drop at SS is 0.54% in RCK, 0.27% in DCK
+and 1.06% in the top's grid (1.10% across the hierarchy).

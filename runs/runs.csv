@@ -87,3 +87,8 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-27-r3-trial recorded run,lsc,GDS,2.0,0.0,13.5,not rerun (metal only),0,2096,e9b52b9
 2026-12-27-r3-trial full run with the trial expectation,lsc,GDS,2.0,0.0,13.5,not rerun (metal only),0,2096,77c7d97
 2026-12-27-release-1.2.1 make signoff revision 3,lsc,GDS,2.0,0.0,13.5,1 track on 1 gcell edge,0,2096,13fe274
+2026-12-28-r4-layout rck,rck,GDS,29.8,0.0,16.0,305 tracks on 248 gcell edges,0,2977,159b697
+2026-12-28-r4-layout dck,dck,GDS,27.2,0.0,16.0,3 tracks on 3 gcell edges,0,2373,159b697
+2026-12-28-r4-layout top first (51 pins over the slew limit),lsc,GDS,,,,,,,159b697
+2026-12-28-r4-layout top strip chains of partition pins,lsc,GDS,2.2,0.0,13.6,1 track on 1 gcell edge,0,2110,1308e4e
+2026-12-28-r4-layout make signoff revision 4,lsc,GDS,2.2,0.0,13.6,1 track on 1 gcell edge,0,2110,676cf42
