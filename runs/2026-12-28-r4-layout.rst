@@ -1,5 +1,5 @@
 Revision 4: four repairs of the checks, laid out and signed off
-==============================================================
+===============================================================
 
 Revision 4 is revision 3's RTL with ``eco/06_frame_alignment.patch``
 (Specification, Revision 4), laid out afresh at every level on revision 3's
