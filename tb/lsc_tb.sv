@@ -2513,6 +2513,37 @@ module lsc_tb;
     end
   endtask
 
+  // Core resets at minimum length around slice 0's input soc of chirp 1,
+  // which carries no sof. The pin falls on each edge near the soc, so that
+  // for one of them the soc is the slice's last sample before its reset, or
+  // rises just before it, where the soc counts only from the third edge.
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int START_RESET_REACH = 8;
+  localparam int FIRST_COUNTED_EDGE = 3;
+  localparam int RELEASE_EDGES = 5;
+
+  task automatic reset_at_chirp_start(int offset);
+    longint start;
+    longint soc_launch;
+    int sampled_edge;
+    logic [31:0] index;
+    string what;
+    what = $sformatf("core reset asserted %0d edges from slice 0's input soc of chirp 1", offset);
+    sampled_edge = 1 - offset - CORE_RESET_CYCLES;
+    index = sampled_edge >= FIRST_COUNTED_EDGE ? 32'd1 : 32'd0;
+    start = core_cycle + 20;
+    for (int k = 0; k < 4; k++) begin
+      engine_play(k, start + SLICE_SKEW * k, 0, 2, CHIRP_BEATS, 1'b1, 1'b1);
+    end
+    soc_launch = start + CHIRP_BEATS;
+    wait_until(soc_launch + offset);
+    pulse_resets(RESET_CORE);
+    wait_core(16);
+    expect_reg(REG_CHIRP_INDEX, INDEX_MASK, index, {what, ", CHIRP_INDEX"});
+    expect_reg(REG_FAULT_STATUS, FAULT_BITS, 32'h0, {what, ", FAULT_STATUS"});
+    wait_until(soc_launch + CHIRP_BEATS + SLICE_SKEW * 3 + 8);
+  endtask
+
   task automatic test_minreset();
     logic [31:0] value;
     logic [1:0] response;
@@ -2622,6 +2653,15 @@ module lsc_tb;
     watchdog_limit = core_cycle + 16 * 1000;
     for (int offset = 0; offset < 12; offset++) begin
       reset_at_verdict(offset);
+    end
+
+    // Chirp start before, during and after the reset
+    watchdog_limit = core_cycle + (2 * START_RESET_REACH + 1 + RELEASE_EDGES) * 1200;
+    for (int offset = -START_RESET_REACH; offset <= START_RESET_REACH; offset++) begin
+      reset_at_chirp_start(offset);
+    end
+    for (int sampled_edge = 0; sampled_edge < RELEASE_EDGES; sampled_edge++) begin
+      reset_at_chirp_start(1 - sampled_edge - CORE_RESET_CYCLES);
     end
   endtask
 
