@@ -115,6 +115,7 @@ include tools/power.mk
 include tools/trial.mk
 include tools/bench_id.mk
 include tools/bench_r4.mk
+include tools/bench_faults.mk
 
 .PHONY: all test ci model-test cases lock function place-rck place-dck place-lsc \
   place-checks floorplan-check early early-rck early-dck early-lsc signoff \
@@ -311,8 +312,8 @@ pins-new-bad:
 # Continuous integration: the README's test command. The flow, the proof and
 # the early checks run on revision 4, whose frame alignment runs pass on it and
 # are shown to fail on revision 3's RTL; revision 0's bench keeps its mutants and
-# coverage.
-CI_STEPS := model-test fourstate function function-r4 bench-r4 bench-r4-on-r3 place-r4-lsc checks-r4 pins-r4 eq-r4 early-r4
+# coverage, and the bench must fail on each one-line fault of tests/faults/.
+CI_STEPS := model-test fourstate function function-r4 bench-r4 bench-r4-on-r3 bench-faults place-r4-lsc checks-r4 pins-r4 eq-r4 early-r4
 test ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
