@@ -92,3 +92,4 @@ run,level,stage,WNS,TNS,hold,overflow,DRC,area,commit
 2026-12-28-r4-layout top first (51 pins over the slew limit),lsc,GDS,,,,,,,159b697
 2026-12-28-r4-layout top strip chains of partition pins,lsc,GDS,2.2,0.0,13.6,1 track on 1 gcell edge,0,2110,1308e4e
 2026-12-28-r4-layout make signoff revision 4,lsc,GDS,2.2,0.0,13.6,1 track on 1 gcell edge,0,2110,676cf42
+2026-12-28-chirp-start-reset make signoff revision 4,lsc,GDS,2.2,0.0,13.6,1 track on 1 gcell edge,0,2110,bde5c56
