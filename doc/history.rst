@@ -351,3 +351,12 @@ partitions' pins (flow notes, Revision 4).
 Open in revision 4, all met: the thin margins in the table, and the review
 finding on the input budgets under release 1.2.1, which this change did not
 take up.
+
+From bde5c56 the bench's minreset run ends with 22 core resets around slice
+0's input ``soc`` of a chirp without ``sof``, and CI plays the bench against
+each one-line RTL fault of ``tests/faults/`` on revisions 0 and 4 (``make
+bench-faults``). The clean ``make signoff REVISION=4`` of bde5c56 (1 hour
+19 minutes, every step passed) gave SIGNOFF PASS on RCK, DCK and the top
+with that bench, the figures of the table and ``views/r4`` byte for byte
+(``runs/2026-12-28-chirp-start-reset.rst``). The gate-level simulations of
+revisions 0 to 2 have not run the longer minreset.
